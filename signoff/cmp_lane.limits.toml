@@ -1,0 +1,30 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_128x64 = 2.5
+fakeregfile_64x64 = 1.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.938
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.028]
