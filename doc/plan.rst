@@ -1,0 +1,386 @@
+Plan
+====
+
+Skiathos-CMP compresses 4 KiB blocks for an NVMe SSD controller, which carries two instances of it. Blocks arrive on a 128-bit AXI4-Stream input and are classified by a pre-estimator. A block is then either compressed into the LZ4 block format by one of four match lanes or passed through raw. Each output beat carries the tag of its block, so blocks from different lanes can interleave and finish out of order. The design is built in ASAP7 and has one functional clock, core_clk, at 1.066 GHz (938 ps), which is a quarter of the LPDDR4X-4266 buffer rate.
+
+The ports, the packet and token formats and the exact output of a block are given in Interface. This document describes the structure that produces them.
+
+Levels
+------
+
+The four lanes and the chain partition are hardened blocks. The top holds the stream logic and the estimator, and it places the five partitions.
+
+=========  ========================  ===============================================================  ======================  =============
+level      instances                 contents                                                         SRAMs                   planned cells
+=========  ========================  ===============================================================  ======================  =============
+cmp_top    1                         parser, estimator, dispatcher, merge, reset synchronizer,        2 x 64x64               13,000
+                                     scan clock mux
+cmp_lane   4 (u_lane0 to u_lane3)    load, hash, head table, walk table, compare, select,             10 x 128x64, 1 x 64x64  20,000 each
+                                     LZ4 encoder, output FIFO
+cmp_chain  1 (u_chain)               read queues, request crossbar, eight bank arbiters with budget   8 x 256x128             18,000
+                                     credits, write crossbar, return crossbar
+total                                                                                                 54                      111,000
+=========  ========================  ===============================================================  ======================  =============
+
+Unique logic is 51,000 cells. The cell counts are planning figures, and the cell areas of the first synthesis replace them (runs record "First synthesis").
+
+The lane's compare width W is the number of candidate bytes compared in one cycle, and it moves the area more than any other parameter. W is 16 in this design. Any value from 8 to 24 is acceptable, and the rule for the choice is given in Throughput.
+
+Data flow
+---------
+
+Parser
+~~~~~~
+
+The parser decides a packet's kind from the tuser bits of its first beat. A configuration packet carries the entropy and hit-count thresholds and the depth table. Its byte at tdata[79:72] is reserved and ignored, so the second ECO can use it without a change of packet format. A configuration packet is applied only after the estimator has issued the decision for the last data block accepted before it, and s_axis_tready is held low until then. A block is therefore always classified with the configuration in force at its first beat.
+
+A data packet has exactly 256 beats. A packet of any other length is discarded, the lane that was loading it drops its partial buffer (in_abort), and one error beat with the packet's tag goes to the merge. The estimator stops counting at beat 256 and clears its next RAM before s_axis_tready rises again, so a malformed packet cannot change the class of the next block.
+
+Estimator
+~~~~~~~~~
+
+The estimator samples one point of each beat, 256 samples a block, and forms two statistics: a byte histogram with a running n log n sum, and a hash-hit count from a 512-bit presence map. The sample point, the hash and the table T[n] are defined in Interface, section Estimator.
+
+The histogram has 256 bins of 16 bits, four bins to a word of a 64x64 RAM. Each sample reads its word, increments one bin and writes the word back, and back-to-back updates of one word are forwarded. The old count indexes a 256-entry table of T[n], whose output is added to the sum. The two histogram RAMs alternate by block, so one block is counted while the other RAM is cleared in 64 cycles. The presence map is held in flops and cleared at each block start.
+
+At the last beat the entropy class and the hit class index the depth table. The result (bypass, or 1, 2, 4 or 8 chain steps) reaches the lane that holds the block as a descriptor on desc_*.
+
+Depth counts chain steps as zlib counts its chain length. The head candidate is the first step, and each pointer followed is one more, whether its check bits allow a compare or not. Depth 1 therefore uses the head entry alone and makes no chain read.
+
+Dispatcher
+~~~~~~~~~~
+
+A data block goes to the lowest-numbered lane with a free block buffer. The 128-bit beat is broadcast to the four lanes with one valid for each. When no buffer is free, s_axis_tready is low. A lane returns a buffer with in_credit once it no longer reads that buffer's history.
+
+Lane
+~~~~
+
+The history holds two blocks, the one being compressed and the next one, interleaved by 8-byte word over eight 128x64 banks. Position p is in bank p[5:3], row {buffer, p[11:6]}. A beat writes two banks, so a block loads in 256 cycles while the block before it is compressed. A bypass block is read out two banks at a time at 16 bytes a cycle. A compressed block passes through five stages.
+
+Hash
+  Two positions a cycle, an even one and the odd one after it, are hashed from a lookahead window into a 10-bit head index and a 4-bit check. Positions from 4,092 on are not hashed.
+
+Head
+  The head table holds 1,024 entries of {check, position} in two 128x64 banks, selected by the low bit of the index. Each position reads its head entry, which is its first candidate, and writes itself into that entry with a masked write. When both positions of a pair fall in one bank, the odd one is neither looked up nor inserted, and its chain slot holds the null pointer (the pair rule of Interface, section Output definition). Back-to-back writes to one head word are forwarded to the next read. The lane keeps 256 valid bits, one for each head word, which are cleared at each block start and at reset, and an entry in an invalid word reads as null. A head candidate is used only if it lies below its own position. The old head entry becomes the position's chain entry, and eight chain entries are packed into one 128-bit chain word every four cycles.
+
+Walk
+  A 32-entry walk table holds the positions in flight. Its size follows from Little's law for the lifetime of a depth-4 search. The table issues compares out of order to the lane's two compare units. A compare reads the two aligned history words that hold the candidate's first bytes, so at W = 16 it covers 9 to 16 bytes, and a match that reaches the end of those words continues in a later compare. Two compares in one cycle must use four different banks. Chain steps leave through the lane's two chain read ports, tagged with the walk-table entry. A chain read of a word that is still in the packing register or in the lane's write buffer is served from there, so a walk never reads a word left by an earlier block. A walk ends after its depth, at a pointer that is null or not below the previous candidate, or at a match of W bytes or more.
+
+  An entry whose walk has ended, or whose position has been covered by a match, stays allocated until every chain read that it issued has returned. The late reply is then discarded. The rule also holds across block boundaries, because otherwise the next user of the entry could take the reply and the output would depend on contention.
+
+Select
+  Positions are decided in order, at most two a cycle. The longest match of at least 4 bytes is taken, the nearer candidate on a tie, and the positions that it covers are cancelled in the walk table. The LZ4 end-of-block rules apply (the last 5 bytes are literals, and no match starts in the last 12).
+
+Encode
+  LZ4 sequences are packed into 8-byte words in the 64x64 output FIFO (512 bytes) and leave as 16-byte beats on out_*, one for each merge credit.
+
+With these rules, and with each decided position's walk run to its end, the output of a block depends only on its data, its depth and the configuration, and the reference model predicts it exactly.
+
+Chain partition
+~~~~~~~~~~~~~~~
+
+The chain partition holds 4,096 chain entries for each lane. Lane L's entry for position p is in bank p[5:3], row {L, p[11:6]}, slot p[2:0], so a whole chain word is written at once.
+
+Each of the eight read ports (two a lane) has a queue of four requests, which avoids head-of-line blocking behind a busy bank. A port offers at most one queued read to the banks in a cycle, the oldest whose bank has no write pending. This choice is made ahead of bank arbitration, and it keeps each port at one reply a cycle. Each lane also has a queue of two chain writes.
+
+Each bank makes one access a cycle. A write wins over all reads, because a lane's write buffer is small. Among reads, lanes with budget credit left win over lanes without, and round robin over the ports decides among equals. Credits are reloaded every 16 cycles in proportion to each lane's chain_budget, and a grant spends one credit. A bank's grant and its lane's credit update settle in one cycle. The 16-bit entry is selected from the word beside the bank and returned to the requesting port with its walk-table tag. The reload value and the reply latency are given in Interface, section Partition cmp_chain.
+
+Merge
+~~~~~
+
+A round-robin merge takes one 16-byte beat a cycle from the lanes and from the parser's error beats and drives m_axis_*. Data, keep, user, last and valid come from registers next to the pins. m_axis_tready is not registered. It drives the load enable of those registers directly, so that no beat is dropped or reordered when back-pressure starts.
+
+Memories
+--------
+
+The SRAMs are instantiated through their wrappers. The sizes are those of the macros' LEF views.
+
+=========  ==================  ===================  ==================  ===============  ============  =====
+level      use                 wrapper              macro               size (um)        per instance  total
+=========  ==================  ===================  ==================  ===============  ============  =====
+cmp_top    histogram           cmp_ram_1r1w_64x64   fakeregfile_64x64   8.36 x 28.0      2             2
+cmp_lane   history             cmp_ram_1r1w_128x64  fakeregfile_128x64  8.36 x 33.6      8             32
+cmp_lane   head table          cmp_ram_1r1w_128x64  fakeregfile_128x64  8.36 x 33.6      2             8
+cmp_lane   output FIFO         cmp_ram_1r1w_64x64   fakeregfile_64x64   8.36 x 28.0      1             4
+cmp_chain  chain banks         cmp_ram_1rw_256x128  fakeram_256x128     16.72 x 84.0     8             8
+total                                                                                                  54
+=========  ==================  ===================  ==================  ===============  ============  =====
+
+A 128x64 macro covers 280.9 um2, a 64x64 macro 234.1 um2 and a 256x128 macro 1,404.5 um2. A lane therefore holds 10 x 280.9 + 234.1 = 3,043 um2 of SRAM, the chain partition 8 x 1,404.5 = 11,236 um2 and the top 468 um2.
+
+The capacities match the data flow. The history is 8 x 128 words of 8 bytes (two 4 KiB blocks), and the head table is 2 x 128 words of four 16-bit entries (1,024 entries in 256 words). The chain banks hold 8 x 256 words of eight 16-bit entries, which is 4,096 entries for each of the four lanes.
+
+Pipeline and chain round trip
+-----------------------------
+
+Partition outputs are driven by flops, and partition inputs are registered in their first stage. Handshakes between partitions count credits, so no ready signal crosses a boundary combinationally. A chain step without contention takes these clock edges.
+
+====  ========================================
+edge  register
+====  ========================================
+0     lane request register drives chain_rd*
+1     chain read queue
+2     bank grant and credit update, SRAM address register
+3     SRAM read
+4     slot select into the return register, which drives laneL_rsp*
+5     lane response register
+6     lane request register with the next candidate
+====  ========================================
+
+The round trip is 6 cycles against the limit of 7. The spare cycle is kept for a register stage on the crossbar wires, should placement need one.
+
+Throughput
+----------
+
+A lane retires at most 2 input bytes a cycle, so a compressed block takes at least 2,048 cycles, and a bypass block takes 256. Four lanes give at most 8 bytes a cycle on compressible data. Input takes 256 cycles a block and output moves 16 bytes a cycle, so neither binds below 8 bytes a cycle.
+
+A lane's rate at depth d is the least of the limits below, each capped at 2 bytes a cycle. s is the share of chain steps saved by walks that end early, and 0.3 is a planning figure for it until the cycle model measures it. The bank row assumes that all four lanes compress at depth d. Bank reads are shared by budget, so a lane at a lower depth leaves bank capacity to the others.
+
+=================  ======================  ===============================================  ===============================
+limit              capacity                demand per position                              bytes a cycle at d = 1, 2, 4, 8
+=================  ======================  ===============================================  ===============================
+walk table         32 entries              a lifetime of about 6 + 8(d - 1) cycles          2, 2, 1.07, 0.52
+compare units      2 compares a cycle      1 + (d - 1)(1 - s) compares                      2, 1.18, 0.65, 0.34
+history reads      8 bank reads a cycle    2 reads a compare                                2, 2, 1.29, 0.68
+chain ports        2 requests a cycle      (d - 1)(1 - s) requests                          2, 2, 0.95, 0.41
+chain banks        about 4.5 accesses a    (d - 1)(1 - s) reads and 1/8 write in each of    2, 1.36, 0.51, 0.22
+                   cycle                   four lanes
+=================  ======================  ===============================================  ===============================
+
+For example, at depth 2 a position needs 1 + 0.7 = 1.7 compares, and two compare units give 2 / 1.7 = 1.18 bytes a cycle. At depth 4 a position needs 3.1 compares, which gives 0.65. The bank row at depth 4 is 4.5 / (4 x 2.1 + 4 / 8) = 0.51. The compare units bind at depths 2 and 4 for a single lane, and the banks bind once every lane searches at depth 4 or more. The walk-table lifetime already covers an entry that waits for the replies of a cancelled walk, since a cancelled walk never holds its entry longer than a full walk would.
+
+The default depth table is therefore part of the throughput budget. A block takes about 3,480 lane cycles at depth 2, 6,350 at depth 4 and 12,080 at depth 8. Take the corpus classes as incompressible at bypass, sparse at depth 1, structured at depth 2 and text at depth 4. The four lanes then take 256 + 2,048 + 3,480 + 6,350 = 12,134 lane cycles for one block of each class, which is 4 x 16,384 / 12,134 = 5.4 bytes a cycle and short of the goal. With text at depth 2 the sum is 9,264 lane cycles and the rate 7.1 bytes a cycle, and with text at depth 8 the rate falls to 3.7. Deep search is therefore given only where the estimator predicts that it repays its cost. The default depth table of Interface, section Estimator, is set from the cycle model, with text at depth 2.
+
+The figures in this section are planning figures. The measured rate comes from the cycle model (model/cmp_cycle.py, runs record "Cycle model"), which reproduces the two compare units, the port and bank rules and the walk-table lifetime with the reference model's own walks, and from the workload run of the testbench. The walk policy and the default depth table are set from the cycle model before the RTL structure is fixed.
+
+W is chosen from the values 8 to 24 at which the cycle model gives at least 6.3 bytes a cycle, which is 5% above the specification's goal of 6 bytes a cycle. Among those, the value whose lane comes nearest to 20,000 cells at the first synthesis is taken.
+
+Mixed corpus
+------------
+
+The throughput is measured on a mixed corpus of 64 blocks of 4,096 bytes in a fixed shuffled order, 16 blocks of each class below. A committed generator (model/gen_corpus.py) writes it into tests/cases/ from a fixed seed, together with the reference model's expected tokens. The generator and the runs record "Cycle model" give the exact composition (seed, vocabulary size and record layout).
+
+==================  ========================================
+class               contents
+==================  ========================================
+text                words from a vocabulary typed into the generator, Zipf weights
+structured records  fixed records with repeated field names, counters and small integers
+sparse              mostly zero 8-byte words
+incompressible      pseudo-random bytes, as encrypted payloads
+==================  ========================================
+
+The workload run streams the corpus with the default configuration, the source always valid and the sink always ready. It prints FIGURE bytes_per_cycle N, which counts the input bytes of data blocks over the cycles from the first input beat to the last output beat.
+
+Clocking
+--------
+
+========  ======  =====  ======================================
+clock     period  mode   reaches
+========  ======  =====  ======================================
+core_clk  938 ps  func   all registers, through cmp_clock_mux
+scan_clk  10 ns   shift  all scan flops, through cmp_clock_mux
+========  ======  =====  ======================================
+
+scan_clk is asynchronous to core_clk. cmp_clock_mux in the top selects scan_clk for all registers when scan_mode is 1. scan_mode is static within a mode, so only one clock reaches the registers at a time, and no path crosses between the two clocks. Only shift is timed with scan_clk. Capture pulses scan_clk with scan_en low and has no mode of its own, because its paths are the func paths at ten times the period. A partition's clk port carries core_clk in func and scan_clk in shift, and the partition's constraints name the clock by mode.
+
+Clock gates are explicit instances of cmp_clock_gate, which contains an ICGx*_ASAP7_75t cell with its test enable (SE) on scan_en, so gated registers shift in scan. Gates are placed on the idle lane pipelines, on the estimator and on the request logic of each chain bank.
+
+Resets
+------
+
+rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. All other registers have a synchronous reset or none.
+
+s_axis_tready and m_axis_tvalid are gated by the synchronizer's output, so they fall as soon as rst_n falls, before the tree has reset the port registers. They stay low until the estimator has cleared its RAMs after the release. A reset discards every block in flight and restores the default configuration. There is only one functional clock domain, so no part of the design is reset alone. The release timing is given in Interface, section Reset.
+
+Scan
+----
+
+All flops except the synchronizer's two are scan flops (SDFH). SDFH has only a QN output, so the data inverts at each flop along a chain, and the shift simulation must expect each chain's parity. Each partition has eight chains on its scan_in[7:0] and scan_out[7:0], and the top's own logic has eight more. The top therefore has 48 chains on scan_in[47:0] and scan_out[47:0], each of about 500 flops. Chains are stitched in placement order. The scan ports exist in the RTL with their outputs tied low, and the scan script connects them after synthesis.
+
+Timing
+------
+
+==========================  =====================================================
+item                        value
+==========================  =====================================================
+setup                       SS, 0.63 V, 100 C
+hold                        SS and FF
+clock uncertainty           28 ps setup, 8 ps hold
+OCV derate                  5%
+SRAM views                  typical only, 10% extra derate
+SRAM read data              240 ps after the macro clock
+SRAM setup and hold         55 ps
+cell flavours               LVT primary, SLVT at most 32% of cells
+==========================  =====================================================
+
+Figures that rest on the typical-only SRAM views are estimates.
+
+Stream ports
+~~~~~~~~~~~~
+
+External delays are taken from the mean clock arrival.
+
+================================  ==============  ========================================
+ports                             external delay  budget inside
+================================  ==============  ========================================
+s_axis_* inputs, m_axis_tready    420 ps input    938 - 420 - 28 = 490 ps pin to register
+s_axis_tready, m_axis_* outputs   375 ps output   938 - 375 - 28 = 535 ps register to pin
+scan_in, scan_en, scan_out        2 ns in shift   timed with scan_clk
+================================  ==============  ========================================
+
+All stream ports except m_axis_tready are registered next to their pins. m_axis_tready has about 440 ps to reach the load enables of the roughly 160 output registers (m_axis_tdata, tkeep, tuser, tlast and tvalid), because the enable multiplexer in front of each register takes the rest of the 490 ps. Every partition port is registered on both sides, so partition budgets are set per partition and the paths across each boundary are checked by flat timing at the top.
+
+SRAM clocks
+~~~~~~~~~~~
+
+SRAM clock pins are tapped about 50 ps ahead of the registers that feed them. The macros' 55 ps hold, with the 10% derate and 8 ps of uncertainty, then needs only about 19 ps from the launching register, which its clock-to-output delay is expected to cover. No hold buffers are planned on the SRAM inputs, and the hold check at FF of the first clock-tree run confirms this. Setup into the SRAMs loses the same 50 ps, which leaves 938 - 50 - 55 - 28 = 805 ps from the launching register to the macro pin. The early tap also brings the read data forward, to about 264 - 50 = 214 ps after the core_clk edge with the derate.
+
+Risk paths
+~~~~~~~~~~
+
+These paths are pipelined in the RTL before placement.
+
+- Bank arbitration with the port's one-offer choice and the credit update in one cycle (eight queues, priority by credit and round robin, popcount of grants).
+- SRAM read data to the compare, the match-length count and the longest-candidate select.
+- Head read to history address, with the forwarding of back-to-back writes to one head word.
+- The estimator's read, increment and write with the T[n] lookup and the accumulation.
+- The LZ4 packer's byte shifter, which places a sequence of up to 20 bytes into the 8-byte word stream.
+- m_axis_tready to the enables of the output registers.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle with its long south edge against the controller's data-path fabric. The partitions are sized by their starting utilization, which is standard-cell area over the core area less the macros and their halos. Every macro has a 1-um halo, which makes 950 um2 of halos in a lane (ten 128x64 macros and one 64x64 macro) and 1,640 um2 in the chain partition.
+
+=========  =====================================================================  ==============
+level      derivation                                                             outline (um)
+=========  =====================================================================  ==============
+cmp_lane   2,800 um2 of cells / 0.46 + 3,043 um2 of SRAM + 950 um2 of halos       120 x 84
+           = 6,087 + 3,043 + 950 = 10,080 um2
+cmp_chain  2,650 um2 of cells / 0.44 + 11,236 um2 of SRAM + 1,640 um2 of halos    105 x 180
+           = 6,023 + 11,236 + 1,640 = 18,899 um2
+cmp_top    height 180 (partition band) + 12 (channel) + 15 (top strip) = 207,     414 x 207
+           width 2 x 207 = 414
+=========  =====================================================================  ==============
+
+The chain partition's height comes from its two rows of 84-um banks, which take 2 x 86 = 172 um with their halos and leave an 8-um band for the crossbar between them. A row of four banks takes 4 x 18.72 = 75 um, which leaves about 30 um of the width for the logic channels between the bank pairs. The lane's height is set so that two lanes and one channel fill the same column (2 x 84 + 12 = 180). The partition band is 2 x 120 + 105 + 2 x 12 = 369 um wide, which leaves 45 um of top-level area at the two ends, 22.5 um at each. Channels between partitions are 12 um, the specification's maximum.
+
+The top's own cells (13,000, about 1,800 um2 at the lane's planning figure of 0.14 um2 a cell) and the estimator's two SRAMs are placed in the strip (414 x 15 = 6,210 um2) and the two ends (45 x 180 = 8,100 um2).
+
+These are planning figures. The first synthesis's cell areas replace them, and the outlines that follow are recorded in runs/ (runs records "First synthesis" and "Placement").
+
+::
+
+     north: clock, reset and scan pins
+     +------+-----------------+----+-----------+----+-----------------+------+
+     |      | u_lane1 (R0)    |    |           |    | u_lane3 (MY)    |      |
+     |      | 120 x 84        |    | u_chain   |    | 120 x 84        |      |
+     | west |    chain ports >|    | 105 x 180 |    |< chain ports    | east |
+     | end  +-----------------+ 12 |           | 12 +-----------------+ end  |
+     | est. |    12 um        |    | 2 rows of |    |    12 um        |      |
+     | SRAMs+-----------------+    | 4 banks,  |    +-----------------+      |
+     |      | u_lane0 (R0)    |    | crossbar  |    | u_lane2 (MY)    |      |
+     |      | 120 x 84        |    | between   |    | 120 x 84        |      |
+     |      |    chain ports >|    |           |    |< chain ports    |      |
+     +------+-----------------+----+-----------+----+-----------------+------+
+     |                            12 um channel                              |
+     +-----------------------------------------------------------------------+
+     | top strip (15 um): parser, dispatcher        | merge                  |
+     +-----------------------------------------------------------------------+
+     south: s_axis_* then m_axis_* in the middle third (138 um)
+     die 414 x 207 um
+
+The chain partition stands in the middle column so that all four lanes abut it across one channel and no chain port crosses another lane. Its banks face their pin edges in pairs, so that each pair shares a logic channel, and the crossbar runs in the band between the rows. Its lane0 and lane1 ports are on its west edge, and its lane2 and lane3 ports on its east edge. The fakeram_256x128 macros block M1 to M4 only, so the crossbar can also route over the banks on M5 and M6.
+
+u_lane0 and u_lane1 are placed R0 on the west side, and u_lane2 and u_lane3 are mirrored (MY) on the east side. A lane's stream ports are on its south edge and its chain ports on its east edge, which becomes the west edge when mirrored. Each lane's history banks stand along its south side near the load path, and every partition macro faces its pins toward the logic. u_lane1 and u_lane3 reach the strip on M7 over u_lane0 and u_lane2, about 110 um with registers at both ends. A lane has about 315 stream signals, against 120 / 0.064 = 1,875 M7 tracks over a lane before the power straps.
+
+The parser and the dispatcher sit behind the input pins and the merge behind the output pins. The estimator and its two SRAMs, which are 28 um tall, stand at the west end beside the strip, one pipeline stage from the parser.
+
+Pins
+~~~~
+
+=====  ========================================
+edge   pins
+=====  ========================================
+south  313 stream pins in the middle third of the edge (138 um, a pitch of about 0.44 um), s_axis_* (148 pins) from the west, then m_axis_* (165 pins)
+north  core_clk, scan_clk, rst_n, scan_mode, scan_en, scan_in[47:0], scan_out[47:0] (101 pins)
+east   none
+west   none
+=====  ========================================
+
+Within each stream the pins follow the fabric's bit order, which is recorded in this section at RTL freeze.
+
+Power
+-----
+
+=========================  ==============  ===========  ====================
+level                      routing layers  supply pins  static IR-drop share
+=========================  ==============  ===========  ====================
+cmp_lane, cmp_chain        M1 to M6        M6           1.5%
+cmp_top                    M1 to M7        M7           1.5%
+=========================  ==============  ===========  ====================
+
+The static IR-drop limit is 3% per rail. The drops of the top and of a partition add at any cell inside the partition, so the limit is shared as 1.5% for the top and 1.5% for each partition. The top's M7 straps cover the die and join the partitions' M6 supply pins, and the top's own supply pins are on M7.
+
+======================  ====================
+macro                   power for IR (each)
+======================  ====================
+fakeregfile_128x64      2.5 mW
+fakeregfile_64x64       1.5 mW
+fakeram_256x128         3.5 mW
+======================  ====================
+
+The top's IR analysis must carry the partitions' current, which is drawn at their M6 supply pins. The sign-off takes a hardened block's power from that block's own run unless it is told otherwise, and the top's straps are sized for the four lanes and the chain partition. Their SRAMs alone draw 4 x (10 x 2.5 + 1.5) + 8 x 3.5 = 134 mW, to which their cells and the top's own logic and 3 mW of estimator SRAMs are added.
+
+ECO provisions
+--------------
+
+Two functional ECOs follow the netlist freeze. Each adds at most 150 cells and moves at most 1% of a partition's instances, with outlines and pins unchanged, and its new flops join existing clock leaves and scan chains.
+
+=====  =========  ==================================================================  ====================================================
+ECO    level      change                                                              designed in
+=====  =========  ==================================================================  ====================================================
+1      cmp_chain  A lane refused for 7 consecutive cycles wins every bank until it    The arbiter is one module with per-lane request and
+                  is served, the lowest-numbered first. A 3-bit count per lane,       grant vectors. The ports' one-offer rule stays.
+                  about 80 gates.
+2      cmp_top    A new 8-bit configuration field sets a minimum hash-hit count,      The configuration byte tdata[79:72] is reserved, and
+                  below which a block bypasses even when its histogram predicts a     the bypass decision is made in one place.
+                  gain. About 60 gates.
+=====  =========  ==================================================================  ====================================================
+
+Both are provided for from the first floorplan. At least 3% of free placement capacity is kept beside the chain arbiter, the parser and the estimator, clock leaf buffers keep fanout headroom, and the scan stitch script can add flops to an existing chain locally. Each ECO is a script on the frozen routed database with its RTL change as a patch in eco/, and it has its own sign-off configuration with the same limits.
+
+Verification
+------------
+
+================  ===============================================================================  ==============================
+item              role                                                                             location
+================  ===============================================================================  ==============================
+reference model   untimed, gives each packet's exact output (raw block, LZ4 block or error beat)   model/cmp_model.py
+                  from its data, its depth and the configuration in force
+cycle model       throughput of the lanes, the chain banks and the merge on the mixed corpus       model/cmp_cycle.py
+testbench         self-checking top-level bench written from Interface and this plan by an         tb/
+                  engineer other than the RTL's author
+sign-off          bench on RTL and netlists with coverage and mutants, equivalence, clock          signoff/
+                  crossings, timing, physical checks and IR drop at each level
+project scripts   scan shift simulation through every chain, four-state simulation (Icarus) with   scripts/
+                  no unknown control output after reset, flat timing across the hierarchy, the
+                  floorplan and scan targets, and the targets the sign-off does not measure
+================  ===============================================================================  ==============================
+
+The testbench compares every output beat with the reference model's tokens, which are generated into tests/cases/ with their generator, and decodes each LZ4 block against its input. The partitions are tested in place by the top's bench. Its runs are listed below, at most twelve in all and 40 seconds together.
+
+============  ========================================
+run           stimulus and checks
+============  ========================================
+workload      the mixed corpus with the source always valid and the sink always ready, FIGURE bytes_per_cycle
+config        configuration packets between blocks in each mode, one right after a block's last beat, one malformed
+malformed     an 8-beat and a 300-beat data packet, each followed by a valid block
+hazards       zero runs of 6 to 17 bytes at word starts, long runs of one byte value, consecutive blocks sharing strings in one lane, head and bank conflicts, long matches at depth 8 with chain reads outstanding
+backpressure  m_axis_tready toggling every cycle and in bursts, with an assertion that the output holds while valid is high and ready low
+reset         rst_n asserted in mid-traffic, then a resend of the interrupted block, with a beat offered in the first cycle after reset ends and an assertion that no transfer completes while rst_n is low
+first         a short case offered from the first cycle after the power-on reset ends
+============  ========================================
+
+Each run and its figures are recorded in runs/. The figures in this plan stay planning figures until those records replace them, and the Design review table gives the run that covers each review finding.
+
