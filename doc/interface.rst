@@ -84,7 +84,7 @@ Estimator
 The estimator samples 4 bytes of every beat of a data block. At beat b (b = 0 to 255) the sample point is byte s = 4 (b mod 4) of the beat, and the four sample bytes are x0 to x3, bytes s to s + 3 of that beat.
 
 Histogram
-  Byte x0 is counted in one of 256 bins. Before the count of bin x0 is incremented from n to n + 1, the value T[n] is added to a 16-bit sum S, where T[n] = round(16 ((n + 1) log2(n + 1) - n log2 n)) for n = 0 to 255, rounded half up. S starts at 0 for every block. S is 0 when all 256 samples differ and 32,768 when they are equal.
+  Byte x0 is counted in one of 256 bins. Before the count of bin x0 is incremented from n to n + 1, the value T[n] is added to a 16-bit sum S, where T[n] = round(16 ((n + 1) log2(n + 1) - n log2 n)) for n = 0 to 255, rounded half up. S starts at 0 for every block. S is 0 when all 256 samples differ and 32,769 when they are equal.
 
 Presence map
   A 9-bit hash h = x0 ^ rotl9(x1, 2) ^ rotl9(x2, 4) ^ rotl9(x3, 6) is formed, where each byte is zero-extended to 9 bits and rotl9(v, k) rotates a 9-bit value left by k. A sample whose bit h in a 512-bit map is already set counts one hit, and bit h is then set. The map is clear at the start of each block, so the hit count H of a block is at most 255.
@@ -115,7 +115,7 @@ Bypass block
   256 beats with raw = 1, error = 0 and tkeep = 16'hFFFF, carrying the block's bytes unchanged.
 
 Compressed block
-  An LZ4 block (see Output definition) of N bytes in ceil(N / 16) beats with raw = 0 and error = 0. Byte k of beat b is byte 16b + k of the LZ4 block. tkeep is 16'hFFFF on every beat but the last, whose tkeep has its low ((N - 1) mod 16) + 1 bits set.
+  An LZ4 block (see Output definition) of N bytes in ceil(N / 16) beats with raw = 0 and error = 0. Byte k of beat b is byte 16b + k of the LZ4 block. tkeep is 16'hFFFF on every beat but the last, whose tkeep has its low ((N - 1) mod 16) + 1 bits set. The bytes of that beat beyond tkeep are zero.
 
 Error beat
   One beat with error = 1, raw = 0, tkeep = 16'h0000, tdata = 0 and tlast = 1, for a malformed packet.
@@ -143,7 +143,7 @@ Select
   Positions are decided in increasing order from 0. At an undecided position p, the longest compared candidate of its walk with a match length of 4 or more is taken, the nearest (highest) candidate on a tie. A match of length L at candidate c emits a sequence with offset p - c and covers positions p to p + L - 1, which are not decided themselves. Without such a candidate, d[p] is a literal. A dropped position can be covered or be a literal, never start a match.
 
 Encode
-  The sequences are written in the LZ4 block format: a token whose high nibble is the literal count (15 meaning more) and whose low nibble is the match length less 4 (15 meaning more), the literal-count extension bytes (255 each, then the remainder), the literals, the offset in two bytes with the low byte first, and the match-length extension bytes. The block ends with a sequence of literals alone, which holds at least the last 5 bytes.
+  The sequences are written in the LZ4 block format: a token whose high nibble is the literal count (15 meaning more) and whose low nibble is the match length less 4 (15 meaning more), the literal-count extension bytes (255 each, then the remainder), the literals, the offset in two bytes with the low byte first, and the match-length extension bytes. The block ends with a sequence of literals alone, which holds at least the last 5 bytes, and the low nibble of its token is 0. A block whose literals outnumber its savings can exceed 4,096 bytes (at most 4,114 bytes, or 258 beats).
 
 The depth D is a lane's chain_budget. With the default configuration of W = 16, the model's outputs for the committed corpus are in tests/cases/.
 
