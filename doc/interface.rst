@@ -232,7 +232,7 @@ Read queues
   Each of the eight read ports has a queue of four requests. In each cycle a port offers at most one of them to the banks, the oldest whose bank has no write pending, and the others wait. A request leaves its queue when its bank grants it, and the port's credit pulse follows one cycle later.
 
 Write queues
-  Each lane has a queue of two writes. A write is performed in the first cycle in which its bank is free of writes from lower-numbered lanes in round-robin order, and the lane's write credit pulse follows one cycle later.
+  Each lane has a queue of two writes, performed in the order in which they arrived. A write is granted in the first cycle in which no other lane's write to its bank wins the bank's round robin over the lanes, and the lane's write credit pulse follows one cycle later. A write counts as pending at its bank from the edge at which it enters the queue until its grant, so a read that reaches its queue at the same edge waits for it.
 
 Bank arbitration
   Each bank performs one access a cycle. A write wins over every read. Among the reads offered to a bank, those of lanes with budget credit left win, and round-robin order over the eight ports decides among equals. Every 16 cycles each lane's budget credit is reloaded to 4 x laneL_budget, and every granted read of that lane spends one credit.
