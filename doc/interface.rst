@@ -46,6 +46,8 @@ Configuration packet
 
 A packet of any other length is malformed. A malformed data packet (tlast before beat 256, or no tlast on beat 256) is discarded. A malformed configuration packet (no tlast on its first beat) is discarded and leaves the configuration unchanged. In both cases exactly one error beat with the tag of the packet's first beat leaves on the output, and beats up to and including the packet's tlast are accepted and dropped. A data packet that is too long is counted as discarded from its 257th beat on, and its first 256 beats never reach the output.
 
+s_axis_tready is low for at least the 2 cycles after the last beat of every packet, while the next packet's lane, histogram RAM and error-beat slot are checked. After a malformed data packet it stays low until the lane has been told to drop the block and the next histogram RAM is clear. A source must therefore not assume back-to-back packets. An in_abort reaches a lane before any beat of a later block.
+
 Configuration fields
 --------------------
 
