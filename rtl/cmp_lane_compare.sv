@@ -1,0 +1,274 @@
+module cmp_lane_compare #(
+  parameter int RING_WORDS = 8
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         issue_new,
+  input  logic         issue_cont,
+  input  logic [4:0]   issue_index,
+  input  logic [2:0]   issue_bank,
+  input  logic         issue_gen,
+  input  logic [11:0]  issue_cand,
+  output logic         cont_valid,
+  output logic         cont_hold,
+  output logic [2:0]   cont_bank,
+
+  output logic [4:0]   lookup_index,
+  input  logic [11:0]  lookup_pos,
+  output logic [1:0]   read_req,
+  output logic [2:0]   read_bank,
+  output logic [8:0]   read_word,
+
+  input  logic [127:0] read_data,
+  input  logic [64*RING_WORDS-1:0] ring,
+
+  output logic         result_valid,
+  output logic         result_gen,
+  output logic [4:0]   result_index,
+  output logic [4:0]   result_len,
+  output logic [11:0]  result_cand
+);
+
+  localparam int W = 16;
+  localparam int SLOT_BITS = $clog2(RING_WORDS);
+
+  function automatic logic [4:0] leading_ones(input logic [15:0] v);
+    logic [4:0] r;
+    r = 5'd16;
+    for (int j = 15; j >= 0; j--) begin
+      if (!v[j]) begin
+        r = 5'(j);
+      end
+    end
+    return r;
+  endfunction
+
+  // continuation queue, deep enough for every compare in flight when it first fills
+  logic [4:0]  queue_index [8];
+  logic        queue_gen [8];
+  logic [8:0]  queue_word [8];
+  logic [4:0]  queue_base [8];
+  logic [2:0]  queue_head;
+  logic [2:0]  queue_tail;
+  logic [3:0]  queue_count;
+  logic        queue_push;
+  logic [4:0]  head_index;
+  logic        head_gen;
+  logic [8:0]  head_word;
+  logic [4:0]  head_base;
+
+  // stage A
+  logic        a_valid;
+  logic        a_cont;
+  logic [4:0]  a_index;
+  logic        a_gen;
+  logic [2:0]  a_bank;
+  logic [8:0]  a_word;
+  logic [11:0] a_pick;
+  logic [4:0]  a_base;
+  logic [11:0] a_start;
+  logic [11:0] a_cand;
+
+  // stage R
+  logic        r_valid;
+  logic [4:0]  r_index;
+  logic        r_gen;
+  logic [11:0] r_cand;
+  logic [2:0]  r_shift;
+  logic [4:0]  r_base;
+  logic [11:0] r_pos;
+  logic [8:0]  r_word;
+  logic [11:0] a_ppos;
+  logic [SLOT_BITS-1:0] a_slot [3];
+  logic [RING_WORDS-1:0] r_select [3];
+  logic [2:0]  r_offset;
+  logic [191:0] own_words;
+
+  // stage C
+  logic        c_valid;
+  logic [4:0]  c_index;
+  logic        c_gen;
+  logic [11:0] c_cand;
+  logic [2:0]  c_shift;
+  logic [4:0]  c_base;
+  logic [11:0] c_pos;
+  logic [8:0]  c_word;
+  logic [191:0] c_words;
+  logic [2:0]  c_offset;
+  logic [127:0] c_own;
+  logic [127:0] window;
+  logic [15:0] equal;
+  logic [11:0] cap;
+
+  // stage D
+  logic        d_valid;
+  logic [4:0]  d_index;
+  logic        d_gen;
+  logic [11:0] d_cand;
+  logic [4:0]  d_span;
+  logic [4:0]  d_base;
+  logic [4:0]  d_cap;
+  logic [8:0]  d_word;
+  logic [15:0] d_equal;
+  logic [4:0]  run;
+  logic [4:0]  count;
+  logic [5:0]  total;
+  logic [4:0]  capped;
+  logic        more;
+
+  assign cont_valid = queue_count != 4'd0;
+  assign cont_hold = queue_count != 4'd0;
+  assign cont_bank = head_word[2:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      a_valid <= 1'b0;
+      r_valid <= 1'b0;
+      c_valid <= 1'b0;
+      d_valid <= 1'b0;
+      result_valid <= 1'b0;
+      queue_head <= '0;
+      queue_tail <= '0;
+      queue_count <= '0;
+    end else begin
+      a_valid <= issue_new || issue_cont;
+      r_valid <= a_valid;
+      c_valid <= r_valid;
+      d_valid <= c_valid;
+      result_valid <= d_valid && !more;
+      queue_head <= queue_head + 3'(issue_cont);
+      queue_tail <= queue_tail + 3'(queue_push);
+      queue_count <= queue_count + 4'(queue_push) - 4'(issue_cont);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    a_cont <= issue_cont;
+    a_index <= issue_cont ? queue_index[queue_head] : issue_index;
+    a_gen <= issue_cont ? queue_gen[queue_head] : issue_gen;
+    a_bank <= issue_cont ? queue_word[queue_head][2:0] : issue_bank;
+    a_word <= queue_word[queue_head];
+    a_pick <= issue_cand;
+    a_base <= queue_base[queue_head];
+    if (queue_push) begin
+      queue_index[queue_tail] <= d_index;
+      queue_gen[queue_tail] <= d_gen;
+      queue_word[queue_tail] <= d_word + 9'd2;
+      queue_base[queue_tail] <= total[4:0];
+    end
+  end
+
+  // the queue head is kept in its own registers so that the pick sees it without a read mux
+  always_ff @(posedge clk) begin
+    if ((queue_count == 4'd0 || (queue_count == 4'd1 && issue_cont)) && queue_push) begin
+      head_index <= d_index;
+      head_gen <= d_gen;
+      head_word <= d_word + 9'd2;
+      head_base <= total[4:0];
+    end else if (issue_cont) begin
+      head_index <= queue_index[queue_head + 3'd1];
+      head_gen <= queue_gen[queue_head + 3'd1];
+      head_word <= queue_word[queue_head + 3'd1];
+      head_base <= queue_base[queue_head + 3'd1];
+    end
+  end
+
+  // stage A: history address, the continuation needs only its first word
+  assign lookup_index = a_index;
+  assign a_start = a_cont ? {a_word, 3'b000} : a_pick;
+  assign a_cand = a_cont ? {a_word, 3'b000} - 12'(a_base) : a_pick;
+  assign read_req = a_valid ? (a_cont ? 2'b01 : 2'b11) : 2'b00;
+  assign read_bank = a_bank;
+  assign read_word = a_start[11:3];
+
+  // one-hot ring word selects are formed here so that stage R is a plain AND-OR
+  assign a_ppos = lookup_pos + (a_cont ? 12'(a_base) : 12'd0);
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      a_slot[k] = a_ppos[3 +: SLOT_BITS] + SLOT_BITS'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 3; k++) begin
+      for (int w = 0; w < RING_WORDS; w++) begin
+        r_select[k][w] <= a_slot[k] == SLOT_BITS'(w);
+      end
+    end
+    r_offset <= a_ppos[2:0];
+  end
+
+  always_ff @(posedge clk) begin
+    r_index <= a_index;
+    r_gen <= a_gen;
+    r_cand <= a_cand;
+    r_shift <= a_start[2:0];
+    r_base <= a_cont ? a_base : 5'd0;
+    r_pos <= lookup_pos;
+    r_word <= a_start[11:3];
+  end
+
+  // stage R: own bytes from the lookahead ring
+  always_comb begin
+    own_words = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int w = 0; w < RING_WORDS; w++) begin
+        if (r_select[k][w]) begin
+          own_words[64*k +: 64] = own_words[64*k +: 64] | ring[64*w +: 64];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    c_index <= r_index;
+    c_gen <= r_gen;
+    c_cand <= r_cand;
+    c_shift <= r_shift;
+    c_base <= r_base;
+    c_pos <= r_pos;
+    c_word <= r_word;
+    c_words <= own_words;
+    c_offset <= r_offset;
+  end
+
+  // stage C: byte compare
+  assign window = read_data >> {c_shift, 3'b000};
+  assign c_own = 128'(c_words >> {c_offset, 3'b000});
+  assign cap = 12'd4091 - c_pos;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      equal[j] = window[8*j +: 8] == c_own[8*j +: 8];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_index <= c_index;
+    d_gen <= c_gen;
+    d_cand <= c_cand;
+    d_span <= 5'(W) - 5'(c_shift) - c_base;
+    d_base <= c_base;
+    d_cap <= (cap > 12'(W)) ? 5'(W + 1) : cap[4:0];
+    d_word <= c_word;
+    d_equal <= equal;
+  end
+
+  // stage D: match length of this window
+  assign run = leading_ones(d_equal);
+  assign count = run < d_span ? run : d_span;
+  assign total = 6'(d_base) + 6'(count);
+  assign capped = (total < 6'(d_cap)) ? total[4:0] : d_cap;
+  assign more = count == d_span && total < 6'(W) && total < 6'(d_cap);
+  assign queue_push = d_valid && more;
+
+  always_ff @(posedge clk) begin
+    result_index <= d_index;
+    result_gen <= d_gen;
+    result_len <= capped;
+    result_cand <= d_cand;
+  end
+
+endmodule

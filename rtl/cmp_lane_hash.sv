@@ -1,0 +1,212 @@
+module cmp_lane_hash #(
+  parameter int RING_WORDS = 16
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         start,
+  input  logic         active,
+
+  output logic         fetch_req,
+  output logic [8:0]   fetch_word,
+  input  logic         fetch_gnt,
+  input  logic [63:0]  narrow_data,
+
+  input  logic         floor_valid,
+  input  logic [11:0]  floor_pos,
+  input  logic [31:0]  free_slots,
+  input  logic         pending_full,
+  input  logic         write_credit_ok,
+  input  logic         h2_valid,
+  input  logic [11:0]  h2_pos,
+  input  logic         h3_valid,
+  input  logic [11:0]  h3_pos,
+  input  logic         h4_valid,
+  input  logic [11:0]  h4_pos,
+  input  logic         h5_valid,
+  input  logic [11:0]  h5_pos,
+
+  output logic [64*RING_WORDS-1:0] ring,
+
+  output logic         h1_valid,
+  output logic [11:0]  h1_pos,
+  output logic [9:0]   h1_index0,
+  output logic [9:0]   h1_index1,
+  output logic [3:0]   h1_check0,
+  output logic [3:0]   h1_check1,
+  output logic         h1_insert0,
+  output logic         h1_insert1,
+  output logic         h1_walk0,
+  output logic         h1_walk1,
+  output logic [4:0]   h1_slot0,
+  output logic [4:0]   h1_slot1,
+
+  output logic         pairs_done
+);
+
+  function automatic logic [13:0] hash14(input logic [7:0] b0, input logic [7:0] b1, input logic [7:0] b2, input logic [7:0] b3);
+    logic [13:0] x1;
+    logic [13:0] x2;
+    logic [13:0] x3;
+    x1 = {3'b0, b1, 3'b0};
+    x2 = {b2, 6'b0};
+    x3 = {b3[4:0], 6'b0, b3[7:5]};
+    return {6'b0, b0} ^ x1 ^ x2 ^ x3;
+  endfunction
+
+  logic [12:0]  hash_pos;
+  logic [9:0]   fetch_next;
+  logic [9:0]   ring_have;
+  logic         fetch1_valid;
+  logic [8:0]   fetch1_word;
+  logic         fetch2_valid;
+  logic [8:0]   fetch2_word;
+  localparam int SLOT_BITS = $clog2(RING_WORDS);
+
+  logic [63:0]  ring_word [RING_WORDS];
+  logic [4:0]   reserve_ptr;
+
+  logic [12:0]  floor_all;
+  logic [9:0]   floor_word;
+  logic [SLOT_BITS-1:0] hash_slot;
+  logic [127:0] hash_words;
+  logic [39:0]  window;
+  logic [13:0]  hash0;
+  logic [13:0]  hash1;
+  logic         in_range;
+  logic         walk_range;
+  logic         drop;
+  logic [1:0]   need;
+  logic [9:0]   need_word;
+  logic         ring_ok;
+  logic         table_ok;
+  logic         credit_ok;
+  logic         word_in_flight;
+  logic         advance;
+
+  for (genvar s = 0; s < RING_WORDS; s++) begin : g_ring
+    assign ring[64*s +: 64] = ring_word[s];
+  end
+
+  // oldest position whose bytes may still be compared
+  always_comb begin
+    if (floor_valid) begin
+      floor_all = {1'b0, floor_pos};
+    end else if (h5_valid) begin
+      floor_all = {1'b0, h5_pos};
+    end else if (h4_valid) begin
+      floor_all = {1'b0, h4_pos};
+    end else if (h3_valid) begin
+      floor_all = {1'b0, h3_pos};
+    end else if (h2_valid) begin
+      floor_all = {1'b0, h2_pos};
+    end else if (h1_valid) begin
+      floor_all = {1'b0, h1_pos};
+    end else begin
+      floor_all = hash_pos;
+    end
+  end
+
+  assign floor_word = floor_all[12:3];
+
+  // lookahead fetch, requested one cycle ahead so that the compare pick can keep clear of its bank
+  logic        fetch_want;
+  logic        fetch_want_next;
+  logic [9:0]  fetch_after;
+
+  assign fetch_after = fetch_next + 10'd1;
+  assign fetch_want = !fetch_next[9] && fetch_next < floor_word + 10'(RING_WORDS);
+  assign fetch_want_next = !fetch_after[9] && fetch_after < floor_word + 10'(RING_WORDS);
+  assign fetch_word = fetch_next[8:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || !active) begin
+      fetch_req <= 1'b0;
+    end else begin
+      fetch_req <= fetch_gnt ? fetch_want_next : fetch_want;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      fetch_next <= '0;
+      ring_have <= '0;
+      fetch1_valid <= 1'b0;
+      fetch2_valid <= 1'b0;
+    end else begin
+      if (fetch_gnt) begin
+        fetch_next <= fetch_next + 10'd1;
+      end
+      fetch1_valid <= fetch_gnt;
+      fetch2_valid <= fetch1_valid;
+      if (fetch2_valid) begin
+        ring_have <= {1'b0, fetch2_word} + 10'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch1_word <= fetch_word;
+    fetch2_word <= fetch1_word;
+    if (fetch2_valid) begin
+      ring_word[fetch2_word[SLOT_BITS-1:0]] <= narrow_data;
+    end
+  end
+
+  // hash of the pair at hash_pos
+  assign hash_slot = hash_pos[3 +: SLOT_BITS];
+  assign hash_words = {ring_word[hash_slot + 1'b1], ring_word[hash_slot]};
+  assign window = 40'(hash_words >> {hash_pos[2:1], 4'b0000});
+  assign hash0 = hash14(window[7:0], window[15:8], window[23:16], window[31:24]);
+  assign hash1 = hash14(window[15:8], window[23:16], window[31:24], window[39:32]);
+
+  assign in_range = hash_pos < 13'd4092;
+  assign walk_range = hash_pos < 13'd4084;
+  assign drop = in_range && hash0[0] == hash1[0];
+  assign need = {1'b0, walk_range} + {1'b0, walk_range && !drop};
+
+  // bytes up to p + 16 must be in the ring before the pair may enter the walk table
+  assign need_word = (hash_pos[12:3] + 10'd2 > 10'd511) ? 10'd511 : hash_pos[12:3] + 10'd2;
+  assign ring_ok = ring_have > need_word;
+  // the advance asks for two free slots whatever the pair rule decides, to keep the hash off its path;
+  // the pair then reserves only the slots it needs
+  assign table_ok = !walk_range || (free_slots[reserve_ptr] && free_slots[reserve_ptr + 5'd1]);
+  // a word finishing four cycles from now may only find the pending register taken by the word before it
+  assign word_in_flight = (h1_valid && h1_pos[2:1] == 2'd3) || (h2_valid && h2_pos[2:1] == 2'd3) || (h3_valid && h3_pos[2:1] == 2'd3) || (h4_valid && h4_pos[2:1] == 2'd3);
+  assign credit_ok = hash_pos[2:1] != 2'd3 || (!pending_full && (!word_in_flight || write_credit_ok));
+  assign advance = active && !hash_pos[12] && ring_ok && table_ok && credit_ok;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hash_pos <= 13'd4096;
+      reserve_ptr <= '0;
+      h1_valid <= 1'b0;
+    end else begin
+      if (start) begin
+        hash_pos <= '0;
+      end else if (advance) begin
+        hash_pos <= hash_pos + 13'd2;
+      end
+      if (advance) begin
+        reserve_ptr <= reserve_ptr + 5'(need);
+      end
+      h1_valid <= advance;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    h1_pos <= hash_pos[11:0];
+    h1_index0 <= hash0[9:0];
+    h1_index1 <= hash1[9:0];
+    h1_check0 <= hash0[13:10];
+    h1_check1 <= hash1[13:10];
+    h1_insert0 <= in_range;
+    h1_insert1 <= in_range && !drop;
+    h1_walk0 <= walk_range;
+    h1_walk1 <= walk_range && !drop;
+    h1_slot0 <= reserve_ptr;
+    h1_slot1 <= reserve_ptr + 5'(walk_range);
+  end
+
+  assign pairs_done = active && hash_pos[12] && !h1_valid && !h2_valid && !h3_valid && !h4_valid;
+
+endmodule

@@ -1,0 +1,548 @@
+module cmp_lane_walk (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [2:0]  depth_m1,
+
+  input  logic        h4_valid,
+  input  logic [11:0] h4_pos,
+  input  logic [15:0] h4_entry0,
+  input  logic [15:0] h4_entry1,
+  input  logic        h4_walk0,
+  input  logic        h4_walk1,
+  input  logic [4:0]  h4_slot0,
+  input  logic [4:0]  h4_slot1,
+  input  logic [3:0]  h4_check0,
+  input  logic [3:0]  h4_check1,
+  input  logic        h4_found0,
+  input  logic        h4_found1,
+  input  logic        h4_compare0,
+  input  logic        h4_compare1,
+
+  output logic [31:0] free_slots,
+  output logic        any_used,
+  output logic        any_live,
+  output logic        floor_valid,
+  output logic [11:0] floor_pos,
+
+  input  logic [7:0]  reserved,
+  input  logic [1:0]  cont_valid,
+  input  logic [1:0]  cont_hold,
+  input  logic [2:0]  cont_bank [2],
+  output logic [1:0]  issue_new,
+  output logic [1:0]  issue_cont,
+  output logic [4:0]  issue_index [2],
+  output logic [2:0]  issue_bank [2],
+  output logic [1:0]  issue_gen,
+  output logic [11:0] issue_cand [2],
+
+  input  logic [4:0]  lookup_index [2],
+  output logic [11:0] lookup_pos [2],
+
+  input  logic [1:0]  result_valid,
+  input  logic [1:0]  result_gen,
+  input  logic [4:0]  result_index [2],
+  input  logic [4:0]  result_len [2],
+  input  logic [11:0] result_cand [2],
+
+  output logic [1:0]  q1_valid,
+  output logic [11:0] q1_ptr [2],
+  output logic [4:0]  q1_tag [2],
+  input  logic [1:0]  q1_refused,
+
+  input  logic [1:0]  reply_valid,
+  input  logic [15:0] reply_entry [2],
+  input  logic [4:0]  reply_tag [2],
+
+  output logic        head_live,
+  output logic [11:0] head_pos,
+  output logic        head_done,
+  output logic [4:0]  head_len,
+  output logic [11:0] head_cand,
+  input  logic        head_retire,
+  input  logic [12:0] kill_below,
+  input  logic        keep_early
+);
+
+  localparam int W = 16;
+
+  function automatic logic [4:0] lowest32(input logic [31:0] v);
+    logic [4:0] r;
+    r = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (v[i]) begin
+        r = 5'(i);
+      end
+    end
+    return r;
+  endfunction
+
+  function automatic logic [3:0] first8(input logic [7:0] v, input logic [2:0] from);
+    logic [15:0] twice;
+    logic [3:0]  r;
+    twice = {v, v} >> from;
+    r = 4'b1000;
+    for (int i = 7; i >= 0; i--) begin
+      if (twice[i]) begin
+        r = {1'b0, 3'(i) + from};
+      end
+    end
+    return r;
+  endfunction
+
+  function automatic logic better(input logic [4:0] len_a, input logic [11:0] cand_a, input logic [4:0] len_b, input logic [11:0] cand_b);
+    return len_a > len_b || (len_a == len_b && cand_a > cand_b);
+  endfunction
+
+  logic [31:0] used;
+  logic [31:0] live;
+  logic [31:0] alloc0;
+  logic [31:0] alloc1;
+  logic [31:0] cmp_pend;
+  logic [31:0] want_read;
+  logic [31:0] read_busy;
+  logic [31:0] ended;
+  logic [31:0] gen;
+  logic [11:0] pos [32];
+  logic [3:0]  check [32];
+  logic [11:0] cand [32];
+  logic [2:0]  remaining [32];
+  logic [1:0]  inflight [32];
+  logic [4:0]  best_len [32];
+  logic [11:0] best_cand [32];
+
+  logic [4:0]  sel_ptr;
+  logic [4:0]  early_index;
+  logic [4:0]  keep_index;
+  logic [4:0]  sel_next;
+  logic [31:0] older;
+  logic [31:0] older_next;
+  logic [2:0]  rotate;
+  logic [31:0] done;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      done[i] = !cmp_pend[i] && inflight[i] == 2'd0 && (ended[i] || (!want_read[i] && !read_busy[i]));
+    end
+  end
+
+  // oldest live entry and the age order that starts at it, both one cycle late;
+  // with the table empty the allocation pointer may have passed the old head, so the order restarts at the new entry
+  logic [31:0] older_fresh0;
+  logic [31:0] older_fresh1;
+
+  always_comb begin
+    sel_next = |(live & older) ? lowest32(live & older) : lowest32(live);
+    for (int i = 0; i < 32; i++) begin
+      older_next[i] = 5'(i) >= sel_next;
+      older_fresh0[i] = 5'(i) >= h4_slot0;
+      older_fresh1[i] = 5'(i) >= h4_slot1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sel_ptr <= '0;
+      older <= '1;
+      rotate <= '0;
+      floor_valid <= 1'b0;
+      head_live <= 1'b0;
+    end else begin
+      floor_valid <= |live;
+      if (|live) begin
+        sel_ptr <= sel_next;
+        older <= older_next;
+      end else if (|alloc0) begin
+        sel_ptr <= h4_slot0;
+        older <= older_fresh0;
+      end else if (|alloc1) begin
+        sel_ptr <= h4_slot1;
+        older <= older_fresh1;
+      end
+      rotate <= rotate + 3'd1;
+      head_live <= live[sel_next];
+    end
+  end
+
+  // a done entry keeps its length, so a snapshot one cycle old decides a match correctly
+  always_ff @(posedge clk) begin
+    early_index <= sel_ptr;
+    keep_index <= early_index;
+    head_pos <= pos[sel_next];
+    head_done <= done[sel_next];
+    head_len <= best_len[sel_next];
+    head_cand <= best_cand[sel_next];
+  end
+
+  // the snapshot also bounds every live entry for the lookahead ring
+  assign floor_pos = head_pos;
+
+  // compare issue: the oldest ready entry of each bank, picked a cycle before it issues
+  logic [31:0] ready;
+  logic [31:0] bank_ready [8];
+  logic [7:0]  bank_have;
+  logic [4:0]  bank_index [8];
+  logic [7:0]  bank_have_q;
+  logic [4:0]  bank_index_q [8];
+  logic [7:0]  bank_gen_q;
+  logic [11:0] bank_cand_q [8];
+  logic [7:0]  bank_ok;
+  logic [1:0]  last_new;
+  logic [4:0]  last_index [2];
+  logic [1:0]  cont_go;
+  logic [7:0]  busy_banks;
+  logic [7:0]  pair_ok;
+  logic [3:0]  pick0;
+  logic [3:0]  pick1;
+  logic [7:0]  near0;
+
+  assign ready = live & cmp_pend;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int i = 0; i < 32; i++) begin
+        bank_ready[b][i] = ready[i] && cand[i][5:3] == 3'(b);
+      end
+      bank_have[b] = |bank_ready[b];
+      bank_index[b] = |(bank_ready[b] & older) ? lowest32(bank_ready[b] & older) : lowest32(bank_ready[b]);
+    end
+  end
+
+  // an entry written this cycle becomes the candidate of its bank at once when the bank has none
+  logic [7:0]  fresh_have;
+  logic [4:0]  fresh_index [8];
+  logic [7:0]  fresh_gen;
+  logic [11:0] fresh_cand [8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      fresh_have[b] = 1'b0;
+      fresh_index[b] = h4_slot1;
+      fresh_gen[b] = !gen[h4_slot1];
+      fresh_cand[b] = h4_entry1[11:0];
+      if (h4_valid && h4_walk1 && h4_found1 && h4_compare1 && h4_entry1[5:3] == 3'(b)) begin
+        fresh_have[b] = 1'b1;
+      end
+      if (h4_valid && h4_walk0 && h4_found0 && h4_compare0 && h4_entry0[5:3] == 3'(b)) begin
+        fresh_have[b] = 1'b1;
+        fresh_index[b] = h4_slot0;
+        fresh_gen[b] = !gen[h4_slot0];
+        fresh_cand[b] = h4_entry0[11:0];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_have_q <= '0;
+      last_new <= '0;
+    end else begin
+      bank_have_q <= bank_have | fresh_have;
+      last_new <= issue_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    last_index <= issue_index;
+    for (int b = 0; b < 8; b++) begin
+      bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
+      bank_gen_q[b] <= bank_have[b] ? gen[bank_index[b]] : fresh_gen[b];
+      bank_cand_q[b] <= bank_have[b] ? cand[bank_index[b]] : fresh_cand[b];
+    end
+  end
+
+  // a candidate picked last cycle or no longer waiting is dropped
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_ok[b] = bank_have_q[b] && live[bank_index_q[b]] && cmp_pend[bank_index_q[b]];
+      for (int u = 0; u < 2; u++) begin
+        if (last_new[u] && last_index[u] == bank_index_q[b]) begin
+          bank_ok[b] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // waiting continuations go first, each reads one word
+  always_comb begin
+    cont_go[0] = cont_valid[0] && !reserved[cont_bank[0]];
+    cont_go[1] = cont_valid[1] && !reserved[cont_bank[1]] && !(cont_go[0] && cont_bank[0] == cont_bank[1]);
+    busy_banks = reserved;
+    if (cont_go[0]) begin
+      busy_banks[cont_bank[0]] = 1'b1;
+    end
+    if (cont_go[1]) begin
+      busy_banks[cont_bank[1]] = 1'b1;
+    end
+    for (int b = 0; b < 8; b++) begin
+      pair_ok[b] = bank_ok[b] && !busy_banks[b] && !busy_banks[(b + 1) % 8];
+    end
+  end
+
+  // a new compare reads banks b and b + 1, so the second unit keeps clear of b - 1 to b + 1
+  always_comb begin
+    pick0 = cont_hold[0] ? 4'b1000 : first8(pair_ok, rotate);
+    near0 = '0;
+    if (!pick0[3]) begin
+      near0[pick0[2:0]] = 1'b1;
+      near0[pick0[2:0] + 3'd1] = 1'b1;
+      near0[pick0[2:0] - 3'd1] = 1'b1;
+    end
+    pick1 = cont_hold[1] ? 4'b1000 : first8(pair_ok & ~near0, rotate + 3'd4);
+  end
+
+  assign issue_cont = cont_go;
+  assign issue_new = {!pick1[3], !pick0[3]};
+  assign issue_index[0] = bank_index_q[pick0[2:0]];
+  assign issue_index[1] = bank_index_q[pick1[2:0]];
+  assign issue_bank[0] = pick0[2:0];
+  assign issue_bank[1] = pick1[2:0];
+  assign issue_gen[0] = bank_gen_q[pick0[2:0]];
+  assign issue_gen[1] = bank_gen_q[pick1[2:0]];
+  assign issue_cand[0] = bank_cand_q[pick0[2:0]];
+  assign issue_cand[1] = bank_cand_q[pick1[2:0]];
+
+  // stage A lookups
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      lookup_pos[u] = pos[lookup_index[u]];
+    end
+  end
+
+  // chain read issue: port 0 takes the oldest waiting even entry and port 1 the oldest odd one;
+  // an entry in the second stage is not picked again, and a read waits until the candidate's compare is picked,
+  // because the reply overwrites the candidate
+  logic [31:0] in_q1;
+  logic [1:0]  refused_q;
+  logic [4:0]  refused_tag [2];
+  logic [31:0] eligible;
+  logic [31:0] port_mask [2];
+  logic [31:0] elig_old [2];
+  logic [31:0] elig_new [2];
+  logic [4:0]  read_pick_index [2];
+  logic [1:0]  read_go;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      in_q1[i] = (q1_valid[0] && q1_tag[0] == 5'(i)) || (q1_valid[1] && q1_tag[1] == 5'(i));
+      eligible[i] = live[i] && want_read[i] && !read_busy[i] && !ended[i] && !in_q1[i] && !cmp_pend[i] && inflight[i] != 2'd3;
+      port_mask[0][i] = i % 2 == 0;
+      port_mask[1][i] = i % 2 == 1;
+    end
+    for (int k = 0; k < 2; k++) begin
+      elig_old[k] = eligible & port_mask[k] & older;
+      elig_new[k] = eligible & port_mask[k] & ~older;
+      read_pick_index[k] = |elig_old[k] ? lowest32(elig_old[k]) : lowest32(elig_new[k]);
+      read_go[k] = |(eligible & port_mask[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      q1_valid <= '0;
+    end else begin
+      q1_valid <= read_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    q1_tag[0] <= read_pick_index[0];
+    q1_tag[1] <= read_pick_index[1];
+    refused_tag <= q1_tag;
+  end
+
+  // a read refused for want of a credit is taken back in the next cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refused_q <= '0;
+    end else begin
+      refused_q <= q1_refused;
+    end
+  end
+
+  assign q1_ptr[0] = cand[q1_tag[0]];
+  assign q1_ptr[1] = cand[q1_tag[1]];
+
+  // entry updates
+  // a position without a candidate to compare or follow is a literal and takes no entry, so its reserved slot stays free;
+  // literal and covered entries leave out of order, only a match needs the oldest position;
+  // a slot is freed only when no pick made in this cycle or the last one can still land on it
+  logic [31:0] compare_pick;
+  logic [31:0] read_sent;
+  logic [31:0] read_undo;
+  logic [31:0] reply_hit;
+  logic [15:0] reply_in [32];
+  logic [31:0] step_ok;
+  logic [31:0] full_match;
+  logic [1:0]  finished [32];
+  logic [31:0] take_best [2];
+  logic [31:0] retire_hit;
+  logic [31:0] settling;
+  logic [31:0] release_slot;
+  logic [31:0] quiet_kill;
+  logic [31:0] free_soon;
+  logic        same_entry;
+  logic        take1;
+  logic [31:0] beats [2];
+
+  // a result for an earlier occupant of the slot carries the other generation and is dropped
+  logic [1:0]  result_live;
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      result_live[u] = result_valid[u] && result_gen[u] == gen[result_index[u]];
+    end
+  end
+
+  // both units finishing one entry: the three-way choice is made from parallel compares
+  always_comb begin
+    same_entry = &result_live && result_index[0] == result_index[1];
+    take1 = better(result_len[1], result_cand[1], result_len[0], result_cand[0]);
+  end
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      alloc0[i] = h4_valid && h4_walk0 && h4_slot0 == 5'(i) && h4_found0 && (h4_compare0 || depth_m1 != 3'd0);
+      alloc1[i] = h4_valid && h4_walk1 && h4_slot1 == 5'(i) && h4_found1 && (h4_compare1 || depth_m1 != 3'd0);
+      compare_pick[i] = (last_new[0] && last_index[0] == 5'(i)) || (last_new[1] && last_index[1] == 5'(i));
+      read_sent[i] = in_q1[i];
+      read_undo[i] = (refused_q[0] && refused_tag[0] == 5'(i)) || (refused_q[1] && refused_tag[1] == 5'(i));
+      reply_hit[i] = 1'b0;
+      reply_in[i] = '0;
+      for (int s = 0; s < 2; s++) begin
+        if (reply_valid[s] && reply_tag[s] == 5'(i)) begin
+          reply_hit[i] = 1'b1;
+          reply_in[i] = reply_in[i] | reply_entry[s];
+        end
+      end
+      step_ok[i] = reply_in[i][11:0] < cand[i];
+      full_match[i] = 1'b0;
+      finished[i] = '0;
+      for (int u = 0; u < 2; u++) begin
+        if (result_live[u] && result_index[u] == 5'(i)) begin
+          finished[i] = finished[i] + 2'd1;
+          if (result_len[u] == 5'(W)) begin
+            full_match[i] = 1'b1;
+          end
+        end
+      end
+      beats[0][i] = better(result_len[0], result_cand[0], best_len[i], best_cand[i]);
+      beats[1][i] = better(result_len[1], result_cand[1], best_len[i], best_cand[i]);
+      take_best[1][i] = result_live[1] && result_index[1] == 5'(i) && beats[1][i] && (!same_entry || take1 || !beats[0][i]);
+      take_best[0][i] = result_live[0] && result_index[0] == 5'(i) && beats[0][i] && !take_best[1][i];
+      retire_hit[i] = (13'(pos[i]) < kill_below && !(keep_early && keep_index == 5'(i))) || (done[i] && best_len[i] < 5'd4) || (head_retire && sel_ptr == 5'(i));
+      settling[i] = compare_pick[i] || in_q1[i];
+      release_slot[i] = used[i] && !live[i] && !read_busy[i] && !settling[i];
+      quiet_kill[i] = live[i] && retire_hit[i] && !read_busy[i] && !cmp_pend[i] && !settling[i] && !eligible[i];
+      free_soon[i] = !used[i] || (!read_busy[i] && !settling[i] && (!live[i] || (done[i] && best_len[i] < 5'd4)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      live <= '0;
+      cmp_pend <= '0;
+      want_read <= '0;
+      read_busy <= '0;
+      ended <= '0;
+      gen <= '0;
+      for (int i = 0; i < 32; i++) begin
+        inflight[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 32; i++) begin
+        if (alloc0[i] || alloc1[i]) begin
+          used[i] <= 1'b1;
+          live[i] <= 1'b1;
+          cmp_pend[i] <= alloc0[i] ? h4_found0 && h4_compare0 : h4_found1 && h4_compare1;
+          want_read[i] <= (alloc0[i] ? h4_found0 : h4_found1) && depth_m1 != 3'd0;
+          read_busy[i] <= 1'b0;
+          ended[i] <= alloc0[i] ? !h4_found0 : !h4_found1;
+          gen[i] <= !gen[i];
+          inflight[i] <= '0;
+        end else begin
+          if (compare_pick[i]) begin
+            cmp_pend[i] <= 1'b0;
+          end
+          if (read_sent[i]) begin
+            want_read[i] <= 1'b0;
+            read_busy[i] <= 1'b1;
+          end
+          if (read_undo[i]) begin
+            want_read[i] <= 1'b1;
+            read_busy[i] <= 1'b0;
+          end
+          if (reply_hit[i]) begin
+            read_busy[i] <= 1'b0;
+            if (live[i] && !ended[i]) begin
+              if (step_ok[i]) begin
+                cmp_pend[i] <= reply_in[i][15:12] == check[i];
+                want_read[i] <= remaining[i] != 3'd1;
+              end else begin
+                ended[i] <= 1'b1;
+              end
+            end
+          end
+          if (full_match[i]) begin
+            ended[i] <= 1'b1;
+            cmp_pend[i] <= 1'b0;
+            want_read[i] <= 1'b0;
+          end
+          inflight[i] <= inflight[i] + 2'(compare_pick[i]) - finished[i];
+          if (retire_hit[i]) begin
+            live[i] <= 1'b0;
+          end
+          if (release_slot[i] || quiet_kill[i]) begin
+            used[i] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 32; i++) begin
+      if (alloc0[i]) begin
+        pos[i] <= h4_pos;
+        check[i] <= h4_check0;
+        cand[i] <= h4_entry0[11:0];
+      end else if (alloc1[i]) begin
+        pos[i] <= h4_pos + 12'd1;
+        check[i] <= h4_check1;
+        cand[i] <= h4_entry1[11:0];
+      end else if (reply_hit[i] && live[i] && !ended[i] && step_ok[i]) begin
+        cand[i] <= reply_in[i][11:0];
+      end
+      if (alloc0[i] || alloc1[i]) begin
+        remaining[i] <= depth_m1;
+        best_len[i] <= '0;
+        best_cand[i] <= '0;
+      end else begin
+        if (reply_hit[i] && live[i] && !ended[i] && step_ok[i]) begin
+          remaining[i] <= remaining[i] - 3'd1;
+        end
+        if (take_best[0][i]) begin
+          best_len[i] <= result_len[0];
+          best_cand[i] <= result_cand[0];
+        end
+        if (take_best[1][i]) begin
+          best_len[i] <= result_len[1];
+          best_cand[i] <= result_cand[1];
+        end
+      end
+    end
+  end
+
+  // a slot reserved now is written four cycles later, so slots that are certain to drain count as free;
+  // compares still in flight do not hold a slot because their results are checked against the generation
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_slots <= '1;
+    end else begin
+      free_slots <= free_soon;
+    end
+  end
+  assign any_used = |used;
+  assign any_live = |live;
+
+endmodule

@@ -1,0 +1,720 @@
+module cmp_tb;
+
+  localparam int MAX_IN = 32768;
+  localparam int MAX_OUT = 32768;
+  localparam int MAX_GROUPS = 2048;
+  localparam int BLOCK_BYTES = 4096;
+  localparam int RESET_TO_READY = 72;
+
+  // clocks and reset
+  real period_ns = 0.938;
+  logic core_clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b1;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.938;
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always #5.0 scan_clk = ~scan_clk;
+
+  // dut
+  logic [127:0] s_axis_tdata = '0;
+  logic [16:0] s_axis_tuser = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  wire [127:0] m_axis_tdata;
+  wire [15:0] m_axis_tkeep;
+  wire [17:0] m_axis_tuser;
+  wire m_axis_tlast;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b0;
+  wire [47:0] scan_out;
+
+  cmp_top dut (
+    .core_clk(core_clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(48'd0),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tkeep(m_axis_tkeep),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready)
+  );
+
+  // run settings
+  string test_name = "workload";
+  string case_name;
+  string pre_case_name;
+  string case_folder = "tests/cases";
+  string source_mode;
+  string sink_mode;
+  bit measure_throughput = 1'b0;
+  bit mid_reset = 1'b0;
+  int unsigned seed = 1;
+  longint max_cycles = 0;
+  bit max_cycles_given = 1'b0;
+  longint idle_limit = 30000;
+
+  // case data
+  logic [147:0] in_mem [0:MAX_IN-1];
+  logic [163:0] exp_mem [0:MAX_OUT-1];
+  logic [163:0] got_mem [0:MAX_OUT-1];
+  logic [31:0] len_mem [0:1];
+  int in_count;
+  int out_count;
+
+  // expected groups, one for each packet that produces output
+  int group_count;
+  int group_first [0:MAX_GROUPS-1];
+  int group_length [0:MAX_GROUPS-1];
+  int group_input [0:MAX_GROUPS-1];
+  int group_seen [0:MAX_GROUPS-1];
+  int group_next [0:MAX_GROUPS-1];
+  logic [15:0] group_tag [0:MAX_GROUPS-1];
+  int tag_head [0:65535];
+  int tag_tail [0:65535];
+  int groups_done;
+  int groups_open;
+  int groups_open_max;
+  int out_of_order;
+  int last_group_done;
+  int blocks_raw;
+  int blocks_lz4;
+  int blocks_error;
+  int data_packets;
+  longint lz4_bytes;
+
+  // run state
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint reset_rise_cycle = -1;
+  longint first_in_cycle = -1;
+  longint last_out_cycle = -1;
+  longint first_ready_cycle = -1;
+  int error_count = 0;
+  int error_limit = 10;
+  int source_index = 0;
+  int in_accepted = 0;
+  int out_accepted = 0;
+  int pre_out_accepted = 0;
+  bit comparing = 1'b0;
+  bit finished = 1'b0;
+  bit reset_request = 1'b0;
+  int reset_after_beats = 1;
+  int reset_after_input = 0;
+  bit reset_rise_pending = 1'b0;
+  int drain = 0;
+  int unsigned rng_state = 32'h1234_5678;
+  int gap_left = 0;
+  int burst_left = 0;
+  int stall_left = 5000;
+  bit burst_ready = 1'b0;
+  logic hold_valid = 1'b0;
+  logic [127:0] hold_data;
+  logic [15:0] hold_keep;
+  logic [17:0] hold_user;
+  logic hold_last;
+  logic reset_seen_high = 1'b0;
+
+  byte unsigned lz4_buffer [0:16383];
+  byte unsigned block_buffer [0:BLOCK_BYTES-1];
+
+  function automatic int unsigned random_next();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  task automatic fail(input string message);
+    error_count++;
+    if (error_count <= error_limit)
+      $display("ERROR cycle %0d: %s", cycle, message);
+    if (error_count == error_limit)
+      finish_run();
+  endtask
+
+  // case loading
+  function automatic bit file_exists(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string base;
+    base = {case_folder, "/", name};
+    in_count = 0;
+    out_count = 0;
+    group_count = 0;
+    if (!file_exists({base, ".len.hex"}) || !file_exists({base, ".in.hex"}) || !file_exists({base, ".out.hex"})) begin
+      fail($sformatf("case files %s.{in,out,len}.hex not found", base));
+      return;
+    end
+    $readmemh({base, ".len.hex"}, len_mem);
+    in_count = int'(len_mem[0]);
+    out_count = int'(len_mem[1]);
+    if (in_count <= 0 || in_count > MAX_IN || out_count < 0 || out_count > MAX_OUT) begin
+      fail($sformatf("case %s: %0d input and %0d output beats exceed the bench's arrays", name, in_count, out_count));
+      in_count = 0;
+      out_count = 0;
+      return;
+    end
+    $readmemh({base, ".in.hex"}, in_mem, 0, in_count - 1);
+    if (out_count > 0)
+      $readmemh({base, ".out.hex"}, exp_mem, 0, out_count - 1);
+    build_groups(name);
+  endtask
+
+  // Packets are split by tlast exactly as the dut must split them, so a
+  // case file that disagrees with the packet rules is reported before the run.
+  task automatic build_groups(input string name);
+    int index;
+    int expected;
+    int start;
+    int length;
+    logic [16:0] user;
+    for (int t = 0; t < 65536; t++) begin
+      tag_head[t] = -1;
+      tag_tail[t] = -1;
+    end
+    group_count = 0;
+    groups_done = 0;
+    groups_open = 0;
+    groups_open_max = 0;
+    out_of_order = 0;
+    last_group_done = -1;
+    blocks_raw = 0;
+    blocks_lz4 = 0;
+    blocks_error = 0;
+    data_packets = 0;
+    lz4_bytes = 0;
+    index = 0;
+    expected = 0;
+
+    while (index < in_count) begin
+      start = index;
+      while (index < in_count - 1 && !in_mem[index][145])
+        index++;
+      length = index - start + 1;
+      user = in_mem[start][144:128];
+      index++;
+
+      if (!in_mem[index - 1][145])
+        break;
+      if (user[16] && length == 1)
+        continue;
+      if (group_count == MAX_GROUPS) begin
+        fail($sformatf("case %s: more than %0d output groups", name, MAX_GROUPS));
+        return;
+      end
+
+      group_first[group_count] = expected;
+      group_input[group_count] = start;
+      group_tag[group_count] = user[15:0];
+      group_seen[group_count] = 0;
+      group_next[group_count] = -1;
+      while (expected < out_count && !exp_mem[expected][144])
+        expected++;
+      if (expected >= out_count) begin
+        fail($sformatf("case %s: expected beats end inside the group of the packet at input beat %0d", name, start));
+        return;
+      end
+      expected++;
+      group_length[group_count] = expected - group_first[group_count];
+
+      for (int b = group_first[group_count]; b < expected; b++)
+        if (exp_mem[b][160:145] != user[15:0]) begin
+          fail($sformatf("case %s: expected beat %0d has tag 0x%04h, its packet at input beat %0d has 0x%04h", name, b, exp_mem[b][160:145], start, user[15:0]));
+          return;
+        end
+
+      if (!user[16] && length == 256) begin
+        data_packets++;
+        if (exp_mem[group_first[group_count]][162]) begin
+          fail($sformatf("case %s: a well-formed data packet at input beat %0d expects an error beat", name, start));
+          return;
+        end
+        if (exp_mem[group_first[group_count]][161])
+          blocks_raw++;
+        else
+          blocks_lz4++;
+      end
+      else begin
+        if (group_length[group_count] != 1 || !exp_mem[group_first[group_count]][162]) begin
+          fail($sformatf("case %s: the malformed packet at input beat %0d does not expect exactly one error beat", name, start));
+          return;
+        end
+        blocks_error++;
+      end
+
+      if (tag_tail[user[15:0]] >= 0)
+        group_next[tag_tail[user[15:0]]] = group_count;
+      else
+        tag_head[user[15:0]] = group_count;
+      tag_tail[user[15:0]] = group_count;
+      group_count++;
+    end
+
+    if (mid_reset && !comparing)
+      return;
+    if (expected != out_count)
+      fail($sformatf("case %s: %0d expected beats are left over after the last packet", name, out_count - expected));
+  endtask
+
+  // block checks on the received beats
+  function automatic string check_raw(input int group);
+    int first;
+    first = group_first[group];
+    if (group_length[group] != 256)
+      return $sformatf("raw block has %0d beats", group_length[group]);
+    for (int b = 0; b < 256; b++)
+      if (got_mem[first + b][127:0] != in_mem[group_input[group] + b][127:0] || got_mem[first + b][143:128] != 16'hFFFF)
+        return $sformatf("raw beat %0d differs from input beat %0d", b, group_input[group] + b);
+    return "";
+  endfunction
+
+  function automatic string check_lz4(input int group);
+    int first;
+    int length;
+    int size;
+    int position;
+    int output_position;
+    int literal_count;
+    int match_length;
+    int offset;
+    int token;
+    int value;
+    logic [15:0] keep;
+
+    first = group_first[group];
+    length = group_length[group];
+    size = 0;
+    for (int b = 0; b < length; b++) begin
+      keep = got_mem[first + b][143:128];
+      for (int k = 0; k < 16; k++) begin
+        if (keep[k]) begin
+          if (size != 16 * b + k)
+            return $sformatf("tkeep 0x%04h of beat %0d is not contiguous from byte 0", keep, b);
+          if (size >= $size(lz4_buffer))
+            return "block is longer than any LZ4 encoding of 4096 bytes";
+          lz4_buffer[size] = got_mem[first + b][8 * k +: 8];
+          size++;
+        end
+      end
+      if (b < length - 1 && keep != 16'hFFFF)
+        return $sformatf("beat %0d is not the last and has tkeep 0x%04h", b, keep);
+    end
+    lz4_bytes += size;
+
+    position = 0;
+    output_position = 0;
+    forever begin
+      if (position >= size)
+        return $sformatf("block ends inside a sequence at byte %0d", position);
+      token = lz4_buffer[position];
+      position++;
+
+      literal_count = token >> 4;
+      if (literal_count == 15) begin
+        do begin
+          if (position >= size)
+            return "block ends inside a literal length";
+          value = lz4_buffer[position];
+          position++;
+          literal_count += value;
+        end while (value == 255);
+      end
+      if (position + literal_count > size)
+        return $sformatf("literal run of %0d at byte %0d passes the block's end", literal_count, position);
+      if (output_position + literal_count > BLOCK_BYTES)
+        return $sformatf("decoded block passes 4096 bytes at byte %0d", position);
+      for (int k = 0; k < literal_count; k++)
+        block_buffer[output_position + k] = lz4_buffer[position + k];
+      position += literal_count;
+      output_position += literal_count;
+
+      if (position == size) begin
+        if (literal_count < 5)
+          return $sformatf("last sequence holds %0d literals, fewer than 5", literal_count);
+        break;
+      end
+
+      if (position + 2 > size)
+        return "block ends inside an offset";
+      offset = lz4_buffer[position] | (int'(lz4_buffer[position + 1]) << 8);
+      position += 2;
+      if (offset == 0 || offset > output_position)
+        return $sformatf("offset %0d at decoded byte %0d", offset, output_position);
+      match_length = token & 15;
+      if (match_length == 15) begin
+        do begin
+          if (position >= size)
+            return "block ends inside a match length";
+          value = lz4_buffer[position];
+          position++;
+          match_length += value;
+        end while (value == 255);
+      end
+      match_length += 4;
+      if (output_position >= BLOCK_BYTES - 12)
+        return $sformatf("match starts at decoded byte %0d, in the last 12 bytes", output_position);
+      if (output_position + match_length > BLOCK_BYTES - 5)
+        return $sformatf("match of %0d at decoded byte %0d reaches the last 5 bytes", match_length, output_position);
+      for (int k = 0; k < match_length; k++)
+        block_buffer[output_position + k] = block_buffer[output_position + k - offset];
+      output_position += match_length;
+    end
+
+    if (output_position != BLOCK_BYTES)
+      return $sformatf("block decodes to %0d bytes", output_position);
+    for (int k = 0; k < BLOCK_BYTES; k++)
+      if (block_buffer[k] != in_mem[group_input[group] + k / 16][8 * (k % 16) +: 8])
+        return $sformatf("decoded byte %0d is 0x%02h, input has 0x%02h", k, block_buffer[k], in_mem[group_input[group] + k / 16][8 * (k % 16) +: 8]);
+    return "";
+  endfunction
+
+  // scoreboard
+  task automatic score_beat();
+    logic [163:0] got;
+    logic [163:0] want;
+    logic [127:0] mask;
+    int group;
+    int index;
+    string problem;
+
+    got = {1'b0, m_axis_tuser[17], m_axis_tuser[16], m_axis_tuser[15:0], m_axis_tlast, m_axis_tkeep, m_axis_tdata};
+    group = tag_head[m_axis_tuser[15:0]];
+    if (group < 0) begin
+      fail($sformatf("unexpected beat with tag 0x%04h: %h", m_axis_tuser[15:0], got));
+      return;
+    end
+
+    // Bytes outside tkeep are left open by the interface, so they are
+    // masked, except on an error beat, whose tdata must be zero.
+    index = group_first[group] + group_seen[group];
+    want = exp_mem[index];
+    for (int k = 0; k < 16; k++)
+      mask[8 * k +: 8] = (want[128 + k] || want[162]) ? 8'hFF : 8'h00;
+    if (group_seen[group] == 0) begin
+      groups_open++;
+      if (groups_open > groups_open_max)
+        groups_open_max = groups_open;
+    end
+    got_mem[index] = got;
+    group_seen[group]++;
+
+    if (got[163:128] != want[163:128] || (got[127:0] & mask) != (want[127:0] & mask)) begin
+      fail($sformatf("mismatch tag 0x%04h beat %0d of %0d (expected line %0d): expected %h got %h", m_axis_tuser[15:0], group_seen[group] - 1, group_length[group], index + 1, want, got));
+    end
+
+    if (group_seen[group] == group_length[group]) begin
+      tag_head[m_axis_tuser[15:0]] = group_next[group];
+      groups_open--;
+      groups_done++;
+      if (group < last_group_done)
+        out_of_order++;
+      else
+        last_group_done = group;
+      if (want[162])
+        problem = "";
+      else if (want[161])
+        problem = check_raw(group);
+      else
+        problem = check_lz4(group);
+      if (problem != "")
+        fail($sformatf("tag 0x%04h block of input beat %0d: %s", m_axis_tuser[15:0], group_input[group], problem));
+    end
+  endtask
+
+  // source valid and sink ready patterns
+  function automatic bit source_offers();
+    if (source_mode != "gaps")
+      return 1'b1;
+    if (gap_left > 0) begin
+      gap_left--;
+      return 1'b0;
+    end
+    if (random_next() % 256 == 0)
+      gap_left = 20 + random_next() % 80;
+    return random_next() % 4 != 0;
+  endfunction
+
+  function automatic bit sink_ready();
+    if (sink_mode == "random")
+      return random_next() % 8 < 5;
+    if (sink_mode != "backpressure")
+      return 1'b1;
+
+    // Toggle for the first third of the output, then stall long enough
+    // to fill every lane's output FIFO and block buffers, then bursts.
+    if (3 * out_accepted < out_count)
+      return !m_axis_tready;
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (burst_left == 0) begin
+      burst_ready = !burst_ready;
+      burst_left = 1 + random_next() % (burst_ready ? 300 : 400);
+    end
+    burst_left--;
+    return burst_ready;
+  endfunction
+
+  // checks at every edge and the stream driver
+  always @(posedge core_clk) begin
+    bit in_transfer;
+    bit out_transfer;
+
+    cycle <= cycle + 1;
+    in_transfer = s_axis_tvalid && s_axis_tready;
+    out_transfer = m_axis_tvalid && m_axis_tready;
+
+    if (!finished && !rst_n) begin
+      if (in_transfer || out_transfer)
+        fail($sformatf("transfer at an edge with rst_n low (input %0d, output %0d)", in_transfer, out_transfer));
+      else if (s_axis_tready || m_axis_tvalid)
+        fail($sformatf("s_axis_tready %0d and m_axis_tvalid %0d at an edge with rst_n low", s_axis_tready, m_axis_tvalid));
+    end
+
+    if (!finished && rst_n && reset_seen_high) begin
+      if ((^{s_axis_tready, m_axis_tvalid, m_axis_tlast}) === 1'bx)
+        fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b", s_axis_tready, m_axis_tvalid, m_axis_tlast));
+      else if (m_axis_tvalid && (^{m_axis_tuser, m_axis_tkeep}) === 1'bx)
+        fail($sformatf("unknown m_axis_tuser %h or m_axis_tkeep %h while m_axis_tvalid is 1", m_axis_tuser, m_axis_tkeep));
+    end
+
+    // output hold under back-pressure
+    if (!finished && rst_n && hold_valid) begin
+      if (!m_axis_tvalid || m_axis_tdata != hold_data || m_axis_tkeep != hold_keep || m_axis_tuser != hold_user || m_axis_tlast != hold_last)
+        fail($sformatf("output changed while stalled: was valid 1 user %h keep %h last %0d data %h, now valid %0d user %h keep %h last %0d data %h",
+                       hold_user, hold_keep, hold_last, hold_data, m_axis_tvalid, m_axis_tuser, m_axis_tkeep, m_axis_tlast, m_axis_tdata));
+    end
+    hold_valid <= rst_n && m_axis_tvalid && !m_axis_tready;
+    hold_data <= m_axis_tdata;
+    hold_keep <= m_axis_tkeep;
+    hold_user <= m_axis_tuser;
+    hold_last <= m_axis_tlast;
+
+    // The sink stays ready and the source keeps its beat offered while
+    // rst_n is low, so that a transfer during reset would be seen.
+    if (!rst_n) begin
+      m_axis_tready <= 1'b1;
+      if (reset_seen_high)
+        reset_rise_pending <= 1'b1;
+    end
+    else if (!finished) begin
+      if (!reset_seen_high || reset_rise_pending) begin
+        reset_seen_high <= 1'b1;
+        reset_rise_pending <= 1'b0;
+        reset_rise_cycle <= cycle;
+        first_ready_cycle <= -1;
+      end
+
+      if (s_axis_tready && first_ready_cycle < 0 && reset_rise_cycle >= 0)
+        first_ready_cycle <= cycle;
+
+      if (in_transfer) begin
+        if (first_in_cycle < 0)
+          first_in_cycle = cycle;
+        if (in_accepted == 0 && cycle - reset_rise_cycle + 1 > RESET_TO_READY)
+          fail($sformatf("first input transfer at edge %0d after rst_n rose, the limit is %0d", cycle - reset_rise_cycle + 1, RESET_TO_READY));
+        in_accepted++;
+        source_index++;
+        last_progress = cycle;
+      end
+
+      if (out_transfer) begin
+        last_out_cycle = cycle;
+        last_progress = cycle;
+        if (comparing) begin
+          out_accepted++;
+          score_beat();
+        end
+        else
+          pre_out_accepted++;
+      end
+
+      // source
+      if (mid_reset && !reset_request && (reset_after_input > 0 ? source_index >= reset_after_input : source_index == in_count && pre_out_accepted >= reset_after_beats)) begin
+        reset_request <= 1'b1;
+        start_after_reset();
+      end
+
+      if (!s_axis_tvalid || in_transfer) begin
+        if (source_index < in_count && (in_accepted == 0 || source_offers())) begin
+          s_axis_tvalid <= 1'b1;
+          s_axis_tdata <= in_mem[source_index][127:0];
+          s_axis_tuser <= in_mem[source_index][144:128];
+          s_axis_tlast <= in_mem[source_index][145];
+        end
+        else
+          s_axis_tvalid <= 1'b0;
+      end
+
+      // sink
+      m_axis_tready <= sink_ready();
+
+      // completion and watchdogs
+      if (comparing && source_index >= in_count && groups_done == group_count) begin
+        drain++;
+        if (drain == 512)
+          finish_run();
+      end
+      if (!finished && max_cycles > 0 && cycle > max_cycles) begin
+        fail($sformatf("watchdog: %0d cycles, %0d of %0d input beats and %0d of %0d groups done", cycle, source_index, in_count, groups_done, group_count));
+        finish_run();
+      end
+      if (!finished && cycle - last_progress > idle_limit) begin
+        fail($sformatf("watchdog: no transfer for %0d cycles, %0d of %0d input beats and %0d of %0d groups done", idle_limit, source_index, in_count, groups_done, group_count));
+        finish_run();
+      end
+    end
+  end
+
+  // The case after the reset is swapped in at the edge that requests the
+  // reset. Its first beat is offered from there on, through the reset.
+  task automatic start_after_reset();
+    comparing = 1'b1;
+    source_index = 0;
+    in_accepted = 0;
+    drain = 0;
+    load_case(case_name);
+    if (!max_cycles_given)
+      max_cycles = cycle + 8 * longint'(in_count) + 40000;
+  endtask
+
+  initial begin
+    @(posedge reset_request);
+    #(0.37 * period_ns);
+    rst_n = 1'b0;
+    repeat (5) @(posedge core_clk);
+    #(0.61 * period_ns);
+    rst_n = 1'b1;
+  end
+
+  // summary
+  task automatic finish_run();
+    real bytes_per_cycle;
+    if (finished)
+      return;
+    finished = 1'b1;
+
+    if (error_count < error_limit) begin
+      if (!comparing)
+        fail("the mid-traffic reset never happened");
+      if (source_index < in_count)
+        fail($sformatf("%0d of %0d input beats were accepted", source_index, in_count));
+      for (int g = 0; g < group_count; g++)
+        if (group_seen[g] != group_length[g]) begin
+          fail($sformatf("tag 0x%04h of input beat %0d: %0d of %0d beats seen", group_tag[g], group_input[g], group_seen[g], group_length[g]));
+          break;
+        end
+    end
+
+    $display("run %s: case %s, source %s, sink %s", test_name, case_name, source_mode, sink_mode);
+    $display("  input: %0d beats, %0d data blocks (%0d raw, %0d LZ4), %0d error beats expected", in_count, data_packets, blocks_raw, blocks_lz4, blocks_error);
+    $display("  output: %0d beats compared, %0d groups of %0d done, %0d finished out of order, up to %0d interleaved", out_accepted, groups_done, group_count, out_of_order, groups_open_max);
+    if (mid_reset)
+      $display("  before reset: %0d output beats, not compared", pre_out_accepted);
+    if (blocks_lz4 > 0)
+      $display("  LZ4 bytes: %0d for %0d blocks", lz4_bytes, blocks_lz4);
+    if (first_ready_cycle >= 0)
+      $display("  s_axis_tready first high at edge %0d after the last reset", first_ready_cycle - reset_rise_cycle + 1);
+    $display("  cycles: %0d", cycle);
+    if (measure_throughput && groups_done == group_count && source_index == in_count) begin
+      bytes_per_cycle = real'(data_packets) * BLOCK_BYTES / real'(last_out_cycle - first_in_cycle);
+      $display("FIGURE bytes_per_cycle %0.3f", bytes_per_cycle);
+      $display("FIGURE cycles %0d", last_out_cycle - first_in_cycle);
+    end
+    if (error_count > 0) begin
+      $display("  %0d errors", error_count);
+      $display("BENCH FAIL");
+    end
+    else
+      $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // run table
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("cases=%s", case_folder));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("error_limit=%d", error_limit));
+    rng_state = 32'h9E37_79B9 ^ seed;
+    case_name = test_name;
+    source_mode = "always";
+    sink_mode = "always";
+    if (test_name == "workload")
+      measure_throughput = 1'b1;
+    else if (test_name == "backpressure") begin
+      case_name = "hazards";
+      sink_mode = "backpressure";
+    end
+    else if (test_name == "gaps") begin
+      case_name = "malformed";
+      source_mode = "gaps";
+      sink_mode = "random";
+    end
+    else if (test_name == "first")
+      case_name = "short";
+    else if (test_name == "reset") begin
+      pre_case_name = "reset_pre";
+      mid_reset = 1'b1;
+      sink_mode = "random";
+    end
+    else if (test_name == "reset_load") begin
+      case_name = "reset";
+      pre_case_name = "reset_pre";
+      mid_reset = 1'b1;
+      reset_after_input = 300;
+    end
+    else if (test_name != "config" && test_name != "malformed" && test_name != "hazards")
+      fail($sformatf("unknown test %s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("source=%s", source_mode));
+    void'($value$plusargs("sink=%s", sink_mode));
+    max_cycles_given = $value$plusargs("max_cycles=%d", max_cycles);
+
+    if (mid_reset) begin
+      load_case(pre_case_name);
+      reset_after_beats = (3 * out_count) / 4;
+    end
+    else begin
+      comparing = 1'b1;
+      load_case(case_name);
+    end
+    if (!max_cycles_given)
+      max_cycles = 8 * longint'(in_count) + 40000;
+
+    // An explicit falling edge is given so that the asynchronous reset
+    // acts before the first clock edge, where the checks start.
+    #(0.1 * period_ns);
+    rst_n = 1'b0;
+    #(10.2 * period_ns);
+    rst_n = 1'b1;
+    if (error_count > 0)
+      finish_run();
+  end
+
+endmodule
