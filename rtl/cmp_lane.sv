@@ -99,7 +99,7 @@ module cmp_lane (
   block_state_t block_state;
   logic         current;
   logic [2:0]   depth_m1;
-  logic [3:0]   depth;
+  logic [2:0]   next_depth_m1;
   logic         block_raw;
   logic [15:0]  block_tag;
   logic         start;
@@ -116,7 +116,7 @@ module cmp_lane (
   logic         encode_done;
 
   assign new_block = in_valid_q && !loading;
-  assign new_buffer = held[0] ? 1'b1 : 1'b0;
+  assign new_buffer = held[0];
   assign undescribed = (held[older] && !described[older]) ? older : !older;
   assign begin_block = block_state == BLOCK_IDLE && held[older] && filled[older] && described[older];
   assign begin_run = begin_block && buffer_mode[older] >= 3'd1 && buffer_mode[older] <= 3'd4;
@@ -210,9 +210,23 @@ module cmp_lane (
       if (block_sent) begin
         output_finished <= 1'b1;
       end
-      chain_budget <= (begin_run || (block_state == BLOCK_RUN && !end_block)) ? depth : 4'd0;
+      if (begin_run) begin
+        chain_budget <= 4'(next_depth_m1) + 4'd1;
+      end else if (block_state != BLOCK_RUN || end_block) begin
+        chain_budget <= 4'd0;
+      end
       gate_enable <= begin_run || (block_state == BLOCK_RUN && !end_block) || walk_busy;
     end
+  end
+
+  // depth less one: 0, 1, 3 or 7 chain reads after the head candidate
+  always_comb begin
+    case (buffer_mode[older])
+      3'd1: next_depth_m1 = 3'd0;
+      3'd2: next_depth_m1 = 3'd1;
+      3'd3: next_depth_m1 = 3'd3;
+      default: next_depth_m1 = 3'd7;
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -220,21 +234,15 @@ module cmp_lane (
       current <= older;
       block_raw <= !begin_run;
       block_tag <= buffer_tag[older];
-      case (buffer_mode[older])
-        3'd1: depth_m1 <= 3'd0;
-        3'd2: depth_m1 <= 3'd1;
-        3'd3: depth_m1 <= 3'd3;
-        default: depth_m1 <= 3'd7;
-      endcase
+      depth_m1 <= next_depth_m1;
     end
   end
-
-  assign depth = 4'(depth_m1) + 4'd1;
 
   // history
   logic [1:0]   wide_req;
   logic [8:0]   wide_word;
   logic [127:0] wide_data;
+  logic [127:0] wide_now;
   logic [1:0]   ext_req;
   logic [8:0]   ext_word;
   logic [7:0]   ext_banks_next;
@@ -265,6 +273,7 @@ module cmp_lane (
     .wide_req    (wide_req),
     .wide_word   (wide_word),
     .wide_data   (wide_data),
+    .wide_now    (wide_now),
     .cmp0_req    (cmp_req[0]),
     .cmp0_bank   (cmp_bank[0]),
     .cmp0_word   (cmp_word[0]),
@@ -407,6 +416,7 @@ module cmp_lane (
 
   // chain words and chain ports
   logic [1:0]   q1_valid;
+  logic [1:0]   q1_wait;
   logic [1:0]   q1_refused;
   logic [11:0]  q1_ptr [2];
   logic [4:0]   q1_tag [2];
@@ -429,6 +439,7 @@ module cmp_lane (
     .chain_wr_data    (chain_wr_data),
     .chain_wr_credit  (chain_wr_credit),
     .q1_valid         (q1_valid),
+    .q1_wait          (q1_wait),
     .q1_ptr           (q1_ptr),
     .q1_tag           (q1_tag),
     .chain_rd0_valid  (chain_rd0_valid),
@@ -537,6 +548,7 @@ module cmp_lane (
     .result_len     (result_len),
     .result_cand    (result_cand),
     .q1_valid       (q1_valid),
+    .q1_wait        (q1_wait),
     .q1_refused     (q1_refused),
     .q1_ptr         (q1_ptr),
     .q1_tag         (q1_tag),
@@ -658,7 +670,7 @@ module cmp_lane (
     .bypass_active (block_state == BLOCK_BYPASS),
     .bypass_req    (bypass_req),
     .bypass_word   (bypass_word),
-    .wide_data     (wide_data),
+    .wide_now      (wide_now),
     .block_raw     (block_raw),
     .block_tag     (block_tag),
     .block_sent    (block_sent),

@@ -16,6 +16,7 @@ module cmp_lane_chain (
   input  logic         chain_wr_credit,
 
   input  logic [1:0]   q1_valid,
+  input  logic [1:0]   q1_wait,
   input  logic [11:0]  q1_ptr [2],
   input  logic [4:0]   q1_tag [2],
 
@@ -158,8 +159,9 @@ module cmp_lane_chain (
     end
   end
 
-  // read ports; a read without a credit goes back to its entry and is picked again
-  // a local read shares its port's reply register and waits in a holding slot while the partition replies
+  // read ports
+  // A read without a credit goes back to its entry. A local read shares its port's reply register
+  // and waits in a holding slot while the partition replies.
   assign rsp_valid = {chain_rsp1_valid, chain_rsp0_valid};
   assign rsp_entry[0] = chain_rsp0_entry;
   assign rsp_entry[1] = chain_rsp1_entry;
@@ -170,7 +172,7 @@ module cmp_lane_chain (
     for (int k = 0; k < 2; k++) begin
       credit_ok[k] = read_credits[k] != 3'd0 || read_credit_q[k];
       send[k] = q1_valid[k] && !local_hit[k] && credit_ok[k];
-      local_take[k] = q1_valid[k] && local_hit[k] && (!held_valid[k] || !rsp_valid[k]);
+      local_take[k] = q1_valid[k] && local_hit[k] && !q1_wait[k] && (!held_valid[k] || !rsp_valid[k]);
       local_direct[k] = local_take[k] && !held_valid[k] && !rsp_valid[k];
       q1_refused[k] = q1_valid[k] && (local_hit[k] ? !local_take[k] : !credit_ok[k]);
     end

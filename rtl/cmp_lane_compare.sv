@@ -1,5 +1,5 @@
 module cmp_lane_compare #(
-  parameter int RING_WORDS = 8
+  parameter int RING_WORDS = 16
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -44,7 +44,7 @@ module cmp_lane_compare #(
     return r;
   endfunction
 
-  // continuation queue, deep enough for every compare in flight when it first fills
+  // continuation queue
   logic [4:0]  queue_index [8];
   logic        queue_gen [8];
   logic [8:0]  queue_word [8];
@@ -53,10 +53,7 @@ module cmp_lane_compare #(
   logic [2:0]  queue_tail;
   logic [3:0]  queue_count;
   logic        queue_push;
-  logic [4:0]  head_index;
-  logic        head_gen;
-  logic [8:0]  head_word;
-  logic [4:0]  head_base;
+  logic [2:0]  head_bank;
 
   // stage A
   logic        a_valid;
@@ -118,8 +115,9 @@ module cmp_lane_compare #(
   logic        more;
 
   assign cont_valid = queue_count != 4'd0;
-  assign cont_hold = queue_count != 4'd0;
-  assign cont_bank = head_word[2:0];
+  // five compares may be in flight behind the queue, so new picks stop at four waiting continuations
+  assign cont_hold = queue_count >= 4'd4;
+  assign cont_bank = head_bank;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -159,18 +157,12 @@ module cmp_lane_compare #(
     end
   end
 
-  // the queue head is kept in its own registers so that the pick sees it without a read mux
+  // the bank of the queue head is kept in its own register so that the pick sees it without a read mux
   always_ff @(posedge clk) begin
     if ((queue_count == 4'd0 || (queue_count == 4'd1 && issue_cont)) && queue_push) begin
-      head_index <= d_index;
-      head_gen <= d_gen;
-      head_word <= d_word + 9'd2;
-      head_base <= total[4:0];
+      head_bank <= d_word[2:0] + 3'd2;
     end else if (issue_cont) begin
-      head_index <= queue_index[queue_head + 3'd1];
-      head_gen <= queue_gen[queue_head + 3'd1];
-      head_word <= queue_word[queue_head + 3'd1];
-      head_base <= queue_base[queue_head + 3'd1];
+      head_bank <= queue_word[queue_head + 3'd1][2:0];
     end
   end
 

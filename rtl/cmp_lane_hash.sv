@@ -67,9 +67,13 @@ module cmp_lane_hash #(
 
   logic [12:0]  floor_all;
   logic [9:0]   floor_word;
-  logic [SLOT_BITS-1:0] hash_slot;
+  logic [RING_WORDS-1:0] hash_slot;
   logic [127:0] hash_words;
   logic [39:0]  window;
+  logic [39:0]  window_same;
+  logic [39:0]  window_next;
+  logic         window_fill;
+  logic         window_ok;
   logic [13:0]  hash0;
   logic [13:0]  hash1;
   logic         in_range;
@@ -77,6 +81,7 @@ module cmp_lane_hash #(
   logic         drop;
   logic [1:0]   need;
   logic [9:0]   need_word;
+  logic [9:0]   need_after;
   logic         ring_ok;
   logic         table_ok;
   logic         credit_ok;
@@ -152,10 +157,43 @@ module cmp_lane_hash #(
     end
   end
 
+  // The bytes of the pair are taken from the ring a cycle ahead, for this pair or the next one.
+  // The ring word of the pair is kept one-hot and moves on with the pair.
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      hash_slot <= RING_WORDS'(1);
+    end else if (advance && hash_pos[2:1] == 2'd3) begin
+      hash_slot <= {hash_slot[RING_WORDS-2:0], hash_slot[RING_WORDS-1]};
+    end
+  end
+
+  always_comb begin
+    hash_words = '0;
+    for (int w = 0; w < RING_WORDS; w++) begin
+      if (hash_slot[w]) begin
+        hash_words = hash_words | {ring_word[(w + 1) % RING_WORDS], ring_word[w]};
+      end
+    end
+  end
+
+  assign window_same = 40'(hash_words >> {hash_pos[2:1], 4'b0000});
+  assign window_next = 40'(hash_words >> {{1'b0, hash_pos[2:1]} + 3'd1, 4'b0000});
+  // the last pair reads past the block, where only word 511 is needed
+  assign window_fill = ring_have > ((hash_pos[11:3] == 9'd511) ? 10'd511 : {1'b0, hash_pos[11:3]} + 10'(hash_pos[2]));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      window_ok <= 1'b0;
+    end else begin
+      window_ok <= advance || window_fill;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window <= advance ? window_next : window_same;
+  end
+
   // hash of the pair at hash_pos
-  assign hash_slot = hash_pos[3 +: SLOT_BITS];
-  assign hash_words = {ring_word[hash_slot + 1'b1], ring_word[hash_slot]};
-  assign window = 40'(hash_words >> {hash_pos[2:1], 4'b0000});
   assign hash0 = hash14(window[7:0], window[15:8], window[23:16], window[31:24]);
   assign hash1 = hash14(window[15:8], window[23:16], window[31:24], window[39:32]);
 
@@ -164,16 +202,25 @@ module cmp_lane_hash #(
   assign drop = in_range && hash0[0] == hash1[0];
   assign need = {1'b0, walk_range} + {1'b0, walk_range && !drop};
 
-  // bytes up to p + 16 must be in the ring before the pair may enter the walk table
+  // Bytes up to p + 16 must be in the ring before the pair may enter the walk table.
+  // The test is registered for this pair and the next, since the ring only fills in the meantime.
   assign need_word = (hash_pos[12:3] + 10'd2 > 10'd511) ? 10'd511 : hash_pos[12:3] + 10'd2;
-  assign ring_ok = ring_have > need_word;
-  // the advance asks for two free slots whatever the pair rule decides, to keep the hash off its path;
-  // the pair then reserves only the slots it needs
+  assign need_after = (hash_pos[12:3] + {9'd0, hash_pos[2:1] == 2'd3} + 10'd2 > 10'd511) ? 10'd511 : hash_pos[12:3] + {9'd0, hash_pos[2:1] == 2'd3} + 10'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      ring_ok <= 1'b0;
+    end else begin
+      ring_ok <= advance ? ring_have > need_after : ring_have > need_word;
+    end
+  end
+  // The advance asks for two free slots whatever the pair rule decides, to keep the hash off its path.
+  // The pair then reserves only the slots it needs.
   assign table_ok = !walk_range || (free_slots[reserve_ptr] && free_slots[reserve_ptr + 5'd1]);
   // a word finishing four cycles from now may only find the pending register taken by the word before it
   assign word_in_flight = (h1_valid && h1_pos[2:1] == 2'd3) || (h2_valid && h2_pos[2:1] == 2'd3) || (h3_valid && h3_pos[2:1] == 2'd3) || (h4_valid && h4_pos[2:1] == 2'd3);
   assign credit_ok = hash_pos[2:1] != 2'd3 || (!pending_full && (!word_in_flight || write_credit_ok));
-  assign advance = active && !hash_pos[12] && ring_ok && table_ok && credit_ok;
+  assign advance = active && !hash_pos[12] && window_ok && ring_ok && table_ok && credit_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

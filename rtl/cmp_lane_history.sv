@@ -11,6 +11,7 @@ module cmp_lane_history (
   input  logic [1:0]   wide_req,
   input  logic [8:0]   wide_word,
   output logic [127:0] wide_data,
+  output logic [127:0] wide_now,
 
   input  logic [1:0]   cmp0_req,
   input  logic [2:0]   cmp0_bank,
@@ -34,8 +35,8 @@ module cmp_lane_history (
 );
 
   logic [8:0]  wide_next;
-  logic [8:0]  cmp0_next;
-  logic [8:0]  cmp1_next;
+  logic [5:0]  cmp0_next;
+  logic [5:0]  cmp1_next;
   logic [7:0]  fixed_busy;
   logic [7:0]  bank_ren;
   logic [6:0]  bank_raddr [8];
@@ -48,12 +49,13 @@ module cmp_lane_history (
   logic [2:0]  narrow_bank_q;
 
   assign wide_next = wide_word + 9'd1;
-  assign cmp0_next = cmp0_word + 9'd1;
-  assign cmp1_next = cmp1_word + 9'd1;
+  // row of the second word of a compare, one row on when the first word sits in bank 7
+  assign cmp0_next = cmp0_word[8:3] + 6'(cmp0_word[2:0] == 3'd7);
+  assign cmp1_next = cmp1_word[8:3] + 6'(cmp1_word[2:0] == 3'd7);
 
   // bank address select
-  // the extension, bypass and compare requests never collide, because the walk table picks around them;
-  // compare banks come registered from the pick, only their rows pass through the entry lookup
+  // Extension, bypass and compare requests never collide, because the walk table picks around them.
+  // Compare banks come registered from the pick, only their rows pass through the entry lookup.
   always_comb begin
     fixed_busy = '0;
     for (int b = 0; b < 8; b++) begin
@@ -72,7 +74,7 @@ module cmp_lane_history (
       end
       if (cmp0_req[1] && cmp0_bank + 3'd1 == 3'(b)) begin
         fixed_busy[b] = 1'b1;
-        bank_raddr[b] = {read_buffer, cmp0_next[8:3]};
+        bank_raddr[b] = {read_buffer, cmp0_next};
       end
       if (cmp1_req[0] && cmp1_bank == 3'(b)) begin
         fixed_busy[b] = 1'b1;
@@ -80,7 +82,7 @@ module cmp_lane_history (
       end
       if (cmp1_req[1] && cmp1_bank + 3'd1 == 3'(b)) begin
         fixed_busy[b] = 1'b1;
-        bank_raddr[b] = {read_buffer, cmp1_next[8:3]};
+        bank_raddr[b] = {read_buffer, cmp1_next};
       end
       if (!fixed_busy[b] && enc_req && enc_word[2:0] == 3'(b)) begin
         bank_raddr[b] = {read_buffer, enc_word[8:3]};
@@ -128,8 +130,11 @@ module cmp_lane_history (
     narrow_bank_q <= enc_gnt ? enc_word[2:0] : fetch_word[2:0];
   end
 
+  // bypass beats go to the port register straight from the banks, one cycle sooner
+  assign wide_now = {bank_rdata[wide_bank_q + 3'd1], bank_rdata[wide_bank_q]};
+
   always_ff @(posedge clk) begin
-    wide_data <= {bank_rdata[wide_bank_q + 3'd1], bank_rdata[wide_bank_q]};
+    wide_data <= wide_now;
     cmp0_data <= {bank_rdata[cmp0_bank_q + 3'd1], bank_rdata[cmp0_bank_q]};
     cmp1_data <= {bank_rdata[cmp1_bank_q + 3'd1], bank_rdata[cmp1_bank_q]};
     narrow_data <= bank_rdata[narrow_bank_q];

@@ -12,7 +12,7 @@ module cmp_lane_output (
   input  logic         bypass_active,
   output logic [1:0]   bypass_req,
   output logic [8:0]   bypass_word,
-  input  logic [127:0] wide_data,
+  input  logic [127:0] wide_now,
 
   input  logic         block_raw,
   input  logic [15:0]  block_tag,
@@ -57,8 +57,6 @@ module cmp_lane_output (
   logic        bypass_go;
   logic        beat1_valid;
   logic        beat1_last;
-  logic        beat2_valid;
-  logic        beat2_last;
 
   assign credit_ok = credits != 3'd0;
 
@@ -139,7 +137,6 @@ module cmp_lane_output (
     if (!rst_n) begin
       bypass_beat <= 9'h100;
       beat1_valid <= 1'b0;
-      beat2_valid <= 1'b0;
     end else begin
       if (bypass_start) begin
         bypass_beat <= '0;
@@ -147,13 +144,11 @@ module cmp_lane_output (
         bypass_beat <= bypass_beat + 9'd1;
       end
       beat1_valid <= bypass_go;
-      beat2_valid <= beat1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     beat1_last <= bypass_beat[7:0] == 8'hFF;
-    beat2_last <= beat1_last;
   end
 
   // merge credits and the port registers
@@ -166,16 +161,16 @@ module cmp_lane_output (
     end else begin
       credit_q <= out_credit;
       credits <= credits + 3'(credit_q) - 3'(bypass_go) - 3'(fifo_read && read_ends_beat);
-      out_valid <= beat2_valid || (word1_valid && word1_ends_beat);
-      block_sent <= (beat2_valid && beat2_last) || (word1_valid && word1_ends_beat && word1_last);
+      out_valid <= beat1_valid || (word1_valid && word1_ends_beat);
+      block_sent <= (beat1_valid && beat1_last) || (word1_valid && word1_ends_beat && word1_last);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (beat2_valid) begin
-      out_data <= wide_data;
+    if (beat1_valid) begin
+      out_data <= wide_now;
       out_keep <= 16'hFFFF;
-      out_last <= beat2_last;
+      out_last <= beat1_last;
       out_raw <= 1'b1;
       out_tag <= block_tag;
     end else if (word1_valid && word1_ends_beat) begin

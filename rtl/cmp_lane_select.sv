@@ -84,7 +84,9 @@ module cmp_lane_select (
   logic [15:0] ext_equal;
   logic [15:0] ext_equal_q;
   logic        fly3_valid;
+  logic        fly4_valid;
   logic [4:0]  ext_count;
+  logic [4:0]  ext_count_q;
   logic [12:0] ext_total;
 
   // decision on the oldest live entry
@@ -108,8 +110,8 @@ module cmp_lane_select (
 
   assign finish = pairs_done && !any_live && !ext_busy && !last_sent && seq_free;
 
-  // the oldest uncovered entry matches at least its best length so far, so younger entries
-  // inside that span can leave before it is done; an extension in progress may still cover it
+  // The oldest uncovered entry matches at least its best length so far, so younger entries inside that span
+  // can leave before it is done. Not while an extension runs, which may still cover that entry.
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       early_end <= '0;
@@ -120,7 +122,7 @@ module cmp_lane_select (
     end
   end
 
-  // the entry that set the early bound is not covered by it; the bound reaches the table a cycle later
+  // kill bound for the walk table, which spares the entry that set the early bound
   always_ff @(posedge clk) begin
     if (!rst_n || start) begin
       keep_early <= 1'b0;
@@ -155,7 +157,7 @@ module cmp_lane_select (
         cover_end <= head_end;
       end else if (ext_state == EXT_RUN && ext_stop) begin
         cover_end <= 13'(ext_pos) + ext_result;
-      end else if (ext_state == EXT_RUN && fly3_valid) begin
+      end else if (ext_state == EXT_RUN && fly4_valid) begin
         cover_end <= 13'(ext_pos) + ext_total;
       end
       if (ext_state == EXT_HOLD && seq_free) begin
@@ -190,8 +192,8 @@ module cmp_lane_select (
   end
 
   // extension of a full-width match, 16 bytes of each side every two cycles
-  // the candidate side is read as aligned pairs of words starting after the first compare window,
-  // the own side one word ahead so that a shifted 16-byte window can be formed
+  // The candidate side is read as aligned word pairs after the first compare window. The own side runs
+  // one word ahead, so that a shifted 16-byte window can be formed.
 
   always_comb begin
     next_req = 2'b00;
@@ -229,8 +231,8 @@ module cmp_lane_select (
   end
 
   assign ext_count = leading_ones(ext_equal_q);
-  assign ext_total = ext_len + 13'(ext_count);
-  assign ext_stop = fly3_valid && (ext_count != 5'd16 || ext_total >= 13'(ext_cap));
+  assign ext_total = ext_len + 13'(ext_count_q);
+  assign ext_stop = fly4_valid && (ext_count_q != 5'd16 || ext_total >= 13'(ext_cap));
   assign ext_result = (ext_total < 13'(ext_cap)) ? ext_total : 13'(ext_cap);
 
   always_ff @(posedge clk) begin
@@ -241,10 +243,12 @@ module cmp_lane_select (
       fly1_valid <= 1'b0;
       fly2_valid <= 1'b0;
       fly3_valid <= 1'b0;
+      fly4_valid <= 1'b0;
     end else begin
       fly1_valid <= |ext_req && !ext_stop;
       fly2_valid <= fly1_valid && !ext_stop;
       fly3_valid <= fly2_valid && fly2_kind == 2'd2 && !ext_stop;
+      fly4_valid <= fly3_valid && !ext_stop;
       plan_req <= ext_stop ? 2'b00 : next_req;
       ext_req <= ext_stop ? 2'b00 : plan_req;
       case (ext_state)
@@ -307,6 +311,9 @@ module cmp_lane_select (
         ext_equal_q <= ext_equal;
       end
       if (fly3_valid) begin
+        ext_count_q <= ext_count;
+      end
+      if (fly4_valid) begin
         ext_len <= ext_total;
       end
       if (ext_state == EXT_RUN && ext_stop) begin

@@ -45,6 +45,7 @@ module cmp_lane_walk (
   input  logic [11:0] result_cand [2],
 
   output logic [1:0]  q1_valid,
+  output logic [1:0]  q1_wait,
   output logic [11:0] q1_ptr [2],
   output logic [4:0]  q1_tag [2],
   input  logic [1:0]  q1_refused,
@@ -101,6 +102,7 @@ module cmp_lane_walk (
   logic [31:0] want_read;
   logic [31:0] read_busy;
   logic [31:0] ended;
+  logic [31:0] stale_read;
   logic [31:0] gen;
   logic [11:0] pos [32];
   logic [3:0]  check [32];
@@ -125,8 +127,8 @@ module cmp_lane_walk (
     end
   end
 
-  // oldest live entry and the age order that starts at it, both one cycle late;
-  // with the table empty the allocation pointer may have passed the old head, so the order restarts at the new entry
+  // oldest live entry and the age order that starts at it, both one cycle late
+  // With the table empty the allocation pointer may have passed the old head, so the order restarts at the new entry.
   logic [31:0] older_fresh0;
   logic [31:0] older_fresh1;
 
@@ -193,7 +195,6 @@ module cmp_lane_walk (
   logic [7:0]  pair_ok;
   logic [3:0]  pick0;
   logic [3:0]  pick1;
-  logic [7:0]  near0;
 
   assign ready = live & cmp_pend;
 
@@ -262,7 +263,7 @@ module cmp_lane_walk (
     end
   end
 
-  // waiting continuations go first, each reads one word
+  // waiting continuations go first and read one word each, a unit whose continuation cannot go takes a new compare
   always_comb begin
     cont_go[0] = cont_valid[0] && !reserved[cont_bank[0]];
     cont_go[1] = cont_valid[1] && !reserved[cont_bank[1]] && !(cont_go[0] && cont_bank[0] == cont_bank[1]);
@@ -278,16 +279,23 @@ module cmp_lane_walk (
     end
   end
 
-  // a new compare reads banks b and b + 1, so the second unit keeps clear of b - 1 to b + 1
+  // A new compare reads banks b and b + 1, so the second unit keeps clear of b - 1 to b + 1.
+  // Its choice is formed for every choice of the first unit, to keep the two picks side by side.
+  logic [3:0]  pick1_for [9];
+  logic [7:0]  near_for [9];
+
   always_comb begin
-    pick0 = cont_hold[0] ? 4'b1000 : first8(pair_ok, rotate);
-    near0 = '0;
-    if (!pick0[3]) begin
-      near0[pick0[2:0]] = 1'b1;
-      near0[pick0[2:0] + 3'd1] = 1'b1;
-      near0[pick0[2:0] - 3'd1] = 1'b1;
+    pick0 = (cont_hold[0] || cont_go[0]) ? 4'b1000 : first8(pair_ok, rotate);
+    for (int c = 0; c < 9; c++) begin
+      near_for[c] = '0;
+      if (c < 8) begin
+        near_for[c][c] = 1'b1;
+        near_for[c][(c + 1) % 8] = 1'b1;
+        near_for[c][(c + 7) % 8] = 1'b1;
+      end
+      pick1_for[c] = first8(pair_ok & ~near_for[c], rotate + 3'd4);
     end
-    pick1 = cont_hold[1] ? 4'b1000 : first8(pair_ok & ~near0, rotate + 3'd4);
+    pick1 = (cont_hold[1] || cont_go[1]) ? 4'b1000 : pick1_for[pick0[3] ? 8 : 32'(pick0[2:0])];
   end
 
   assign issue_cont = cont_go;
@@ -308,9 +316,9 @@ module cmp_lane_walk (
     end
   end
 
-  // chain read issue: port 0 takes the oldest waiting even entry and port 1 the oldest odd one;
-  // an entry in the second stage is not picked again, and a read waits until the candidate's compare is picked,
-  // because the reply overwrites the candidate
+  // chain read issue, port 0 for even entries and port 1 for odd ones, oldest first
+  // A read overlaps the candidate's compare. A reply that comes back before that compare is picked waits,
+  // or is read again when no place is free.
   logic [31:0] in_q1;
   logic [1:0]  refused_q;
   logic [4:0]  refused_tag [2];
@@ -324,7 +332,7 @@ module cmp_lane_walk (
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       in_q1[i] = (q1_valid[0] && q1_tag[0] == 5'(i)) || (q1_valid[1] && q1_tag[1] == 5'(i));
-      eligible[i] = live[i] && want_read[i] && !read_busy[i] && !ended[i] && !in_q1[i] && !cmp_pend[i] && inflight[i] != 2'd3;
+      eligible[i] = live[i] && want_read[i] && !read_busy[i] && !stale_read[i] && !ended[i] && !in_q1[i] && 3'(inflight[i]) + 3'(cmp_pend[i]) < 3'd3;
       port_mask[0][i] = i % 2 == 0;
       port_mask[1][i] = i % 2 == 1;
     end
@@ -347,6 +355,8 @@ module cmp_lane_walk (
   always_ff @(posedge clk) begin
     q1_tag[0] <= read_pick_index[0];
     q1_tag[1] <= read_pick_index[1];
+    q1_ptr[0] <= cand[read_pick_index[0]];
+    q1_ptr[1] <= cand[read_pick_index[1]];
     refused_tag <= q1_tag;
   end
 
@@ -359,17 +369,24 @@ module cmp_lane_walk (
     end
   end
 
-  assign q1_ptr[0] = cand[q1_tag[0]];
-  assign q1_ptr[1] = cand[q1_tag[1]];
+
+  // a local reply would return before the pending compare is picked, so a local read waits for it
+  assign q1_wait[0] = cmp_pend[q1_tag[0]];
+  assign q1_wait[1] = cmp_pend[q1_tag[1]];
 
   // entry updates
-  // a position without a candidate to compare or follow is a literal and takes no entry, so its reserved slot stays free;
-  // literal and covered entries leave out of order, only a match needs the oldest position;
-  // a slot is freed only when no pick made in this cycle or the last one can still land on it
+  // A position without a candidate to compare or follow takes no entry, and its reserved slot stays free.
+  // Literal and covered entries leave out of order, only a match needs the oldest position.
+  // A slot is freed only when no pick made in this cycle or the last one can still land on it.
   logic [31:0] compare_pick;
   logic [31:0] read_sent;
   logic [31:0] read_undo;
+  logic [31:0] got;
+  logic [31:0] kept;
   logic [31:0] reply_hit;
+  logic [31:0] reply_early;
+  logic [31:0] reply_step;
+  logic [31:0] reply_stale;
   logic [15:0] reply_in [32];
   logic [31:0] step_ok;
   logic [31:0] full_match;
@@ -383,6 +400,65 @@ module cmp_lane_walk (
   logic        same_entry;
   logic        take1;
   logic [31:0] beats [2];
+
+  // a reply that arrives before its entry's compare is picked waits here instead of being read again
+  logic [1:0]  early_valid;
+  logic [4:0]  early_tag [2];
+  logic [15:0] early_entry [2];
+  logic [1:0]  early_wait;
+  logic [1:0]  early_store;
+  logic        early_slot [2];
+  logic        replay_valid;
+  logic        replay_slot;
+  logic [4:0]  replay_tag;
+  logic [15:0] replay_entry;
+  logic [1:0]  early_free;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      early_wait[k] = reply_valid[k] && !stale_read[reply_tag[k]] && live[reply_tag[k]] && !ended[reply_tag[k]] && cmp_pend[reply_tag[k]];
+    end
+    replay_valid = 1'b0;
+    replay_slot = 1'b0;
+    for (int e = 1; e >= 0; e--) begin
+      if (early_valid[e] && (!cmp_pend[early_tag[e]] || !live[early_tag[e]])) begin
+        replay_valid = 1'b1;
+        replay_slot = 1'(e);
+      end
+    end
+    replay_tag = early_tag[replay_slot];
+    replay_entry = early_entry[replay_slot];
+    early_free[0] = !early_valid[0] || (replay_valid && replay_slot == 1'b0);
+    early_free[1] = !early_valid[1] || (replay_valid && replay_slot == 1'b1);
+    early_store[0] = early_wait[0] && (early_free[0] || early_free[1]);
+    early_slot[0] = !early_free[0];
+    early_store[1] = early_wait[1] && (early_store[0] ? (early_free[0] && early_free[1]) : (early_free[0] || early_free[1]));
+    early_slot[1] = early_store[0] ? !early_slot[0] : !early_free[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid <= '0;
+    end else begin
+      if (replay_valid) begin
+        early_valid[replay_slot] <= 1'b0;
+      end
+      for (int k = 0; k < 2; k++) begin
+        if (early_store[k]) begin
+          early_valid[early_slot[k]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (early_store[k]) begin
+        early_tag[early_slot[k]] <= reply_tag[k];
+        early_entry[early_slot[k]] <= reply_entry[k];
+      end
+    end
+  end
 
   // a result for an earlier occupant of the slot carries the other generation and is dropped
   logic [1:0]  result_live;
@@ -406,14 +482,24 @@ module cmp_lane_walk (
       compare_pick[i] = (last_new[0] && last_index[0] == 5'(i)) || (last_new[1] && last_index[1] == 5'(i));
       read_sent[i] = in_q1[i];
       read_undo[i] = (refused_q[0] && refused_tag[0] == 5'(i)) || (refused_q[1] && refused_tag[1] == 5'(i));
-      reply_hit[i] = 1'b0;
+      got[i] = 1'b0;
+      kept[i] = 1'b0;
       reply_in[i] = '0;
       for (int s = 0; s < 2; s++) begin
         if (reply_valid[s] && reply_tag[s] == 5'(i)) begin
-          reply_hit[i] = 1'b1;
+          got[i] = 1'b1;
+          kept[i] = early_store[s];
           reply_in[i] = reply_in[i] | reply_entry[s];
         end
       end
+      if (replay_valid && replay_tag == 5'(i)) begin
+        got[i] = 1'b1;
+        reply_in[i] = replay_entry;
+      end
+      reply_stale[i] = got[i] && stale_read[i];
+      reply_early[i] = got[i] && !stale_read[i] && live[i] && !ended[i] && cmp_pend[i];
+      reply_hit[i] = got[i] && !stale_read[i] && !reply_early[i];
+      reply_step[i] = reply_hit[i] && live[i] && !ended[i];
       step_ok[i] = reply_in[i][11:0] < cand[i];
       full_match[i] = 1'b0;
       finished[i] = '0;
@@ -431,9 +517,9 @@ module cmp_lane_walk (
       take_best[0][i] = result_live[0] && result_index[0] == 5'(i) && beats[0][i] && !take_best[1][i];
       retire_hit[i] = (13'(pos[i]) < kill_below && !(keep_early && keep_index == 5'(i))) || (done[i] && best_len[i] < 5'd4) || (head_retire && sel_ptr == 5'(i));
       settling[i] = compare_pick[i] || in_q1[i];
-      release_slot[i] = used[i] && !live[i] && !read_busy[i] && !settling[i];
-      quiet_kill[i] = live[i] && retire_hit[i] && !read_busy[i] && !cmp_pend[i] && !settling[i] && !eligible[i];
-      free_soon[i] = !used[i] || (!read_busy[i] && !settling[i] && (!live[i] || (done[i] && best_len[i] < 5'd4)));
+      release_slot[i] = used[i] && !live[i] && !settling[i];
+      quiet_kill[i] = live[i] && retire_hit[i] && !cmp_pend[i] && !settling[i] && !eligible[i];
+      free_soon[i] = !used[i] || (!settling[i] && (!live[i] || (done[i] && best_len[i] < 5'd4)));
     end
   end
 
@@ -445,6 +531,7 @@ module cmp_lane_walk (
       want_read <= '0;
       read_busy <= '0;
       ended <= '0;
+      stale_read <= '0;
       gen <= '0;
       for (int i = 0; i < 32; i++) begin
         inflight[i] <= '0;
@@ -457,6 +544,7 @@ module cmp_lane_walk (
           cmp_pend[i] <= alloc0[i] ? h4_found0 && h4_compare0 : h4_found1 && h4_compare1;
           want_read[i] <= (alloc0[i] ? h4_found0 : h4_found1) && depth_m1 != 3'd0;
           read_busy[i] <= 1'b0;
+          stale_read[i] <= (read_busy[i] || stale_read[i]) && !got[i];
           ended[i] <= alloc0[i] ? !h4_found0 : !h4_found1;
           gen[i] <= !gen[i];
           inflight[i] <= '0;
@@ -472,15 +560,22 @@ module cmp_lane_walk (
             want_read[i] <= 1'b1;
             read_busy[i] <= 1'b0;
           end
+          if (reply_stale[i]) begin
+            stale_read[i] <= 1'b0;
+          end
+          if (reply_early[i] && !kept[i]) begin
+            read_busy[i] <= 1'b0;
+            want_read[i] <= 1'b1;
+          end
           if (reply_hit[i]) begin
             read_busy[i] <= 1'b0;
-            if (live[i] && !ended[i]) begin
-              if (step_ok[i]) begin
-                cmp_pend[i] <= reply_in[i][15:12] == check[i];
-                want_read[i] <= remaining[i] != 3'd1;
-              end else begin
-                ended[i] <= 1'b1;
-              end
+          end
+          if (reply_step[i]) begin
+            if (step_ok[i]) begin
+              cmp_pend[i] <= reply_in[i][15:12] == check[i];
+              want_read[i] <= remaining[i] != 3'd1;
+            end else begin
+              ended[i] <= 1'b1;
             end
           end
           if (full_match[i]) begin
@@ -510,7 +605,7 @@ module cmp_lane_walk (
         pos[i] <= h4_pos + 12'd1;
         check[i] <= h4_check1;
         cand[i] <= h4_entry1[11:0];
-      end else if (reply_hit[i] && live[i] && !ended[i] && step_ok[i]) begin
+      end else if (reply_step[i] && step_ok[i]) begin
         cand[i] <= reply_in[i][11:0];
       end
       if (alloc0[i] || alloc1[i]) begin
@@ -518,7 +613,7 @@ module cmp_lane_walk (
         best_len[i] <= '0;
         best_cand[i] <= '0;
       end else begin
-        if (reply_hit[i] && live[i] && !ended[i] && step_ok[i]) begin
+        if (reply_step[i] && step_ok[i]) begin
           remaining[i] <= remaining[i] - 3'd1;
         end
         if (take_best[0][i]) begin
@@ -533,8 +628,9 @@ module cmp_lane_walk (
     end
   end
 
-  // a slot reserved now is written four cycles later, so slots that are certain to drain count as free;
-  // compares still in flight do not hold a slot because their results are checked against the generation
+  // A slot reserved now is written four cycles later, so slots that are certain to drain count as free.
+  // Compares in flight do not hold a slot because their results are checked against the generation.
+  // A chain read in flight passes to the next occupant, which drops that reply before it reads itself.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_slots <= '1;
