@@ -120,6 +120,7 @@ module cmp_tb;
   int drain = 0;
   int unsigned rng_state = 32'h1234_5678;
   int gap_left = 0;
+  int packet_gap = 0;
   int burst_left = 0;
   int stall_left = 5000;
   bit burst_ready = 1'b0;
@@ -501,6 +502,16 @@ module cmp_tb;
       else if (m_axis_tvalid && (^{m_axis_tuser, m_axis_tkeep}) === 1'bx)
         fail($sformatf("unknown m_axis_tuser %h or m_axis_tkeep %h while m_axis_tvalid is 1", m_axis_tuser, m_axis_tkeep));
     end
+
+    // input gap after a packet's last beat
+    if (!finished && rst_n && packet_gap > 0 && s_axis_tready)
+      fail($sformatf("s_axis_tready is high %0d cycles after the last beat of a packet", 3 - packet_gap));
+    if (!rst_n)
+      packet_gap <= 0;
+    else if (in_transfer && s_axis_tlast)
+      packet_gap <= 2;
+    else if (packet_gap > 0)
+      packet_gap <= packet_gap - 1;
 
     // output hold under back-pressure
     if (!finished && rst_n && hold_valid) begin
