@@ -315,6 +315,16 @@ module cmp_chain (
     assign read_granted[p] = |read_grant[p / 2][p % 2];
   end
 
+  // a port has one return register, so two grants in a cycle would lose a reply
+  for (genvar p = 0; p < 8; p++) begin : g_one_reply
+    always_ff @(posedge clk) begin
+      if (rst_n) begin
+        assert ($onehot0(read_grant[p / 2][p % 2]))
+        else $error("port %0d granted by two banks", p);
+      end
+    end
+  end
+
   for (genvar l = 0; l < 4; l++) begin : g_write_granted
     assign write_granted[l] = |lane_write_grant[l];
   end
