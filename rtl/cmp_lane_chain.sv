@@ -76,8 +76,17 @@ module cmp_lane_chain (
   // packing register, filled a pair at a time
   always_comb begin
     pack_next = pack_data;
-    pack_next[16*h4_pos[2:0] +: 16] = h4_entry0;
-    pack_next[16*{h4_pos[2:1], 1'b1} +: 16] = h4_entry1;
+
+    // constant slot offsets, because Yosys prints a variable one as a negative
+    // part-select start that Verilator reads wrongly
+    for (int s = 0; s < 8; s++) begin
+      if (h4_pos[2:0] == 3'(s)) begin
+        pack_next[16*s +: 16] = h4_entry0;
+      end
+      if ({h4_pos[2:1], 1'b1} == 3'(s)) begin
+        pack_next[16*s +: 16] = h4_entry1;
+      end
+    end
   end
 
   assign word_done = h4_valid && h4_pos[2:1] == 2'd3;
