@@ -122,7 +122,7 @@ Compressed block
 Error beat
   One beat with error = 1, raw = 0, tkeep = 16'h0000, tdata = 0 and tlast = 1, for a malformed packet.
 
-m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tuser and m_axis_tlast hold while m_axis_tvalid is 1 and m_axis_tready is 0. m_axis_tready is not registered, so the sink may lower it at any edge without losing or repeating a beat.
+m_axis_tvalid, m_axis_tdata, m_axis_tkeep, m_axis_tuser and m_axis_tlast hold while m_axis_tvalid is 1 and m_axis_tready is 0. m_axis_tready is not registered, so the sink may lower it at any edge without losing or repeating a beat. m_axis_tvalid never waits for m_axis_tready: a beat that is ready to leave is presented while m_axis_tready is low.
 
 Output definition
 -----------------
@@ -152,7 +152,7 @@ The depth D is a lane's chain_budget. With the default configuration of W = 16, 
 Reset
 -----
 
-rst_n is asserted asynchronously. s_axis_tready and m_axis_tvalid fall within the cycle in which rst_n falls and stay low while rst_n is low, so no transfer completes at an edge at which rst_n is low. The reset synchronizer releases two core_clk edges after rst_n rises, and the reset tree takes the release to every register in a further 2 cycles. The estimator then clears both histogram RAMs, which takes 64 cycles, and s_axis_tready rises after that, so the first transfer can complete at most 72 cycles after rst_n rises. An input beat offered from the first cycle after reset ends waits with tvalid high until tready rises, and is then taken as the first beat of a packet.
+rst_n is asserted asynchronously. s_axis_tready and m_axis_tvalid fall within the cycle in which rst_n falls and stay low while rst_n is low, so no transfer completes at an edge at which rst_n is low. The reset synchronizer releases two core_clk edges after rst_n rises, and the reset tree takes the release to every register in a further 2 cycles. The estimator then clears both histogram RAMs, which takes 64 cycles, and s_axis_tready rises after that. Counting the first core_clk edge after rst_n rises as edge 1, the first input transfer completes at edge 70, never earlier and never later when a beat is offered. An input beat offered from the first cycle after reset ends waits with tvalid high until tready rises, and is then taken as the first beat of a packet.
 
 A reset discards every block in flight, every beat not yet transferred on the output, and the remainder of any packet being received. The configuration returns to its default. There is only one functional clock domain, so there is no reset of part of the design.
 
