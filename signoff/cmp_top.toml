@@ -17,3 +17,35 @@ model = ["macros/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cmp_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cmp_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain ones after the floorplan and are stitched by placement"
+
+[[macro]]
+name = "cmp_lane"
+
+[[macro]]
+name = "cmp_chain"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.469]
+output_ns = [0.0, 0.469]
+
+[[timing.port]]
+name = ["s_axis_*", "m_axis_*", "rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

@@ -1,0 +1,27 @@
+set top cmp_chain
+set macros {fakeram_256x128}
+set blackboxes {}
+set keep_modules {cmp_chain_*}
+
+# synthesis
+set clock_period_ps 938
+set synth_flavours {LVT SLVT}
+set abc_flavours {LVT}
+
+# floorplan
+set target_utilization 0.44
+set die_height 180.0
+set core_margin 1.08
+set macro_halo 1.08
+set bank_channel_share 0.5
+
+# Lanes stand one above the other at the top, 84 um tall with a 12 um
+# channel, which the top's row grid makes 95.85 um.
+set lane_pitch 95.85
+set chain_pin_span {10.0 74.0}
+
+# placement
+set place_density 0.62
+set top_routing_layer M6
+set scan_chains 8
+set scan_first_chain 0

@@ -1,0 +1,27 @@
+set top cmp_lane
+set macros {fakeregfile_128x64 fakeregfile_64x64}
+set blackboxes {}
+set keep_modules {cmp_lane_*}
+
+# synthesis
+set clock_period_ps 938
+set synth_flavours {LVT SLVT}
+set abc_flavours {LVT}
+
+# floorplan
+set target_utilization 0.46
+set die_height 84.0
+set core_margin 1.08
+set macro_halo 1.08
+set bank_channel 10.0
+set stream_strip 4.32
+set head_position 0.55
+
+# chain ports face the same span on the chain partition
+set chain_pin_span {10.0 74.0}
+
+# placement
+set place_density 0.62
+set top_routing_layer M6
+set scan_chains 8
+set scan_first_chain 0

@@ -1,0 +1,30 @@
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+set block $::env(BLOCK)
+set corner $::env(CORNER)
+set out_dir build/$block
+source flow/$block/setup.tcl
+
+# One corner a session, because with several loaded every view gets the slow
+# clock-to-output.
+suppress_message STA 1212
+foreach lib [kit_libs $corner] {
+  read_liberty $lib
+}
+foreach name $macros {
+  read_liberty $lib_dir/$name.lib
+}
+read_db $out_dir/$::env(SOURCE_STAGE).odb
+read_constraints constraints/$block.func.sdc
+set_wire_parasitics
+estimate_parasitics -placement
+
+# The top drives these ports with its own cells, so the view must not count
+# the SDC's driving cell into every arc.
+set_drive 0 [all_inputs]
+
+file mkdir $out_dir/abstract
+write_timing_model -library_name ${block}_$corner -cell_name $block $out_dir/abstract/${block}_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/abstract/$block.lef
+}
