@@ -197,12 +197,16 @@ module cmp_lane (
     end else begin
       start <= begin_run;
       bypass_start <= begin_block && !begin_run;
-      if (begin_block) begin
-        block_state <= begin_run ? BLOCK_RUN : BLOCK_BYPASS;
-        encoder_finished <= 1'b0;
-        output_finished <= 1'b0;
+      if (begin_run) begin
+        block_state <= BLOCK_RUN;
+      end else if (begin_block) begin
+        block_state <= BLOCK_BYPASS;
       end else if (end_block) begin
         block_state <= BLOCK_IDLE;
+      end
+      if (begin_block) begin
+        encoder_finished <= 1'b0;
+        output_finished <= 1'b0;
       end
       if (encode_done) begin
         encoder_finished <= 1'b1;
@@ -245,7 +249,7 @@ module cmp_lane (
   logic [127:0] wide_now;
   logic [1:0]   ext_req;
   logic [8:0]   ext_word;
-  logic [7:0]   ext_banks_next;
+  logic [7:0]   ext_banks_after;
   logic [1:0]   bypass_req;
   logic [8:0]   bypass_word;
   logic [1:0]   cmp_req [2];
@@ -464,10 +468,11 @@ module cmp_lane (
 
   // walk, compare and select run on a gated clock while a block is compressed
   logic         walk_clk;
-  logic [7:0]   reserved;
-  logic [1:0]   cont_valid;
+  logic [7:0]   reserve_next;
   logic [1:0]   cont_hold;
   logic [2:0]   cont_bank [2];
+  logic [1:0]   cont_valid_next;
+  logic [2:0]   cont_bank_next [2];
   logic [1:0]   issue_new;
   logic [1:0]   issue_cont;
   logic [4:0]   issue_index [2];
@@ -479,6 +484,7 @@ module cmp_lane (
   logic [11:0]  lookup_pos [2];
   logic [1:0]   result_valid;
   logic [4:0]   result_index [2];
+  logic [4:0]   next_index [2];
   logic [4:0]   result_len [2];
   logic [11:0]  result_cand [2];
   logic         head_live;
@@ -497,101 +503,107 @@ module cmp_lane (
     .gated_clk (walk_clk)
   );
 
+  // banks of next cycle's other reads, for the compare pick
+  // The narrow requests of now are held off the compares picked next cycle, which keeps them from starving.
   always_comb begin
-    reserved = ext_banks_next;
+    reserve_next = ext_banks_after;
     if (hist_req) begin
-      reserved[hist_addr[2:0]] = 1'b1;
+      reserve_next[hist_addr[2:0]] = 1'b1;
     end
     if (fetch_req) begin
-      reserved[fetch_word[2:0]] = 1'b1;
+      reserve_next[fetch_word[2:0]] = 1'b1;
     end
   end
 
   cmp_lane_walk u_walk (
-    .clk            (walk_clk),
-    .rst_n          (rst_n),
-    .depth_m1       (depth_m1),
-    .h4_valid       (h4_valid),
-    .h4_pos         (h4_pos),
-    .h4_entry0      (h4_entry0),
-    .h4_entry1      (h4_entry1),
-    .h4_walk0       (h4_walk0),
-    .h4_walk1       (h4_walk1),
-    .h4_slot0       (h4_slot0),
-    .h4_slot1       (h4_slot1),
-    .h4_check0      (h4_check0),
-    .h4_check1      (h4_check1),
-    .h4_found0      (h4_found0),
-    .h4_found1      (h4_found1),
-    .h4_compare0    (h4_compare0),
-    .h4_compare1    (h4_compare1),
-    .free_slots     (free_slots),
-    .any_used       (walk_busy),
-    .any_live       (any_live),
-    .floor_valid    (floor_valid),
-    .floor_pos      (floor_pos),
-    .reserved       (reserved),
-    .cont_valid     (cont_valid),
-    .cont_hold      (cont_hold),
-    .cont_bank      (cont_bank),
-    .issue_new      (issue_new),
-    .issue_cont     (issue_cont),
-    .issue_index    (issue_index),
-    .issue_bank     (issue_bank),
-    .issue_gen      (issue_gen),
-    .issue_cand     (issue_cand),
-    .lookup_index   (lookup_index),
-    .lookup_pos     (lookup_pos),
-    .result_valid   (result_valid),
-    .result_gen     (result_gen),
-    .result_index   (result_index),
-    .result_len     (result_len),
-    .result_cand    (result_cand),
-    .q1_valid       (q1_valid),
-    .q1_wait        (q1_wait),
-    .q1_refused     (q1_refused),
-    .q1_ptr         (q1_ptr),
-    .q1_tag         (q1_tag),
-    .reply_valid    (reply_valid),
-    .reply_entry    (reply_entry),
-    .reply_tag      (reply_tag),
-    .head_live      (head_live),
-    .head_pos       (head_pos),
-    .head_done      (head_done),
-    .head_len       (head_len),
-    .head_cand      (head_cand),
-    .head_retire    (head_retire),
-    .kill_below     (kill_below),
-    .keep_early     (keep_early)
+    .clk             (walk_clk),
+    .rst_n           (rst_n),
+    .depth_m1        (depth_m1),
+    .h4_valid        (h4_valid),
+    .h4_pos          (h4_pos),
+    .h4_entry0       (h4_entry0),
+    .h4_entry1       (h4_entry1),
+    .h4_walk0        (h4_walk0),
+    .h4_walk1        (h4_walk1),
+    .h4_slot0        (h4_slot0),
+    .h4_slot1        (h4_slot1),
+    .h4_check0       (h4_check0),
+    .h4_check1       (h4_check1),
+    .h4_found0       (h4_found0),
+    .h4_found1       (h4_found1),
+    .h4_compare0     (h4_compare0),
+    .h4_compare1     (h4_compare1),
+    .free_slots      (free_slots),
+    .any_used        (walk_busy),
+    .any_live        (any_live),
+    .floor_valid     (floor_valid),
+    .floor_pos       (floor_pos),
+    .reserve_next    (reserve_next),
+    .cont_hold       (cont_hold),
+    .cont_bank       (cont_bank),
+    .cont_valid_next (cont_valid_next),
+    .cont_bank_next  (cont_bank_next),
+    .issue_new       (issue_new),
+    .issue_cont      (issue_cont),
+    .issue_index     (issue_index),
+    .issue_bank      (issue_bank),
+    .issue_gen       (issue_gen),
+    .issue_cand      (issue_cand),
+    .lookup_index    (lookup_index),
+    .lookup_pos      (lookup_pos),
+    .result_valid    (result_valid),
+    .result_gen      (result_gen),
+    .result_index    (result_index),
+    .next_index      (next_index),
+    .result_len      (result_len),
+    .result_cand     (result_cand),
+    .q1_valid        (q1_valid),
+    .q1_wait         (q1_wait),
+    .q1_refused      (q1_refused),
+    .q1_ptr          (q1_ptr),
+    .q1_tag          (q1_tag),
+    .reply_valid     (reply_valid),
+    .reply_entry     (reply_entry),
+    .reply_tag       (reply_tag),
+    .head_live       (head_live),
+    .head_pos        (head_pos),
+    .head_done       (head_done),
+    .head_len        (head_len),
+    .head_cand       (head_cand),
+    .head_retire     (head_retire),
+    .kill_below      (kill_below),
+    .keep_early      (keep_early)
   );
 
   for (genvar u = 0; u < 2; u++) begin : g_compare
     cmp_lane_compare #(
       .RING_WORDS (RING_WORDS)
     ) u_compare (
-      .clk          (walk_clk),
-      .rst_n        (rst_n),
-      .issue_new    (issue_new[u]),
-      .issue_cont   (issue_cont[u]),
-      .issue_index  (issue_index[u]),
-      .issue_bank   (issue_bank[u]),
-      .issue_gen    (issue_gen[u]),
-      .issue_cand   (issue_cand[u]),
-      .cont_valid   (cont_valid[u]),
-      .cont_hold    (cont_hold[u]),
-      .cont_bank    (cont_bank[u]),
-      .lookup_index (lookup_index[u]),
-      .lookup_pos   (lookup_pos[u]),
-      .read_req     (cmp_req[u]),
-      .read_bank    (cmp_bank[u]),
-      .read_word    (cmp_word[u]),
-      .read_data    (cmp_data[u]),
-      .ring         (ring),
-      .result_valid (result_valid[u]),
-      .result_gen   (result_gen[u]),
-      .result_index (result_index[u]),
-      .result_len   (result_len[u]),
-      .result_cand  (result_cand[u])
+      .clk             (walk_clk),
+      .rst_n           (rst_n),
+      .issue_new       (issue_new[u]),
+      .issue_cont      (issue_cont[u]),
+      .issue_index     (issue_index[u]),
+      .issue_bank      (issue_bank[u]),
+      .issue_gen       (issue_gen[u]),
+      .issue_cand      (issue_cand[u]),
+      .cont_hold       (cont_hold[u]),
+      .cont_bank       (cont_bank[u]),
+      .cont_valid_next (cont_valid_next[u]),
+      .cont_bank_next  (cont_bank_next[u]),
+      .lookup_index    (lookup_index[u]),
+      .lookup_pos      (lookup_pos[u]),
+      .read_req        (cmp_req[u]),
+      .read_bank       (cmp_bank[u]),
+      .read_word       (cmp_word[u]),
+      .read_data       (cmp_data[u]),
+      .ring            (ring),
+      .result_valid    (result_valid[u]),
+      .result_gen      (result_gen[u]),
+      .result_index    (result_index[u]),
+      .next_index      (next_index[u]),
+      .result_len      (result_len[u]),
+      .result_cand     (result_cand[u])
     );
   end
 
@@ -610,30 +622,30 @@ module cmp_lane (
   logic         word_last;
 
   cmp_lane_select u_select (
-    .clk            (walk_clk),
-    .rst_n          (rst_n),
-    .start          (start),
-    .pairs_done     (pairs_done),
-    .any_live       (any_live),
-    .head_live      (head_live),
-    .head_pos       (head_pos),
-    .head_done      (head_done),
-    .head_len       (head_len),
-    .head_cand      (head_cand),
-    .head_retire    (head_retire),
-    .kill_below     (kill_below),
-    .keep_early     (keep_early),
-    .ext_req        (ext_req),
-    .ext_word       (ext_word),
-    .ext_banks_next (ext_banks_next),
-    .ext_data       (wide_data),
-    .seq_valid      (seq_valid),
-    .seq_ready      (seq_ready),
-    .seq_lit_start  (seq_lit_start),
-    .seq_lit_count  (seq_lit_count),
-    .seq_has_match  (seq_has_match),
-    .seq_offset     (seq_offset),
-    .seq_match_len  (seq_match_len)
+    .clk             (walk_clk),
+    .rst_n           (rst_n),
+    .start           (start),
+    .pairs_done      (pairs_done),
+    .any_live        (any_live),
+    .head_live       (head_live),
+    .head_pos        (head_pos),
+    .head_done       (head_done),
+    .head_len        (head_len),
+    .head_cand       (head_cand),
+    .head_retire     (head_retire),
+    .kill_below      (kill_below),
+    .keep_early      (keep_early),
+    .ext_req         (ext_req),
+    .ext_word        (ext_word),
+    .ext_banks_after (ext_banks_after),
+    .ext_data        (wide_data),
+    .seq_valid       (seq_valid),
+    .seq_ready       (seq_ready),
+    .seq_lit_start   (seq_lit_start),
+    .seq_lit_count   (seq_lit_count),
+    .seq_has_match   (seq_has_match),
+    .seq_offset      (seq_offset),
+    .seq_match_len   (seq_match_len)
   );
 
   cmp_lane_encode u_encode (

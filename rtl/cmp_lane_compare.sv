@@ -10,9 +10,10 @@ module cmp_lane_compare #(
   input  logic [2:0]   issue_bank,
   input  logic         issue_gen,
   input  logic [11:0]  issue_cand,
-  output logic         cont_valid,
   output logic         cont_hold,
   output logic [2:0]   cont_bank,
+  output logic         cont_valid_next,
+  output logic [2:0]   cont_bank_next,
 
   output logic [4:0]   lookup_index,
   input  logic [11:0]  lookup_pos,
@@ -26,6 +27,7 @@ module cmp_lane_compare #(
   output logic         result_valid,
   output logic         result_gen,
   output logic [4:0]   result_index,
+  output logic [4:0]   next_index,
   output logic [4:0]   result_len,
   output logic [11:0]  result_cand
 );
@@ -54,6 +56,7 @@ module cmp_lane_compare #(
   logic [3:0]  queue_count;
   logic        queue_push;
   logic [2:0]  head_bank;
+  logic [3:0]  queue_count_next;
 
   // stage A
   logic        a_valid;
@@ -94,7 +97,8 @@ module cmp_lane_compare #(
   logic [191:0] c_words;
   logic [2:0]  c_offset;
   logic [127:0] c_own;
-  logic [127:0] window;
+  logic [3:0]  c_skew;
+  logic [15:0] equal_word;
   logic [15:0] equal;
   logic [11:0] cap;
 
@@ -106,15 +110,18 @@ module cmp_lane_compare #(
   logic [4:0]  d_span;
   logic [4:0]  d_base;
   logic [4:0]  d_cap;
-  logic [8:0]  d_word;
   logic [15:0] d_equal;
+  logic [15:0] d_span_mask;
+  logic        d_can_more;
+  logic [4:0]  d_more_base;
+  logic [8:0]  d_more_word;
+  logic [15:0] span_mask;
   logic [4:0]  run;
   logic [4:0]  count;
   logic [5:0]  total;
   logic [4:0]  capped;
   logic        more;
 
-  assign cont_valid = queue_count != 4'd0;
   // five compares may be in flight behind the queue, so new picks stop at four waiting continuations
   assign cont_hold = queue_count >= 4'd4;
   assign cont_bank = head_bank;
@@ -137,7 +144,7 @@ module cmp_lane_compare #(
       result_valid <= d_valid && !more;
       queue_head <= queue_head + 3'(issue_cont);
       queue_tail <= queue_tail + 3'(queue_push);
-      queue_count <= queue_count + 4'(queue_push) - 4'(issue_cont);
+      queue_count <= queue_count_next;
     end
   end
 
@@ -152,18 +159,27 @@ module cmp_lane_compare #(
     if (queue_push) begin
       queue_index[queue_tail] <= d_index;
       queue_gen[queue_tail] <= d_gen;
-      queue_word[queue_tail] <= d_word + 9'd2;
-      queue_base[queue_tail] <= total[4:0];
+      queue_word[queue_tail] <= d_more_word;
+      queue_base[queue_tail] <= d_more_base;
     end
   end
 
   // the bank of the queue head is kept in its own register so that the pick sees it without a read mux
-  always_ff @(posedge clk) begin
+  // Both are also given a cycle ahead, so that the walk can decide the continuation from registers.
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(issue_cont);
+  assign cont_valid_next = queue_count_next != 4'd0;
+
+  always_comb begin
+    cont_bank_next = head_bank;
     if ((queue_count == 4'd0 || (queue_count == 4'd1 && issue_cont)) && queue_push) begin
-      head_bank <= d_word[2:0] + 3'd2;
+      cont_bank_next = d_more_word[2:0];
     end else if (issue_cont) begin
-      head_bank <= queue_word[queue_head + 3'd1][2:0];
+      cont_bank_next = queue_word[queue_head + 3'd1][2:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    head_bank <= cont_bank_next;
   end
 
   // stage A: history address, the continuation needs only its first word
@@ -227,14 +243,32 @@ module cmp_lane_compare #(
   end
 
   // stage C: byte compare
-  assign window = read_data >> {c_shift, 3'b000};
-  assign c_own = 128'(c_words >> {c_offset, 3'b000});
+  // The own bytes are moved to the candidate's place in its two words, so the history data needs no shifter.
+  // Bytes below the candidate meet the seven zero bytes put in front and are never counted.
+  assign c_skew = 4'(c_offset) + 4'd7 - 4'(c_shift);
+  assign c_own = 128'({c_words, 56'd0} >> {c_skew, 3'b000});
   assign cap = 12'd4091 - c_pos;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      equal[j] = window[8*j +: 8] == c_own[8*j +: 8];
+      equal_word[j] = read_data[8*j +: 8] == c_own[8*j +: 8];
     end
+    equal = equal_word >> c_shift;
+  end
+
+  // A window can continue only when it matches to its end, which is known here apart from the compare itself.
+  // The continuation's base and word are then fixed, so the queue is written without the length count.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      span_mask[j] = 5'(j) < 5'(W) - 5'(c_shift) - c_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    d_span_mask <= span_mask;
+    d_can_more <= c_shift != 3'd0 && 12'(W) - 12'(c_shift) < cap;
+    d_more_base <= 5'(W) - 5'(c_shift);
+    d_more_word <= c_word + 9'd2;
   end
 
   always_ff @(posedge clk) begin
@@ -244,16 +278,16 @@ module cmp_lane_compare #(
     d_span <= 5'(W) - 5'(c_shift) - c_base;
     d_base <= c_base;
     d_cap <= (cap > 12'(W)) ? 5'(W + 1) : cap[4:0];
-    d_word <= c_word;
     d_equal <= equal;
   end
 
   // stage D: match length of this window
+  assign next_index = d_index;
   assign run = leading_ones(d_equal);
   assign count = run < d_span ? run : d_span;
   assign total = 6'(d_base) + 6'(count);
   assign capped = (total < 6'(d_cap)) ? total[4:0] : d_cap;
-  assign more = count == d_span && total < 6'(W) && total < 6'(d_cap);
+  assign more = d_can_more && &(d_equal | ~d_span_mask);
   assign queue_push = d_valid && more;
 
   always_ff @(posedge clk) begin

@@ -43,10 +43,17 @@ module cmp_lane_history (
   logic [63:0] bank_rdata [8];
   logic [7:0]  bank_wen;
   logic [6:0]  load_row;
-  logic [2:0]  wide_bank_q;
-  logic [2:0]  cmp0_bank_q;
-  logic [2:0]  cmp1_bank_q;
-  logic [2:0]  narrow_bank_q;
+  logic [2:0]  narrow_bank;
+  logic [7:0]  wide_low;
+  logic [7:0]  wide_high;
+  logic [7:0]  cmp0_low;
+  logic [7:0]  cmp0_high;
+  logic [7:0]  cmp1_low;
+  logic [7:0]  cmp1_high;
+  logic [7:0]  narrow_sel;
+  logic [127:0] cmp0_now;
+  logic [127:0] cmp1_now;
+  logic [63:0] narrow_now;
 
   assign wide_next = wide_word + 9'd1;
   // row of the second word of a compare, one row on when the first word sits in bank 7
@@ -123,21 +130,40 @@ module cmp_lane_history (
   end
 
   // return data
+  // The bank selects are registered one-hot, so the read data passes only an AND-OR on its way out.
+  assign narrow_bank = enc_gnt ? enc_word[2:0] : fetch_word[2:0];
+
   always_ff @(posedge clk) begin
-    wide_bank_q <= wide_word[2:0];
-    cmp0_bank_q <= cmp0_bank;
-    cmp1_bank_q <= cmp1_bank;
-    narrow_bank_q <= enc_gnt ? enc_word[2:0] : fetch_word[2:0];
+    for (int b = 0; b < 8; b++) begin
+      wide_low[b] <= wide_word[2:0] == 3'(b);
+      wide_high[b] <= wide_next[2:0] == 3'(b);
+      cmp0_low[b] <= cmp0_bank == 3'(b);
+      cmp0_high[b] <= cmp0_bank + 3'd1 == 3'(b);
+      cmp1_low[b] <= cmp1_bank == 3'(b);
+      cmp1_high[b] <= cmp1_bank + 3'd1 == 3'(b);
+      narrow_sel[b] <= narrow_bank == 3'(b);
+    end
+  end
+
+  always_comb begin
+    wide_now = '0;
+    cmp0_now = '0;
+    cmp1_now = '0;
+    narrow_now = '0;
+    for (int b = 0; b < 8; b++) begin
+      wide_now = wide_now | {{64{wide_high[b]}} & bank_rdata[b], {64{wide_low[b]}} & bank_rdata[b]};
+      cmp0_now = cmp0_now | {{64{cmp0_high[b]}} & bank_rdata[b], {64{cmp0_low[b]}} & bank_rdata[b]};
+      cmp1_now = cmp1_now | {{64{cmp1_high[b]}} & bank_rdata[b], {64{cmp1_low[b]}} & bank_rdata[b]};
+      narrow_now = narrow_now | ({64{narrow_sel[b]}} & bank_rdata[b]);
+    end
   end
 
   // bypass beats go to the port register straight from the banks, one cycle sooner
-  assign wide_now = {bank_rdata[wide_bank_q + 3'd1], bank_rdata[wide_bank_q]};
-
   always_ff @(posedge clk) begin
     wide_data <= wide_now;
-    cmp0_data <= {bank_rdata[cmp0_bank_q + 3'd1], bank_rdata[cmp0_bank_q]};
-    cmp1_data <= {bank_rdata[cmp1_bank_q + 3'd1], bank_rdata[cmp1_bank_q]};
-    narrow_data <= bank_rdata[narrow_bank_q];
+    cmp0_data <= cmp0_now;
+    cmp1_data <= cmp1_now;
+    narrow_data <= narrow_now;
   end
 
 endmodule

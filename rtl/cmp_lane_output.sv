@@ -157,11 +157,17 @@ module cmp_lane_output (
       credits <= 3'd4;
       credit_q <= 1'b0;
       out_valid <= 1'b0;
+      out_last <= 1'b0;
       block_sent <= 1'b0;
     end else begin
       credit_q <= out_credit;
       credits <= credits + 3'(credit_q) - 3'(bypass_go) - 3'(fifo_read && read_ends_beat);
       out_valid <= beat1_valid || (word1_valid && word1_ends_beat);
+      if (beat1_valid) begin
+        out_last <= beat1_last;
+      end else if (word1_valid && word1_ends_beat) begin
+        out_last <= word1_last;
+      end
       block_sent <= (beat1_valid && beat1_last) || (word1_valid && word1_ends_beat && word1_last);
     end
   end
@@ -170,13 +176,11 @@ module cmp_lane_output (
     if (beat1_valid) begin
       out_data <= wide_now;
       out_keep <= 16'hFFFF;
-      out_last <= beat1_last;
       out_raw <= 1'b1;
       out_tag <= block_tag;
     end else if (word1_valid && word1_ends_beat) begin
       out_data <= word1_high ? {fifo_rdata, low_word} : {64'd0, fifo_rdata};
       out_keep <= word1_keep;
-      out_last <= word1_last;
       out_raw <= block_raw;
       out_tag <= block_tag;
     end

@@ -16,7 +16,7 @@ module cmp_lane_select (
 
   output logic [1:0]   ext_req,
   output logic [8:0]   ext_word,
-  output logic [7:0]   ext_banks_next,
+  output logic [7:0]   ext_banks_after,
   input  logic [127:0] ext_data,
 
   output logic         seq_valid,
@@ -210,14 +210,14 @@ module cmp_lane_select (
     end
   end
 
-  // requests are planned a cycle ahead, so the compare pick sees their banks from a register
+  // banks of the requests planned now, which the compare pick keeps clear of from a register
   always_comb begin
-    ext_banks_next = '0;
-    if (plan_req[0]) begin
-      ext_banks_next[plan_word[2:0]] = 1'b1;
+    ext_banks_after = '0;
+    if (next_req[0]) begin
+      ext_banks_after[next_word[2:0]] = 1'b1;
     end
-    if (plan_req[1]) begin
-      ext_banks_next[plan_word[2:0] + 3'd1] = 1'b1;
+    if (next_req[1]) begin
+      ext_banks_after[next_word[2:0] + 3'd1] = 1'b1;
     end
   end
 

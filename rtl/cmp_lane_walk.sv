@@ -24,10 +24,11 @@ module cmp_lane_walk (
   output logic        floor_valid,
   output logic [11:0] floor_pos,
 
-  input  logic [7:0]  reserved,
-  input  logic [1:0]  cont_valid,
+  input  logic [7:0]  reserve_next,
   input  logic [1:0]  cont_hold,
   input  logic [2:0]  cont_bank [2],
+  input  logic [1:0]  cont_valid_next,
+  input  logic [2:0]  cont_bank_next [2],
   output logic [1:0]  issue_new,
   output logic [1:0]  issue_cont,
   output logic [4:0]  issue_index [2],
@@ -41,6 +42,7 @@ module cmp_lane_walk (
   input  logic [1:0]  result_valid,
   input  logic [1:0]  result_gen,
   input  logic [4:0]  result_index [2],
+  input  logic [4:0]  next_index [2],
   input  logic [4:0]  result_len [2],
   input  logic [11:0] result_cand [2],
 
@@ -77,14 +79,22 @@ module cmp_lane_walk (
     return r;
   endfunction
 
-  function automatic logic [3:0] first8(input logic [7:0] v, input logic [2:0] from);
-    logic [15:0] twice;
-    logic [3:0]  r;
-    twice = {v, v} >> from;
+  // first set bit at or above the rotation, else the first set bit
+  function automatic logic [3:0] first8(input logic [7:0] v, input logic [7:0] upper);
+    logic [7:0] high;
+    logic [3:0] r;
+    high = v & upper;
     r = 4'b1000;
     for (int i = 7; i >= 0; i--) begin
-      if (twice[i]) begin
-        r = {1'b0, 3'(i) + from};
+      if (v[i]) begin
+        r = {1'b0, 3'(i)};
+      end
+    end
+    if (|high) begin
+      for (int i = 7; i >= 0; i--) begin
+        if (high[i]) begin
+          r = {1'b0, 3'(i)};
+        end
       end
     end
     return r;
@@ -186,7 +196,7 @@ module cmp_lane_walk (
   logic [7:0]  bank_have_q;
   logic [4:0]  bank_index_q [8];
   logic [7:0]  bank_gen_q;
-  logic [11:0] bank_cand_q [8];
+  logic [8:0]  bank_cand_q [8];
   logic [7:0]  bank_ok;
   logic [1:0]  last_new;
   logic [4:0]  last_index [2];
@@ -195,6 +205,8 @@ module cmp_lane_walk (
   logic [7:0]  pair_ok;
   logic [3:0]  pick0;
   logic [3:0]  pick1;
+  logic [7:0]  upper0;
+  logic [7:0]  upper1;
 
   assign ready = live & cmp_pend;
 
@@ -243,11 +255,12 @@ module cmp_lane_walk (
   end
 
   always_ff @(posedge clk) begin
-    last_index <= issue_index;
+    last_index[0] <= issue_index[0];
+    last_index[1] <= issue_index[1];
     for (int b = 0; b < 8; b++) begin
       bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
       bank_gen_q[b] <= bank_have[b] ? gen[bank_index[b]] : fresh_gen[b];
-      bank_cand_q[b] <= bank_have[b] ? cand[bank_index[b]] : fresh_cand[b];
+      bank_cand_q[b] <= bank_have[b] ? {cand[bank_index[b]][11:6], cand[bank_index[b]][2:0]} : {fresh_cand[b][11:6], fresh_cand[b][2:0]};
     end
   end
 
@@ -263,10 +276,36 @@ module cmp_lane_walk (
     end
   end
 
+  // The banks that other reads will take are known a cycle ahead and come from a register.
+  // The extension's are exact, the narrow requests' are a forecast that only sets their priority.
+  logic [7:0]  reserved;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserve_next;
+    end
+  end
+
   // waiting continuations go first and read one word each, a unit whose continuation cannot go takes a new compare
+  // The decision is made a cycle ahead from the queue heads that the compare units will show.
+  logic [1:0]  cont_go_next;
+
   always_comb begin
-    cont_go[0] = cont_valid[0] && !reserved[cont_bank[0]];
-    cont_go[1] = cont_valid[1] && !reserved[cont_bank[1]] && !(cont_go[0] && cont_bank[0] == cont_bank[1]);
+    cont_go_next[0] = cont_valid_next[0] && !reserve_next[cont_bank_next[0]];
+    cont_go_next[1] = cont_valid_next[1] && !reserve_next[cont_bank_next[1]] && !(cont_go_next[0] && cont_bank_next[0] == cont_bank_next[1]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cont_go <= '0;
+    end else begin
+      cont_go <= cont_go_next;
+    end
+  end
+
+  always_comb begin
     busy_banks = reserved;
     if (cont_go[0]) begin
       busy_banks[cont_bank[0]] = 1'b1;
@@ -276,6 +315,8 @@ module cmp_lane_walk (
     end
     for (int b = 0; b < 8; b++) begin
       pair_ok[b] = bank_ok[b] && !busy_banks[b] && !busy_banks[(b + 1) % 8];
+      upper0[b] = 3'(b) >= rotate;
+      upper1[b] = 3'(b) >= rotate + 3'd4;
     end
   end
 
@@ -285,7 +326,7 @@ module cmp_lane_walk (
   logic [7:0]  near_for [9];
 
   always_comb begin
-    pick0 = (cont_hold[0] || cont_go[0]) ? 4'b1000 : first8(pair_ok, rotate);
+    pick0 = (cont_hold[0] || cont_go[0]) ? 4'b1000 : first8(pair_ok, upper0);
     for (int c = 0; c < 9; c++) begin
       near_for[c] = '0;
       if (c < 8) begin
@@ -293,7 +334,7 @@ module cmp_lane_walk (
         near_for[c][(c + 1) % 8] = 1'b1;
         near_for[c][(c + 7) % 8] = 1'b1;
       end
-      pick1_for[c] = first8(pair_ok & ~near_for[c], rotate + 3'd4);
+      pick1_for[c] = first8(pair_ok & ~near_for[c], upper1);
     end
     pick1 = (cont_hold[1] || cont_go[1]) ? 4'b1000 : pick1_for[pick0[3] ? 8 : 32'(pick0[2:0])];
   end
@@ -306,8 +347,8 @@ module cmp_lane_walk (
   assign issue_bank[1] = pick1[2:0];
   assign issue_gen[0] = bank_gen_q[pick0[2:0]];
   assign issue_gen[1] = bank_gen_q[pick1[2:0]];
-  assign issue_cand[0] = bank_cand_q[pick0[2:0]];
-  assign issue_cand[1] = bank_cand_q[pick1[2:0]];
+  assign issue_cand[0] = {bank_cand_q[pick0[2:0]][8:3], pick0[2:0], bank_cand_q[pick0[2:0]][2:0]};
+  assign issue_cand[1] = {bank_cand_q[pick1[2:0]][8:3], pick1[2:0], bank_cand_q[pick1[2:0]][2:0]};
 
   // stage A lookups
   always_comb begin
@@ -357,7 +398,8 @@ module cmp_lane_walk (
     q1_tag[1] <= read_pick_index[1];
     q1_ptr[0] <= cand[read_pick_index[0]];
     q1_ptr[1] <= cand[read_pick_index[1]];
-    refused_tag <= q1_tag;
+    refused_tag[0] <= q1_tag[0];
+    refused_tag[1] <= q1_tag[1];
   end
 
   // a read refused for want of a credit is taken back in the next cycle
@@ -375,6 +417,7 @@ module cmp_lane_walk (
   assign q1_wait[1] = cmp_pend[q1_tag[1]];
 
   // entry updates
+  // A reply comes back on the port that its read left by, which is the one of its entry's parity.
   // A position without a candidate to compare or follow takes no entry, and its reserved slot stays free.
   // Literal and covered entries leave out of order, only a match needs the oldest position.
   // A slot is freed only when no pick made in this cycle or the last one can still land on it.
@@ -399,12 +442,21 @@ module cmp_lane_walk (
   logic [31:0] free_soon;
   logic        same_entry;
   logic        take1;
-  logic [31:0] beats [2];
+  logic [1:0]  beats;
+  logic [1:0]  take_any;
+  logic [4:0]  ahead_len [2];
+  logic [11:0] ahead_cand [2];
+  logic [4:0]  seen_len [2];
+  logic [11:0] seen_cand [2];
 
   // a reply that arrives before its entry's compare is picked waits here instead of being read again
+  // The pointer test of a waiting reply is made beside its slot, since its entry's candidate cannot change
+  // while it waits. Its release is decided a cycle ahead, from the compare picked two cycles back, which
+  // clears the entry's wait at the next edge.
   logic [1:0]  early_valid;
   logic [4:0]  early_tag [2];
   logic [15:0] early_entry [2];
+  logic [1:0]  early_less;
   logic [1:0]  early_wait;
   logic [1:0]  early_store;
   logic        early_slot [2];
@@ -412,28 +464,52 @@ module cmp_lane_walk (
   logic        replay_slot;
   logic [4:0]  replay_tag;
   logic [15:0] replay_entry;
+  logic        replay_less;
   logic [1:0]  early_free;
+  logic [1:0]  early_go;
+  logic [1:0]  early_go_next;
+  logic [1:0]  store_go;
+  logic [1:0]  wait_over;
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       early_wait[k] = reply_valid[k] && !stale_read[reply_tag[k]] && live[reply_tag[k]] && !ended[reply_tag[k]] && cmp_pend[reply_tag[k]];
     end
+    for (int e = 0; e < 2; e++) begin
+      early_less[e] = early_entry[e][11:0] < cand[early_tag[e]];
+    end
     replay_valid = 1'b0;
     replay_slot = 1'b0;
     for (int e = 1; e >= 0; e--) begin
-      if (early_valid[e] && (!cmp_pend[early_tag[e]] || !live[early_tag[e]])) begin
+      if (early_valid[e] && early_go[e]) begin
         replay_valid = 1'b1;
         replay_slot = 1'(e);
       end
     end
     replay_tag = early_tag[replay_slot];
     replay_entry = early_entry[replay_slot];
+    replay_less = early_less[replay_slot];
     early_free[0] = !early_valid[0] || (replay_valid && replay_slot == 1'b0);
     early_free[1] = !early_valid[1] || (replay_valid && replay_slot == 1'b1);
     early_store[0] = early_wait[0] && (early_free[0] || early_free[1]);
     early_slot[0] = !early_free[0];
     early_store[1] = early_wait[1] && (early_store[0] ? (early_free[0] && early_free[1]) : (early_free[0] || early_free[1]));
     early_slot[1] = early_store[0] ? !early_slot[0] : !early_free[0];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      store_go[k] = (last_new[0] && last_index[0] == reply_tag[k]) || (last_new[1] && last_index[1] == reply_tag[k]);
+    end
+    for (int e = 0; e < 2; e++) begin
+      wait_over[e] = !cmp_pend[early_tag[e]] || !live[early_tag[e]] || (last_new[0] && last_index[0] == early_tag[e]) || (last_new[1] && last_index[1] == early_tag[e]);
+      early_go_next[e] = wait_over[e];
+      for (int k = 0; k < 2; k++) begin
+        if (early_store[k] && early_slot[k] == 1'(e)) begin
+          early_go_next[e] = store_go[k];
+        end
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -458,6 +534,7 @@ module cmp_lane_walk (
         early_entry[early_slot[k]] <= reply_entry[k];
       end
     end
+    early_go <= early_go_next;
   end
 
   // a result for an earlier occupant of the slot carries the other generation and is dropped
@@ -470,9 +547,36 @@ module cmp_lane_walk (
   end
 
   // both units finishing one entry: the three-way choice is made from parallel compares
+  // Each result is weighed once against the best of its own entry. That best is read a cycle ahead with the
+  // index of the compare's last stage, and a best written in that cycle is passed on.
   always_comb begin
     same_entry = &result_live && result_index[0] == result_index[1];
     take1 = better(result_len[1], result_cand[1], result_len[0], result_cand[0]);
+    for (int u = 0; u < 2; u++) begin
+      beats[u] = better(result_len[u], result_cand[u], seen_len[u], seen_cand[u]);
+    end
+    take_any[1] = result_live[1] && beats[1] && (!same_entry || take1 || !beats[0]);
+    take_any[0] = result_live[0] && beats[0] && !(same_entry && take_any[1]);
+  end
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      ahead_len[u] = best_len[next_index[u]];
+      ahead_cand[u] = best_cand[next_index[u]];
+      for (int v = 0; v < 2; v++) begin
+        if (take_any[v] && result_index[v] == next_index[u]) begin
+          ahead_len[u] = result_len[v];
+          ahead_cand[u] = result_cand[v];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < 2; u++) begin
+      seen_len[u] <= ahead_len[u];
+      seen_cand[u] <= ahead_cand[u];
+    end
   end
 
   always_comb begin
@@ -485,22 +589,21 @@ module cmp_lane_walk (
       got[i] = 1'b0;
       kept[i] = 1'b0;
       reply_in[i] = '0;
-      for (int s = 0; s < 2; s++) begin
-        if (reply_valid[s] && reply_tag[s] == 5'(i)) begin
-          got[i] = 1'b1;
-          kept[i] = early_store[s];
-          reply_in[i] = reply_in[i] | reply_entry[s];
-        end
+      if (reply_valid[i % 2] && reply_tag[i % 2] == 5'(i)) begin
+        got[i] = 1'b1;
+        kept[i] = early_store[i % 2];
+        reply_in[i] = reply_entry[i % 2];
       end
+      step_ok[i] = reply_in[i][11:0] < cand[i];
       if (replay_valid && replay_tag == 5'(i)) begin
         got[i] = 1'b1;
         reply_in[i] = replay_entry;
+        step_ok[i] = replay_less;
       end
       reply_stale[i] = got[i] && stale_read[i];
       reply_early[i] = got[i] && !stale_read[i] && live[i] && !ended[i] && cmp_pend[i];
       reply_hit[i] = got[i] && !stale_read[i] && !reply_early[i];
       reply_step[i] = reply_hit[i] && live[i] && !ended[i];
-      step_ok[i] = reply_in[i][11:0] < cand[i];
       full_match[i] = 1'b0;
       finished[i] = '0;
       for (int u = 0; u < 2; u++) begin
@@ -511,10 +614,8 @@ module cmp_lane_walk (
           end
         end
       end
-      beats[0][i] = better(result_len[0], result_cand[0], best_len[i], best_cand[i]);
-      beats[1][i] = better(result_len[1], result_cand[1], best_len[i], best_cand[i]);
-      take_best[1][i] = result_live[1] && result_index[1] == 5'(i) && beats[1][i] && (!same_entry || take1 || !beats[0][i]);
-      take_best[0][i] = result_live[0] && result_index[0] == 5'(i) && beats[0][i] && !take_best[1][i];
+      take_best[1][i] = take_any[1] && result_index[1] == 5'(i);
+      take_best[0][i] = take_any[0] && result_index[0] == 5'(i);
       retire_hit[i] = (13'(pos[i]) < kill_below && !(keep_early && keep_index == 5'(i))) || (done[i] && best_len[i] < 5'd4) || (head_retire && sel_ptr == 5'(i));
       settling[i] = compare_pick[i] || in_q1[i];
       release_slot[i] = used[i] && !live[i] && !settling[i];
