@@ -226,9 +226,21 @@ def short_case():
     return case
 
 
+# Pseudo-random data at depth 1 makes few compares, so every lane takes two positions a cycle
+# and writes a chain word every four cycles. The testbench spaces the packets to line the
+# lanes up on one chain bank.
+def collide_case():
+    rng = Rng(0x7001)
+    case = Case("collide", 0x7000)
+    case.config(uniform_config(CODE_D1))
+    for _ in range(8):
+        case.block(random_block(rng))
+    return case
+
+
 def all_cases():
     pre, after = reset_cases()
-    return [workload_case(), config_case(), malformed_case(), hazards_case(), pre, after, short_case()]
+    return [workload_case(), config_case(), malformed_case(), hazards_case(), pre, after, short_case(), collide_case()]
 
 
 def block_bytes(beats):

@@ -4,7 +4,8 @@ module cmp_tb;
   localparam int MAX_OUT = 32768;
   localparam int MAX_GROUPS = 2048;
   localparam int BLOCK_BYTES = 4096;
-  localparam int RESET_TO_READY = 72;
+  localparam int FIRST_TRANSFER_EDGE = 70;
+  localparam real THROUGHPUT_FLOOR = 5.5;
 
   // clocks and reset
   real period_ns = 0.938;
@@ -64,6 +65,7 @@ module cmp_tb;
   string sink_mode;
   bit measure_throughput = 1'b0;
   bit mid_reset = 1'b0;
+  bit compare_before_reset = 1'b0;
   int unsigned seed = 1;
   longint max_cycles = 0;
   bit max_cycles_given = 1'b0;
@@ -113,17 +115,28 @@ module cmp_tb;
   int pre_out_accepted = 0;
   bit comparing = 1'b0;
   bit finished = 1'b0;
-  bit reset_request = 1'b0;
+  event reset_event;
+  int resets_requested = 0;
+  int reset_count = 1;
+  int reset_points [0:3] = '{default: 0};
   int reset_after_beats = 1;
-  int reset_after_input = 0;
   bit reset_rise_pending = 1'b0;
   int drain = 0;
   int unsigned rng_state = 32'h1234_5678;
   int gap_left = 0;
+  int space_left = 0;
+  int packet_space = 16;
+  longint span_limit = 0;
   int packet_gap = 0;
   int burst_left = 0;
   int stall_left = 5000;
   bit burst_ready = 1'b0;
+  int ready_delay = 0;
+  int valid_wait = 0;
+  int valid_wait_limit = 20000;
+  int valid_rises_stalled = 0;
+  logic valid_before = 1'b0;
+  int reset_out_accepted = 0;
   logic hold_valid = 1'b0;
   logic [127:0] hold_data;
   logic [15:0] hold_keep;
@@ -447,6 +460,12 @@ module cmp_tb;
 
   // source valid and sink ready patterns
   function automatic bit source_offers();
+    if (source_mode == "spaced") begin
+      if (space_left == 0)
+        return 1'b1;
+      space_left--;
+      return 1'b0;
+    end
     if (source_mode != "gaps")
       return 1'b1;
     if (gap_left > 0) begin
@@ -461,6 +480,25 @@ module cmp_tb;
   function automatic bit sink_ready();
     if (sink_mode == "random")
       return random_next() % 8 < 5;
+
+    // Ready is raised only some cycles after valid is seen and is held for
+    // a short burst, so the output stage is often empty while ready is low.
+    if (sink_mode == "after_valid") begin
+      if (burst_left > 0) begin
+        burst_left--;
+        return 1'b1;
+      end
+      if (!m_axis_tvalid)
+        return 1'b0;
+      if (ready_delay > 0) begin
+        ready_delay--;
+        return 1'b0;
+      end
+      burst_left = random_next() % 12;
+      ready_delay = random_next() % 40;
+      return 1'b1;
+    end
+
     if (sink_mode != "backpressure")
       return 1'b1;
 
@@ -520,6 +558,7 @@ module cmp_tb;
                        hold_user, hold_keep, hold_last, hold_data, m_axis_tvalid, m_axis_tuser, m_axis_tkeep, m_axis_tlast, m_axis_tdata));
     end
     hold_valid <= rst_n && m_axis_tvalid && !m_axis_tready;
+    valid_before <= rst_n && m_axis_tvalid;
     hold_data <= m_axis_tdata;
     hold_keep <= m_axis_tkeep;
     hold_user <= m_axis_tuser;
@@ -529,6 +568,7 @@ module cmp_tb;
     // rst_n is low, so that a transfer during reset would be seen.
     if (!rst_n) begin
       m_axis_tready <= 1'b1;
+      reset_rise_cycle <= -1;
       if (reset_seen_high)
         reset_rise_pending <= 1'b1;
     end
@@ -543,15 +583,24 @@ module cmp_tb;
       if (s_axis_tready && first_ready_cycle < 0 && reset_rise_cycle >= 0)
         first_ready_cycle <= cycle;
 
+      // every run offers a beat from edge 1 after each reset
+      if (!in_transfer && s_axis_tvalid && in_accepted == 0 && reset_rise_cycle >= 0 && cycle - reset_rise_cycle + 1 == FIRST_TRANSFER_EDGE)
+        fail($sformatf("no input transfer at edge %0d after rst_n rose with a beat offered", FIRST_TRANSFER_EDGE));
+
       if (in_transfer) begin
         if (first_in_cycle < 0)
           first_in_cycle = cycle;
-        if (in_accepted == 0 && cycle - reset_rise_cycle + 1 > RESET_TO_READY)
-          fail($sformatf("first input transfer at edge %0d after rst_n rose, the limit is %0d", cycle - reset_rise_cycle + 1, RESET_TO_READY));
+        if (in_accepted == 0 && reset_rise_cycle >= 0 && cycle - reset_rise_cycle + 1 != FIRST_TRANSFER_EDGE)
+          fail($sformatf("first input transfer at edge %0d after rst_n rose, expected at edge %0d", cycle - reset_rise_cycle + 1, FIRST_TRANSFER_EDGE));
         in_accepted++;
         source_index++;
         last_progress = cycle;
+        if (s_axis_tlast)
+          space_left = packet_space;
       end
+
+      if (m_axis_tvalid && !valid_before && !m_axis_tready)
+        valid_rises_stalled++;
 
       if (out_transfer) begin
         last_out_cycle = cycle;
@@ -565,8 +614,9 @@ module cmp_tb;
       end
 
       // source
-      if (mid_reset && !reset_request && (reset_after_input > 0 ? source_index >= reset_after_input : source_index == in_count && pre_out_accepted >= reset_after_beats)) begin
-        reset_request <= 1'b1;
+      if (mid_reset && resets_requested < reset_count && (reset_points[resets_requested] > 0 ? source_index >= reset_points[resets_requested] : source_index == in_count && pre_out_accepted >= reset_after_beats)) begin
+        resets_requested++;
+        -> reset_event;
         start_after_reset();
       end
 
@@ -583,6 +633,16 @@ module cmp_tb;
 
       // sink
       m_axis_tready <= sink_ready();
+
+      // output that waits for ready
+      if (comparing && !m_axis_tvalid && !m_axis_tready && groups_done < group_count)
+        valid_wait++;
+      else
+        valid_wait = 0;
+      if (!finished && valid_wait > valid_wait_limit) begin
+        fail($sformatf("m_axis_tvalid low for %0d cycles with m_axis_tready low, %0d of %0d groups done", valid_wait, groups_done, group_count));
+        finish_run();
+      end
 
       // completion and watchdogs
       if (comparing && source_index >= in_count && groups_done == group_count) begin
@@ -604,17 +664,21 @@ module cmp_tb;
   // The case after the reset is swapped in at the edge that requests the
   // reset. Its first beat is offered from there on, through the reset.
   task automatic start_after_reset();
+    if (comparing)
+      reset_out_accepted += out_accepted;
+    out_accepted = 0;
     comparing = 1'b1;
     source_index = 0;
     in_accepted = 0;
     drain = 0;
+    valid_wait = 0;
     load_case(case_name);
     if (!max_cycles_given)
       max_cycles = cycle + 8 * longint'(in_count) + 40000;
   endtask
 
-  initial begin
-    @(posedge reset_request);
+  initial forever begin
+    @(reset_event);
     #(0.37 * period_ns);
     rst_n = 1'b0;
     repeat (5) @(posedge core_clk);
@@ -632,6 +696,10 @@ module cmp_tb;
     if (error_count < error_limit) begin
       if (!comparing)
         fail("the mid-traffic reset never happened");
+      else if (mid_reset && resets_requested < reset_count)
+        fail($sformatf("%0d of %0d mid-traffic resets happened", resets_requested, reset_count));
+      if (sink_mode == "after_valid" && valid_rises_stalled == 0)
+        fail("m_axis_tvalid never rose while m_axis_tready was low");
       if (source_index < in_count)
         fail($sformatf("%0d of %0d input beats were accepted", source_index, in_count));
       for (int g = 0; g < group_count; g++)
@@ -644,17 +712,28 @@ module cmp_tb;
     $display("run %s: case %s, source %s, sink %s", test_name, case_name, source_mode, sink_mode);
     $display("  input: %0d beats, %0d data blocks (%0d raw, %0d LZ4), %0d error beats expected", in_count, data_packets, blocks_raw, blocks_lz4, blocks_error);
     $display("  output: %0d beats compared, %0d groups of %0d done, %0d finished out of order, up to %0d interleaved", out_accepted, groups_done, group_count, out_of_order, groups_open_max);
-    if (mid_reset)
+    if (mid_reset && compare_before_reset)
+      $display("  before the last of %0d resets: %0d output beats compared", resets_requested, reset_out_accepted);
+    else if (mid_reset)
       $display("  before reset: %0d output beats, not compared", pre_out_accepted);
+    if (sink_mode == "after_valid")
+      $display("  m_axis_tvalid rose %0d times while m_axis_tready was low", valid_rises_stalled);
     if (blocks_lz4 > 0)
       $display("  LZ4 bytes: %0d for %0d blocks", lz4_bytes, blocks_lz4);
     if (first_ready_cycle >= 0)
       $display("  s_axis_tready first high at edge %0d after the last reset", first_ready_cycle - reset_rise_cycle + 1);
     $display("  cycles: %0d", cycle);
+    if (groups_done == group_count && source_index == in_count) begin
+      $display("  span: %0d cycles from the first input beat to the last output beat", last_out_cycle - first_in_cycle);
+      if (span_limit > 0 && last_out_cycle - first_in_cycle > span_limit)
+        fail($sformatf("span of %0d cycles exceeds %0d", last_out_cycle - first_in_cycle, span_limit));
+    end
     if (measure_throughput && groups_done == group_count && source_index == in_count) begin
       bytes_per_cycle = real'(data_packets) * BLOCK_BYTES / real'(last_out_cycle - first_in_cycle);
       $display("FIGURE bytes_per_cycle %0.3f", bytes_per_cycle);
       $display("FIGURE cycles %0d", last_out_cycle - first_in_cycle);
+      if (bytes_per_cycle < THROUGHPUT_FLOOR)
+        fail($sformatf("%0.3f bytes a cycle, below the floor of %0.1f", bytes_per_cycle, THROUGHPUT_FLOOR));
     end
     if (error_count > 0) begin
       $display("  %0d errors", error_count);
@@ -698,16 +777,39 @@ module cmp_tb;
       case_name = "reset";
       pre_case_name = "reset_pre";
       mid_reset = 1'b1;
-      reset_after_input = 300;
+      reset_points[0] = 300;
+    end
+    // Packets 272 cycles apart start the lanes a multiple of 32 cycles apart, so
+    // all four write the same chain bank in the same cycle. The span limit is
+    // about 5% above the present design's 7,082 cycles.
+    else if (test_name == "collide") begin
+      source_mode = "spaced";
+      packet_space = 16;
+      span_limit = 7450;
+    end
+    else if (test_name == "stalls") begin
+      case_name = "config";
+      sink_mode = "after_valid";
+    end
+    else if (test_name == "reset_busy") begin
+      case_name = "hazards";
+      pre_case_name = "hazards";
+      mid_reset = 1'b1;
+      compare_before_reset = 1'b1;
+      reset_count = 3;
+      reset_points = '{2000, 2900, 3900, 0};
     end
     else if (test_name != "config" && test_name != "malformed" && test_name != "hazards")
       fail($sformatf("unknown test %s", test_name));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("source=%s", source_mode));
     void'($value$plusargs("sink=%s", sink_mode));
+    void'($value$plusargs("space=%d", packet_space));
+    void'($value$plusargs("span_limit=%d", span_limit));
     max_cycles_given = $value$plusargs("max_cycles=%d", max_cycles);
 
     if (mid_reset) begin
+      comparing = compare_before_reset;
       load_case(pre_case_name);
       reset_after_beats = (3 * out_count) / 4;
     end
@@ -717,6 +819,8 @@ module cmp_tb;
     end
     if (!max_cycles_given)
       max_cycles = 8 * longint'(in_count) + 40000;
+    if (!max_cycles_given && measure_throughput)
+      max_cycles = longint'(real'(data_packets) * BLOCK_BYTES / THROUGHPUT_FLOOR) + 1000;
 
     // An explicit falling edge is given so that the asynchronous reset
     // acts before the first clock edge, where the checks start.
