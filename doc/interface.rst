@@ -170,7 +170,7 @@ head word           The two positions of a pair use different head banks or the 
 history bank        Compares of different positions may issue in any order. Loading the next block writes other rows than the current block reads.
 chain bank          A write is performed before any read in the same cycle. Reads are granted first to lanes with budget credit left, then in round-robin order. The order is free, and a read returns the entry as written, because a lane serves a read of a word that it has not yet written back from its own buffer.
 chain reply         Each of a lane's two chain ports offers at most one read to the banks in a cycle, so it receives at most one reply in a cycle.
-walk-table entry    An entry whose walk has ended or whose position was covered stays allocated until every chain read that it issued has returned, so a late reply is discarded and never reaches a later position.
+walk-table entry    An entry whose walk has ended or whose position was covered can take a new position while its chain read is still out. It then issues no chain read until that reply has returned, and the reply is discarded, so a late reply never reaches a later position.
 histogram word      Back-to-back updates of one RAM word are forwarded, so S and the counts are as if the samples were counted one at a time.
 merge               Lanes and error beats are served one beat a cycle in round-robin order. The order between blocks is free.
 dispatcher          A data block goes to the lowest-numbered lane with a free block buffer. With none free, s_axis_tready is low.

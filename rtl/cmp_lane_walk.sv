@@ -742,4 +742,14 @@ module cmp_lane_walk (
   assign any_used = |used;
   assign any_live = |live;
 
+  // a chain reply only answers an entry with a read out, so a late reply never reaches a new owner
+  for (genvar k = 0; k < 2; k++) begin : g_reply_owner
+    always_ff @(posedge clk) begin
+      if (rst_n && reply_valid[k]) begin
+        assert (read_busy[reply_tag[k]] || stale_read[reply_tag[k]])
+        else $error("chain reply for walk entry %0d with no read out", reply_tag[k]);
+      end
+    end
+  end
+
 endmodule

@@ -54,3 +54,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by placement"
+
+# second review, case of a late chain reply taken by the next user of a walk-table entry
+[[fault]]
+patch = "tests/faults/late_reply_new_owner.patch"
+fails = "bench"
