@@ -1,0 +1,29 @@
+First synthesis
+===============
+
+Every level was synthesized at full size from its first run. Two scripts give the counts below. The unit owners' area script (yosys, ``abc`` mapped to the LVT SS libraries for area, macros as black boxes) was used while the RTL was written. The flow's script (``make BLOCK=... synth``, flow/lib/synth.tcl) maps with the kit flow's speed script onto LVT and SLVT, which adds buffers and duplicates, and its netlist is the one that is placed and judged by the sign-off's size check.
+
+Cell counts
+-----------
+
+=========  ==============  ===============================  ================================  =====================
+level      planned cells   area script, first / last         flow script (commit 3026008)     specification's bound
+=========  ==============  ===============================  ================================  =====================
+cmp_top    13,000          16,355                           21,899                            39,000 (1.5 x 26,000)
+cmp_lane   20,000          64,370 / 58,113 (commit 4eecebe)  79,499                            60,000 (1.5 x 40,000)
+cmp_chain  18,000          17,248                           19,715                            54,000 (1.5 x 36,000)
+=========  ==============  ===============================  ================================  =====================
+
+The top and the chain partition are near their planning figures. The top's excess is in the merge, whose four 4-beat queues of 162 bits take about 12,000 cells, because the kit has no enable flop and every stored bit needs a hold multiplexer.
+
+The lane is about three times its planning figure. By module (area script, commit 4eecebe) the walk table takes 23,764 cells, the hash stage 5,174, each compare unit 4,688, the encoder about 5,400, the chain-word packing and local service 4,400, the selector 3,194, the history 3,102, the head table 2,248 and the output 1,211. The walk table holds 32 entries with their candidates, best matches, read state and parked replies, and its issue, reply and kill logic is wide across all 32. The lane has about 8,100 flops against the planned 4,000. The flow's speed mapping takes it to 79,499 cells, over the bound of 60,000 that the sign-off's size check applies, so cmp_lane:size is listed in signoff/pending.
+
+Compare width
+-------------
+
+W was chosen from the cycle model (runs record "Cycle model"): 6.87, 6.68 and 6.72 bytes a cycle at W = 8, 16 and 24, all above the 6.3 needed. The plan then asks for the W that brings the lane nearest 20,000 cells. The lane was written for W = 16, the compare units are 4,688 cells each of 58,113, and a change to W = 8 changes the reference output as well as the RTL. W = 8 was not synthesized, so the choice of W = 16 rests on the cycle model alone, and the lane stays far from 20,000 cells at any W.
+
+Die outline
+-----------
+
+The partitions are sized by their starting utilizations from these cell areas (flow/lib/floorplan.tcl prints the derivation). The lane holds 9,926 um2 of cells with scan flops, against 2,800 um2 planned, and its outline grows from 120 x 84 um to 315 x 84 um at 46%. The chain partition holds 2,542 um2 and stays at 107.6 x 180 um at 44%. With the plan's arrangement of two lanes on each side of the chain column, the top's outline becomes 809 x 209 um, which is 3.9:1 and not the 2:1 that the specification requires. The arrangement of the lanes must change (taller lanes) or the lane must shrink before the outline is frozen. This is open.
