@@ -41,3 +41,12 @@ Not run
 -------
 
 Clock tree synthesis, routing, hold repair, parasitic extraction and the full sign-off were not run at any level. Shift-mode timing was only judged by the early sign-off (constraints and exceptions).
+
+Pictures
+--------
+
+runs/cmp_lane_place.png (commit 4eecebe, clean clone) and runs/cmp_chain_place.png (commit 3068b13 with the 300/600 ps budgets) show the placed partitions: macros in green, standard cells and the power grid in purple. They were written by ``scripts/layout_png.py`` from a DEF of each placed database (openroad ``write_def``).
+
+.. image:: cmp_lane_place.png
+
+.. image:: cmp_chain_place.png
