@@ -63,7 +63,13 @@ module cmp_lane_hash #(
   localparam int SLOT_BITS = $clog2(RING_WORDS);
 
   logic [63:0]  ring_word [RING_WORDS];
-  logic [4:0]   reserve_ptr;
+  logic [31:0]  open_slots;
+  logic [31:0]  first_hot;
+  logic [4:0]   first_slot;
+  logic [4:0]   last_slot;
+  logic         two_open;
+  logic [31:0]  taken [4];
+  logic [31:0]  taken_any;
 
   logic [12:0]  floor_all;
   logic [9:0]   floor_word;
@@ -79,7 +85,6 @@ module cmp_lane_hash #(
   logic         in_range;
   logic         walk_range;
   logic         drop;
-  logic [1:0]   need;
   logic [9:0]   need_word;
   logic [9:0]   need_after;
   logic         ring_ok;
@@ -200,7 +205,6 @@ module cmp_lane_hash #(
   assign in_range = hash_pos < 13'd4092;
   assign walk_range = hash_pos < 13'd4084;
   assign drop = in_range && hash0[0] == hash1[0];
-  assign need = {1'b0, walk_range} + {1'b0, walk_range && !drop};
 
   // Bytes up to p + 16 must be in the ring before the pair may enter the walk table.
   // The test is registered for this pair and the next, since the ring only fills in the meantime.
@@ -214,9 +218,58 @@ module cmp_lane_hash #(
       ring_ok <= advance ? ring_have > need_after : ring_have > need_word;
     end
   end
+
+  // walk-table slots
+  // A reserved slot is written four cycles later and shows as used in free_slots one cycle after that,
+  // so it is held back for five cycles. The pair takes the lowest and the highest open slot.
+  always_comb begin
+    taken_any = '0;
+    for (int s = 0; s < 4; s++) begin
+      taken_any = taken_any | taken[s];
+    end
+    if (h1_valid && h1_walk0) begin
+      taken_any[h1_slot0] = 1'b1;
+    end
+    if (h1_valid && h1_walk1) begin
+      taken_any[h1_slot1] = 1'b1;
+    end
+    open_slots = free_slots & ~taken_any;
+  end
+
+  always_comb begin
+    first_hot = '0;
+    first_slot = '0;
+    last_slot = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (open_slots[i]) begin
+        first_hot = 32'(1) << i;
+        first_slot = 5'(i);
+      end
+    end
+    for (int i = 0; i < 32; i++) begin
+      if (open_slots[i]) begin
+        last_slot = 5'(i);
+      end
+    end
+    two_open = |(open_slots & ~first_hot);
+  end
+
+  always_ff @(posedge clk) begin
+    taken[0] <= '0;
+    if (h1_valid && h1_walk0) begin
+      taken[0][h1_slot0] <= 1'b1;
+    end
+    if (h1_valid && h1_walk1) begin
+      taken[0][h1_slot1] <= 1'b1;
+    end
+    for (int s = 1; s < 4; s++) begin
+      taken[s] <= taken[s - 1];
+    end
+  end
+
   // The advance asks for two free slots whatever the pair rule decides, to keep the hash off its path.
   // The pair then reserves only the slots it needs.
-  assign table_ok = !walk_range || (free_slots[reserve_ptr] && free_slots[reserve_ptr + 5'd1]);
+  assign table_ok = !walk_range || two_open;
   // a word finishing four cycles from now may only find the pending register taken by the word before it
   assign word_in_flight = (h1_valid && h1_pos[2:1] == 2'd3) || (h2_valid && h2_pos[2:1] == 2'd3) || (h3_valid && h3_pos[2:1] == 2'd3) || (h4_valid && h4_pos[2:1] == 2'd3);
   assign credit_ok = hash_pos[2:1] != 2'd3 || (!pending_full && (!word_in_flight || write_credit_ok));
@@ -225,16 +278,12 @@ module cmp_lane_hash #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hash_pos <= 13'd4096;
-      reserve_ptr <= '0;
       h1_valid <= 1'b0;
     end else begin
       if (start) begin
         hash_pos <= '0;
       end else if (advance) begin
         hash_pos <= hash_pos + 13'd2;
-      end
-      if (advance) begin
-        reserve_ptr <= reserve_ptr + 5'(need);
       end
       h1_valid <= advance;
     end
@@ -250,8 +299,8 @@ module cmp_lane_hash #(
     h1_insert1 <= in_range && !drop;
     h1_walk0 <= walk_range;
     h1_walk1 <= walk_range && !drop;
-    h1_slot0 <= reserve_ptr;
-    h1_slot1 <= reserve_ptr + 5'(walk_range);
+    h1_slot0 <= first_slot;
+    h1_slot1 <= last_slot;
   end
 
   assign pairs_done = active && hash_pos[12] && !h1_valid && !h2_valid && !h3_valid && !h4_valid;

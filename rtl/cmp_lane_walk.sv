@@ -79,6 +79,17 @@ module cmp_lane_walk (
     return r;
   endfunction
 
+  function automatic logic [4:0] encode32(input logic [31:0] v);
+    logic [4:0] r;
+    r = '0;
+    for (int i = 0; i < 32; i++) begin
+      if (v[i]) begin
+        r = r | 5'(i);
+      end
+    end
+    return r;
+  endfunction
+
   // first set bit at or above the rotation, else the first set bit
   function automatic logic [3:0] first8(input logic [7:0] v, input logic [7:0] upper);
     logic [7:0] high;
@@ -137,17 +148,47 @@ module cmp_lane_walk (
     end
   end
 
-  // oldest live entry and the age order that starts at it, both one cycle late
-  // With the table empty the allocation pointer may have passed the old head, so the order restarts at the new entry.
-  logic [31:0] older_fresh0;
-  logic [31:0] older_fresh1;
+  // age order
+  // Slots are taken in any order, so the age of every pair of entries is kept. For j below i, age[i][j] is set
+  // when entry j is the older one. Of two entries written together the one of the even position is older.
+  logic [31:0] age [32];
+  logic [31:0] fresh;
+  logic [31:0] younger;
+  logic [31:0] oldest;
 
   always_comb begin
-    sel_next = |(live & older) ? lowest32(live & older) : lowest32(live);
+    for (int i = 0; i < 32; i++) begin
+      fresh[i] = alloc0[i] || alloc1[i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 1; i < 32; i++) begin
+      for (int j = 0; j < i; j++) begin
+        if (fresh[i]) begin
+          age[i][j] <= !fresh[j] || alloc0[j];
+        end else if (fresh[j]) begin
+          age[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // oldest live entry, one cycle late, and a rotation from it that orders the picks below
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      younger[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        younger[i] = younger[i] || (live[j] && age[i][j]);
+      end
+      for (int j = i + 1; j < 32; j++) begin
+        younger[i] = younger[i] || (live[j] && !age[j][i]);
+      end
+      oldest[i] = live[i] && !younger[i];
+    end
+    sel_next = encode32(oldest);
     for (int i = 0; i < 32; i++) begin
       older_next[i] = 5'(i) >= sel_next;
-      older_fresh0[i] = 5'(i) >= h4_slot0;
-      older_fresh1[i] = 5'(i) >= h4_slot1;
     end
   end
 
@@ -163,12 +204,6 @@ module cmp_lane_walk (
       if (|live) begin
         sel_ptr <= sel_next;
         older <= older_next;
-      end else if (|alloc0) begin
-        sel_ptr <= h4_slot0;
-        older <= older_fresh0;
-      end else if (|alloc1) begin
-        sel_ptr <= h4_slot1;
-        older <= older_fresh1;
       end
       rotate <= rotate + 3'd1;
       head_live <= live[sel_next];
@@ -188,7 +223,7 @@ module cmp_lane_walk (
   // the snapshot also bounds every live entry for the lookahead ring
   assign floor_pos = head_pos;
 
-  // compare issue: the oldest ready entry of each bank, picked a cycle before it issues
+  // compare issue: a ready entry of each bank, from the oldest entry's slot upwards, picked a cycle before it issues
   logic [31:0] ready;
   logic [31:0] bank_ready [8];
   logic [7:0]  bank_have;
@@ -357,7 +392,7 @@ module cmp_lane_walk (
     end
   end
 
-  // chain read issue, port 0 for even entries and port 1 for odd ones, oldest first
+  // chain read issue, port 0 for even entries and port 1 for odd ones, from the oldest entry's slot upwards
   // A read overlaps the candidate's compare. A reply that comes back before that compare is picked waits,
   // or is read again when no place is free.
   logic [31:0] in_q1;
@@ -620,7 +655,7 @@ module cmp_lane_walk (
       settling[i] = compare_pick[i] || in_q1[i];
       release_slot[i] = used[i] && !live[i] && !settling[i];
       quiet_kill[i] = live[i] && retire_hit[i] && !cmp_pend[i] && !settling[i] && !eligible[i];
-      free_soon[i] = !used[i] || (!settling[i] && (!live[i] || (done[i] && best_len[i] < 5'd4)));
+      free_soon[i] = !used[i] || (!settling[i] && (!live[i] || retire_hit[i]));
     end
   end
 
@@ -739,7 +774,8 @@ module cmp_lane_walk (
       free_slots <= free_soon;
     end
   end
-  assign any_used = |used;
+  // the clock stays on until a chain read of a released slot has come back
+  assign any_used = |used || |read_busy || |stale_read;
   assign any_live = |live;
 
   // a chain reply only answers an entry with a read out, so a late reply never reaches a new owner
