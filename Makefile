@@ -28,13 +28,16 @@ abstract: $(OUT)/abstract/$(BLOCK).lef
 
 # content stamps
 $(OUT)/1_synth.stamp: FORCE
-	@$(STAMP) $@ $(RTL_FILES) flow/lib/synth.tcl $(KIT_SCRIPTS)
+	@$(STAMP) $@ $(RTL_FILES) flow/lib/synth.tcl flow/lib/kit.tcl flow/$(BLOCK)/setup.tcl
 
 $(OUT)/2_floorplan.stamp: $(OUT)/1_synth.stamp $(ABSTRACTS) FORCE
 	@$(STAMP) $@ $< $(ABSTRACTS) flow/lib/floorplan.tcl flow/lib/scan.tcl flow/lib/pdn.tcl flow/$(BLOCK)/floorplan.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/3_place.stamp: $(OUT)/2_floorplan.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/place.tcl flow/lib/scan.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+
+$(OUT)/4_abstract.stamp: $(OUT)/3_place.stamp FORCE
+	@$(STAMP) $@ $< flow/lib/abstract.tcl
 
 # stages
 $(OUT)/synth/synth.v: $(OUT)/1_synth.stamp
@@ -49,7 +52,7 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.stamp | $(OUT)/synth/synth.v
 $(OUT)/3_place.odb: $(OUT)/3_place.stamp | $(OUT)/2_floorplan.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/3_place.log flow/lib/place.tcl
 
-$(OUT)/abstract/$(BLOCK).lef: $(OUT)/3_place.stamp | $(OUT)/3_place.odb
+$(OUT)/abstract/$(BLOCK).lef: $(OUT)/4_abstract.stamp | $(OUT)/3_place.odb
 	BLOCK=$(BLOCK) CORNER=fast SOURCE_STAGE=3_place $(OPENROAD) -log $(OUT)/abstract_fast.log flow/lib/abstract.tcl
 	BLOCK=$(BLOCK) CORNER=slow SOURCE_STAGE=3_place $(OPENROAD) -log $(OUT)/abstract_slow.log flow/lib/abstract.tcl
 
@@ -60,7 +63,7 @@ build/cmp_lane/abstract/cmp_lane.lef build/cmp_chain/abstract/cmp_chain.lef: FOR
 	$(MAKE) BLOCK=$(word 2,$(subst /, ,$@)) abstract
 endif
 
-check: $(OUT)/3_place.odb
+check:
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/check_floorplan.log scripts/check_floorplan.tcl
 
 # per-block shorthands: make cmp_lane-place

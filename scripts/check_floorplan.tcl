@@ -113,6 +113,7 @@ foreach inst $macros {
 
   # The kit's SRAM pins all lie on the left edge of the footprint, which is
   # the east edge once mirrored. That edge must face a channel of rows.
+  if {![regexp {^fake(ram|regfile)} [[$inst getMaster] getName]]} continue
   set pins_east [expr {$orient in {MY R180}}]
   set face_x [expr {$pins_east ? $x1 : $x0}]
   set nearest [expr {$pins_east ? [$core xMax] : [$core xMin]}]
@@ -136,7 +137,7 @@ result macro_orientation [expr {![llength $bad_orient]}] \
 result keep_outs [expr {![llength $bad_halo]}] \
   [expr {[llength $bad_halo] ? "rows within the halo of [join $bad_halo {, }]" : "no row within $macro_halo um of a macro"}]
 result pin_edges [expr {![llength $bad_face]}] \
-  [expr {[llength $bad_face] ? "pin edge closer than $min_channel um to a macro or the core edge: [join $bad_face {, }]" : "every macro's pin edge faces a channel of $min_channel um or more"}]
+  [expr {[llength $bad_face] ? "pin edge closer than $min_channel um to a macro or the core edge: [join $bad_face {, }]" : "every SRAM's pin edge faces a channel of $min_channel um or more"}]
 
 # pin sides
 set wrong {}

@@ -23,6 +23,9 @@ estimate_parasitics -placement
 # the SDC's driving cell into every arc.
 set_drive 0 [all_inputs]
 
+# Views written before the clock tree count the unbuffered clock net as the
+# insertion delay (1.9 ns in the chain, 15.9 ns in a lane), so the top's slack
+# to and from a partition means nothing until they are written after the tree.
 file mkdir $out_dir/abstract
 write_timing_model -library_name ${block}_$corner -cell_name $block $out_dir/abstract/${block}_$corner.lib
 if {$corner eq "slow"} {
