@@ -66,7 +66,7 @@ Head
 Walk
   A 32-entry walk table holds the positions in flight. Its size follows from Little's law for the lifetime of a depth-4 search. The table issues compares out of order to the lane's two compare units. A compare reads the two aligned history words that hold the candidate's first bytes, so at W = 16 it covers 9 to 16 bytes, and a match that reaches the end of those words continues in a later compare. Two compares in one cycle must use four different banks. Chain steps leave through the lane's two chain read ports, tagged with the walk-table entry. A chain read of a word that is still in the packing register or in the lane's write buffer is served from there, so a walk never reads a word left by an earlier block. A walk ends after its depth, at a pointer that is null or not below the previous candidate, or at a match of W bytes or more.
 
-  An entry whose walk has ended, or whose position has been covered by a match, stays allocated until every chain read that it issued has returned. The late reply is then discarded. The rule also holds across block boundaries, because otherwise the next user of the entry could take the reply and the output would depend on contention.
+  A new position takes any two free entries, and a matrix of age bits over the 32 entries tells the selector which live entry is oldest. An entry whose walk has ended, or whose position has been covered by a match, is free again at once, but while a chain read of its previous walk is still out it issues no chain read of its own. The late reply is discarded when it returns. The rule also holds across block boundaries, because otherwise the next user of the entry could take the reply and the output would depend on contention. Each entry has at most one chain read out.
 
 Select
   Positions are decided in order, at most two a cycle. The longest match of at least 4 bytes is taken, the nearer candidate on a tie, and the positions that it covers are cancelled in the walk table. The LZ4 end-of-block rules apply (the last 5 bytes are literals, and no match starts in the last 12).
