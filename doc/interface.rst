@@ -228,7 +228,7 @@ Order
 Partition cmp_chain
 -------------------
 
-The chain partition stores 4,096 chain entries for each lane in eight single-port banks of 256 words of 128 bits. Lane L's entry for position p is in bank p[5:3], row {L, p[11:6]}, slot p[2:0]. Its ports for lane L (L = 0 to 3) have the lane's names with chain_ replaced by laneL\_, and with the directions reversed: laneL_rd0_valid, laneL_rd0_ptr[11:0], laneL_rd0_tag[4:0], laneL_rd0_credit, the same for rd1, laneL_rsp0_valid, laneL_rsp0_entry[15:0], laneL_rsp0_tag[4:0], the same for rsp1, laneL_wr_valid, laneL_wr_addr[8:0], laneL_wr_data[127:0], laneL_wr_credit and laneL_budget[3:0]. It also has clk, rst_n, scan_en, scan_in[7:0] and scan_out[7:0].
+The chain partition stores 4,096 chain entries for each lane in eight single-port banks of 256 words of 128 bits. Lane L's entry for position p is in bank p[5:3], row {L, p[11:6]}, slot p[2:0]. Its ports for lane L (L = 0 to 3) have the lane's names with chain\_ replaced by laneL\_, and with the directions reversed: laneL_rd0_valid, laneL_rd0_ptr[11:0], laneL_rd0_tag[4:0], laneL_rd0_credit, the same for rd1, laneL_rsp0_valid, laneL_rsp0_entry[15:0], laneL_rsp0_tag[4:0], the same for rsp1, laneL_wr_valid, laneL_wr_addr[8:0], laneL_wr_data[127:0], laneL_wr_credit and laneL_budget[3:0]. It also has clk, rst_n, scan_en, scan_in[7:0] and scan_out[7:0].
 
 Read queues
   Each of the eight read ports has a queue of four requests. In each cycle a port offers at most one of them to the banks, the oldest whose bank has no write pending, and the others wait. A request leaves its queue when its bank grants it, and the port's credit pulse follows one cycle later.

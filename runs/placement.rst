@@ -26,11 +26,14 @@ cmp_chain, 563 ps      f3d2eb8     -191.0   -32,514   21,626  4.3%          43.6
 cmp_chain, 300/600 ps  3068b13     +11.2    0         21,446  1.3%          43.6%
 cmp_lane, 563 ps       40a2f46     -83.6    -60,405   84,715  4.2%          46.1%
 cmp_lane, 300/600 ps   4eecebe     +11.7    0         79,638  1.3%          46.1%
+cmp_lane, 300/600 ps   9a4fbec     +9.0     0         81,724  0.9%          46.1%
 =====================  ==========  =======  ========  ======  ============  =================
 
-The first two rows ran on the RTL of the commit named with flow scripts committed later in 3026008, and the first lane row on lane RTL that was still being edited after 40a2f46. The last lane row comes from a clean clone at commit 4eecebe, run as CI runs it (``bash .ci/run``). The floorplan and scan check (``make BLOCK=... check``) passed on both partitions: utilization against the starting figure, macro orientation, keep-outs, pin edges facing a channel, port sides, 8 scan chains and the routing layers.
+The first two rows ran on the RTL of the commit named with flow scripts committed later in 3026008, and the first lane row on lane RTL that was still being edited after 40a2f46. The last two lane rows come from clean clones at commits 4eecebe and 84ce1f9 (lane RTL of 9a4fbec), run as CI runs it (``bash .ci/run``, 48.7 minutes for the whole script on the later one). The lane outline at 9a4fbec is 319.0 x 84.0 um for 10,074 um2 of cells with scan flops. The floorplan and scan check (``make BLOCK=... check``) passed on both partitions: utilization against the starting figure, macro orientation, keep-outs, pin edges facing a channel, port sides, 8 scan chains and the routing layers.
 
-The lane's remaining worst path after repair is a port path (chain_budget[0]_reg to its output port), and the lane has about 1,500 endpoints that repair_timing had to fix from -193 ps before it converged. The clock tree, wires and hold repair will take part of the 11.7 ps, so the margin is thin.
+At 4eecebe the lane's remaining worst path after repair was a port path (chain_budget[0]_reg to its output port), and about 1,500 endpoints had to be repaired from -193 ps. At 9a4fbec repair started from -199 ps on 927 endpoints and ended at +9.0 ps, with the worst path inside a compare unit (lookup_index to r_select). The clock tree, wires and hold repair will take part of that margin, so it is thin.
+
+The two port budgets add to 900 ps, less than the period, so they do not alone guarantee the lane-to-chain paths. Flat timing is the check for that, and it has not been run.
 
 Top
 ---
@@ -45,7 +48,7 @@ Clock tree synthesis, routing, hold repair, parasitic extraction and the full si
 Pictures
 --------
 
-runs/cmp_lane_place.png (commit 4eecebe, clean clone) and runs/cmp_chain_place.png (commit 3068b13 with the 300/600 ps budgets) show the placed partitions: macros in green, standard cells and the power grid in purple. They were written by ``scripts/layout_png.py`` from a DEF of each placed database (openroad ``write_def``).
+runs/cmp_lane_place.png (lane RTL of 9a4fbec, clean clone) and runs/cmp_chain_place.png (commit 3068b13 with the 300/600 ps budgets) show the placed partitions: macros in green, standard cells and the power grid in purple. They were written by ``scripts/layout_png.py`` from a DEF of each placed database (openroad ``write_def``).
 
 .. image:: cmp_lane_place.png
 

@@ -3,16 +3,17 @@ Runs
 
 One row for each run that decided something. The first chain and lane placements ran on the RTL of the commit named, with flow scripts that were committed later in 3026008. The first lane placement ran on lane RTL that was still being edited after 40a2f46 and was committed in 1076255. Timing is setup at SS with an ideal clock unless a row says otherwise. Hold, overflow and DRC need a clock tree and routing, which no run has reached yet.
 
-==========  =========  ==========  ======================  ======  =========  ====  ========  ===  ===========================  ==============================
-commit      level      stage       what changed            WNS ps  TNS ps     hold  overflow  DRC  cells / area                 record
-==========  =========  ==========  ======================  ======  =========  ====  ========  ===  ===========================  ==============================
-d2505e6     model      cycle       W = 8, 16, 24           n/a     n/a        n/a   n/a       n/a  6.87, 6.68, 6.72 bytes/cycle  Cycle model
-f3d2eb8     cmp_chain  placement   first floorplan         -191.0  -32,514    n/a   n/a       n/a  21,626, 2,750 um2            Placement
-3068b13     cmp_chain  placement   port budgets 300/600    +11.2   0          n/a   n/a       n/a  21,446, 2,725 um2            Placement
-40a2f46     cmp_lane   placement   first floorplan         -83.6   -60,405    n/a   n/a       n/a  84,715, 10,343 um2           Placement
-4eecebe     cmp_lane   placement   budgets, lane timing    +11.7   0          n/a   n/a       n/a  79,638, 10,068 um2           Placement
-3026008     cmp_top    placement   placed abstracts        -3,552  -1,933,601 n/a   n/a       n/a  23,194, 3,299 um2            Placement (views before CTS)
-==========  =========  ==========  ======================  ======  =========  ====  ========  ===  ===========================  ==============================
+=======  =========  =========  ====================  ======  ==========  ====  ========  ===  ============================  ============================
+commit   level      stage      what changed          WNS ps  TNS ps      hold  overflow  DRC  cells, area                   record
+=======  =========  =========  ====================  ======  ==========  ====  ========  ===  ============================  ============================
+d2505e6  model      cycle      W = 8, 16, 24         n/a     n/a         n/a   n/a       n/a  6.87, 6.68, 6.72 bytes/cycle  Cycle model
+f3d2eb8  cmp_chain  placement  first floorplan       -191.0  -32,514     n/a   n/a       n/a  21,626, 2,750 um2             Placement
+3068b13  cmp_chain  placement  port budgets 300/600  +11.2   0           n/a   n/a       n/a  21,446, 2,725 um2             Placement
+40a2f46  cmp_lane   placement  first floorplan       -83.6   -60,405     n/a   n/a       n/a  84,715, 10,343 um2            Placement
+4eecebe  cmp_lane   placement  budgets, lane timing  +11.7   0           n/a   n/a       n/a  79,638, 10,068 um2            Placement
+9a4fbec  cmp_lane   placement  out-of-order slots    +9.0    0           n/a   n/a       n/a  81,724, 10,366 um2            Placement
+3026008  cmp_top    placement  placed abstracts      -3,552  -1,933,601  n/a   n/a       n/a  23,194, 3,299 um2             Placement (views before CTS)
+=======  =========  =========  ====================  ======  ==========  ====  ========  ===  ============================  ============================
 
 Bench figures
 -------------
@@ -25,4 +26,5 @@ commit      bytes a cycle    note
 40a2f46     5.711            first complete lane
 1076255     5.963            walk, compare and select reworked
 4eecebe     5.857            issue pick moved a cycle ahead for timing
+9a4fbec     6.078            walk-table slots allocated out of order
 ==========  ===============  ==========================================
