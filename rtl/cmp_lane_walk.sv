@@ -73,15 +73,19 @@ module cmp_lane_walk #(
   // at W = 8 a compare never continues
   localparam bit CONTINUES = W > 9;
 
-  function automatic logic [4:0] lowest32(input logic [31:0] v);
-    logic [4:0] r;
-    r = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (v[i]) begin
-        r = 5'(i);
-      end
+  function automatic logic [31:0] first32(input logic [31:0] v);
+    logic [31:0] r;
+    logic        seen;
+    seen = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      r[i] = v[i] && !seen;
+      seen = seen || v[i];
     end
     return r;
+  endfunction
+
+  function automatic logic [31:0] decode32(input logic [4:0] index);
+    return 32'(1) << index;
   endfunction
 
   function automatic logic [4:0] encode32(input logic [31:0] v);
@@ -160,6 +164,7 @@ module cmp_lane_walk #(
   logic [31:0] fresh;
   logic [31:0] younger;
   logic [31:0] oldest;
+  logic [31:0] head_hot;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -192,8 +197,32 @@ module cmp_lane_walk #(
       oldest[i] = live[i] && !younger[i];
     end
     sel_next = encode32(oldest);
+    older_next[0] = oldest[0];
+    for (int i = 1; i < 32; i++) begin
+      older_next[i] = older_next[i - 1] || oldest[i];
+    end
+    head_hot = oldest;
+    head_hot[0] = oldest[0] || !(|live);
+  end
+
+  logic        head_live_next;
+  logic        head_done_next;
+  logic [11:0] head_pos_next;
+  logic [LEN_BITS-1:0] head_len_next;
+  logic [11:0] head_cand_next;
+
+  always_comb begin
+    head_live_next = |(head_hot & live);
+    head_done_next = |(head_hot & done);
+    head_pos_next = '0;
+    head_len_next = '0;
+    head_cand_next = '0;
     for (int i = 0; i < 32; i++) begin
-      older_next[i] = 5'(i) >= sel_next;
+      if (head_hot[i]) begin
+        head_pos_next = head_pos_next | pos[i];
+        head_len_next = head_len_next | best_len[i];
+        head_cand_next = head_cand_next | best_cand[i];
+      end
     end
   end
 
@@ -211,7 +240,7 @@ module cmp_lane_walk #(
         older <= older_next;
       end
       rotate <= rotate + 3'd1;
-      head_live <= live[sel_next];
+      head_live <= head_live_next;
     end
   end
 
@@ -219,10 +248,10 @@ module cmp_lane_walk #(
   always_ff @(posedge clk) begin
     early_index <= sel_ptr;
     keep_index <= early_index;
-    head_pos <= pos[sel_next];
-    head_done <= done[sel_next];
-    head_len <= best_len[sel_next];
-    head_cand <= best_cand[sel_next];
+    head_pos <= head_pos_next;
+    head_done <= head_done_next;
+    head_len <= head_len_next;
+    head_cand <= head_cand_next;
   end
 
   // the snapshot also bounds every live entry for the lookahead ring
@@ -233,6 +262,9 @@ module cmp_lane_walk #(
   logic [31:0] bank_ready [8];
   logic [7:0]  bank_have;
   logic [4:0]  bank_index [8];
+  logic [31:0] bank_hot [8];
+  logic [7:0]  bank_gen;
+  logic [8:0]  bank_cand [8];
   logic [7:0]  bank_have_q;
   logic [4:0]  bank_index_q [8];
   logic [7:0]  bank_gen_q;
@@ -256,7 +288,15 @@ module cmp_lane_walk #(
         bank_ready[b][i] = ready[i] && cand[i][5:3] == 3'(b);
       end
       bank_have[b] = |bank_ready[b];
-      bank_index[b] = |(bank_ready[b] & older) ? lowest32(bank_ready[b] & older) : lowest32(bank_ready[b]);
+      bank_hot[b] = |(bank_ready[b] & older) ? first32(bank_ready[b] & older) : first32(bank_ready[b]);
+      bank_index[b] = encode32(bank_hot[b]);
+      bank_gen[b] = |(bank_hot[b] & gen);
+      bank_cand[b] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (bank_hot[b][i]) begin
+          bank_cand[b] = bank_cand[b] | {cand[i][11:6], cand[i][2:0]};
+        end
+      end
     end
   end
 
@@ -270,7 +310,7 @@ module cmp_lane_walk #(
     for (int b = 0; b < 8; b++) begin
       fresh_have[b] = 1'b0;
       fresh_index[b] = h4_slot1;
-      fresh_gen[b] = !gen[h4_slot1];
+      fresh_gen[b] = !(|(decode32(h4_slot1) & gen));
       fresh_cand[b] = h4_entry1[11:0];
       if (h4_valid && h4_walk1 && h4_found1 && h4_compare1 && h4_entry1[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
@@ -278,7 +318,7 @@ module cmp_lane_walk #(
       if (h4_valid && h4_walk0 && h4_found0 && h4_compare0 && h4_entry0[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
         fresh_index[b] = h4_slot0;
-        fresh_gen[b] = !gen[h4_slot0];
+        fresh_gen[b] = !(|(decode32(h4_slot0) & gen));
         fresh_cand[b] = h4_entry0[11:0];
       end
     end
@@ -299,8 +339,8 @@ module cmp_lane_walk #(
     last_index[1] <= issue_index[1];
     for (int b = 0; b < 8; b++) begin
       bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
-      bank_gen_q[b] <= bank_have[b] ? gen[bank_index[b]] : fresh_gen[b];
-      bank_cand_q[b] <= bank_have[b] ? {cand[bank_index[b]][11:6], cand[bank_index[b]][2:0]} : {fresh_cand[b][11:6], fresh_cand[b][2:0]};
+      bank_gen_q[b] <= bank_have[b] ? bank_gen[b] : fresh_gen[b];
+      bank_cand_q[b] <= bank_have[b] ? bank_cand[b] : {fresh_cand[b][11:6], fresh_cand[b][2:0]};
     end
   end
 
@@ -391,9 +431,17 @@ module cmp_lane_walk #(
   assign issue_cand[1] = {bank_cand_q[pick1[2:0]][8:3], pick1[2:0], bank_cand_q[pick1[2:0]][2:0]};
 
   // stage A lookups
+  logic [31:0] lookup_hot [2];
+
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      lookup_pos[u] = pos[lookup_index[u]];
+      lookup_hot[u] = decode32(lookup_index[u]);
+      lookup_pos[u] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (lookup_hot[u][i]) begin
+          lookup_pos[u] = lookup_pos[u] | pos[i];
+        end
+      end
     end
   end
 
@@ -408,6 +456,8 @@ module cmp_lane_walk #(
   logic [31:0] elig_old [2];
   logic [31:0] elig_new [2];
   logic [4:0]  read_pick_index [2];
+  logic [31:0] read_hot [2];
+  logic [11:0] read_ptr [2];
   logic [1:0]  read_go;
 
   always_comb begin
@@ -420,8 +470,15 @@ module cmp_lane_walk #(
     for (int k = 0; k < 2; k++) begin
       elig_old[k] = eligible & port_mask[k] & older;
       elig_new[k] = eligible & port_mask[k] & ~older;
-      read_pick_index[k] = |elig_old[k] ? lowest32(elig_old[k]) : lowest32(elig_new[k]);
+      read_hot[k] = |elig_old[k] ? first32(elig_old[k]) : first32(elig_new[k]);
+      read_pick_index[k] = encode32(read_hot[k]);
       read_go[k] = |(eligible & port_mask[k]);
+      read_ptr[k] = read_go[k] ? '0 : cand[0];
+      for (int i = 0; i < 32; i++) begin
+        if (read_hot[k][i]) begin
+          read_ptr[k] = read_ptr[k] | cand[i];
+        end
+      end
     end
   end
 
@@ -436,8 +493,8 @@ module cmp_lane_walk #(
   always_ff @(posedge clk) begin
     q1_tag[0] <= read_pick_index[0];
     q1_tag[1] <= read_pick_index[1];
-    q1_ptr[0] <= cand[read_pick_index[0]];
-    q1_ptr[1] <= cand[read_pick_index[1]];
+    q1_ptr[0] <= read_ptr[0];
+    q1_ptr[1] <= read_ptr[1];
     refused_tag[0] <= q1_tag[0];
     refused_tag[1] <= q1_tag[1];
   end
@@ -453,8 +510,8 @@ module cmp_lane_walk #(
 
 
   // a local reply would return before the pending compare is picked, so a local read waits for it
-  assign q1_wait[0] = cmp_pend[q1_tag[0]];
-  assign q1_wait[1] = cmp_pend[q1_tag[1]];
+  assign q1_wait[0] = |(decode32(q1_tag[0]) & cmp_pend);
+  assign q1_wait[1] = |(decode32(q1_tag[1]) & cmp_pend);
 
   // entry updates
   // A reply comes back on the port that its read left by, which is the one of its entry's parity.
@@ -497,6 +554,7 @@ module cmp_lane_walk #(
   logic [4:0]  early_tag [2];
   logic [15:0] early_entry [2];
   logic [1:0]  early_less;
+  logic [11:0] early_cand [2];
   logic [1:0]  early_wait;
   logic [1:0]  early_store;
   logic        early_slot [2];
@@ -513,10 +571,16 @@ module cmp_lane_walk #(
 
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      early_wait[k] = reply_valid[k] && !stale_read[reply_tag[k]] && live[reply_tag[k]] && !ended[reply_tag[k]] && cmp_pend[reply_tag[k]];
+      early_wait[k] = reply_valid[k] && |(decode32(reply_tag[k]) & ~stale_read & live & ~ended & cmp_pend);
     end
     for (int e = 0; e < 2; e++) begin
-      early_less[e] = early_entry[e][11:0] < cand[early_tag[e]];
+      early_cand[e] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (early_tag[e] == 5'(i)) begin
+          early_cand[e] = early_cand[e] | cand[i];
+        end
+      end
+      early_less[e] = early_entry[e][11:0] < early_cand[e];
     end
     replay_valid = 1'b0;
     replay_slot = 1'b0;
@@ -542,7 +606,7 @@ module cmp_lane_walk #(
       store_go[k] = (last_new[0] && last_index[0] == reply_tag[k]) || (last_new[1] && last_index[1] == reply_tag[k]);
     end
     for (int e = 0; e < 2; e++) begin
-      wait_over[e] = !cmp_pend[early_tag[e]] || !live[early_tag[e]] || (last_new[0] && last_index[0] == early_tag[e]) || (last_new[1] && last_index[1] == early_tag[e]);
+      wait_over[e] = !(|(decode32(early_tag[e]) & cmp_pend & live)) || (last_new[0] && last_index[0] == early_tag[e]) || (last_new[1] && last_index[1] == early_tag[e]);
       early_go_next[e] = wait_over[e];
       for (int k = 0; k < 2; k++) begin
         if (early_store[k] && early_slot[k] == 1'(e)) begin
@@ -582,7 +646,7 @@ module cmp_lane_walk #(
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      result_live[u] = result_valid[u] && result_gen[u] == gen[result_index[u]];
+      result_live[u] = result_valid[u] && result_gen[u] == |(decode32(result_index[u]) & gen);
     end
   end
 
@@ -601,8 +665,14 @@ module cmp_lane_walk #(
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      ahead_len[u] = best_len[next_index[u]];
-      ahead_cand[u] = best_cand[next_index[u]];
+      ahead_len[u] = '0;
+      ahead_cand[u] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (next_index[u] == 5'(i)) begin
+          ahead_len[u] = ahead_len[u] | best_len[i];
+          ahead_cand[u] = ahead_cand[u] | best_cand[i];
+        end
+      end
       for (int v = 0; v < 2; v++) begin
         if (take_any[v] && result_index[v] == next_index[u]) begin
           ahead_len[u] = result_len[v];
