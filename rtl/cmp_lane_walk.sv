@@ -527,8 +527,9 @@ module cmp_lane_walk #(
   logic [31:0] reply_early;
   logic [31:0] reply_step;
   logic [31:0] reply_stale;
-  logic [15:0] reply_in [32];
+  logic [11:0] reply_in [32];
   logic [31:0] step_ok;
+  logic [31:0] step_match;
   logic [31:0] full_match;
   logic [1:0]  finished [32];
   logic [31:0] take_best [2];
@@ -547,40 +548,53 @@ module cmp_lane_walk #(
   logic [11:0] seen_cand [2];
 
   // a reply that arrives before its entry's compare is picked waits here instead of being read again
-  // The pointer test of a waiting reply is made beside its slot, since its entry's candidate cannot change
-  // while it waits. Its release is decided a cycle ahead, from the compare picked two cycles back, which
+  // The pointer and check tests of a waiting reply are kept from its arrival, since its entry's candidate
+  // cannot change while it waits. Its release is decided a cycle ahead, from the compare picked two cycles back, which
   // clears the entry's wait at the next edge.
   logic [1:0]  early_valid;
   logic [4:0]  early_tag [2];
-  logic [15:0] early_entry [2];
+  logic [11:0] early_entry [2];
   logic [1:0]  early_less;
-  logic [11:0] early_cand [2];
+  logic [1:0]  early_match;
   logic [1:0]  early_wait;
   logic [1:0]  early_store;
   logic        early_slot [2];
   logic        replay_valid;
   logic        replay_slot;
   logic [4:0]  replay_tag;
-  logic [15:0] replay_entry;
+  logic [11:0] replay_entry;
   logic        replay_less;
+  logic        replay_match;
   logic [1:0]  early_free;
   logic [1:0]  early_go;
   logic [1:0]  early_go_next;
   logic [1:0]  store_go;
   logic [1:0]  wait_over;
 
+  // pointer and check tests of a reply, made at its port against the entry of its tag
+  logic [11:0] port_cand [2];
+  logic [3:0]  port_check [2];
+  logic [1:0]  port_less;
+  logic [1:0]  port_match;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      port_cand[k] = '0;
+      port_check[k] = '0;
+      for (int i = k; i < 32; i += 2) begin
+        if (reply_tag[k][4:1] == 4'(i / 2)) begin
+          port_cand[k] = port_cand[k] | cand[i];
+          port_check[k] = port_check[k] | check[i];
+        end
+      end
+      port_less[k] = reply_entry[k][11:0] < port_cand[k];
+      port_match[k] = reply_entry[k][15:12] == port_check[k];
+    end
+  end
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
       early_wait[k] = reply_valid[k] && |(decode32(reply_tag[k]) & ~stale_read & live & ~ended & cmp_pend);
-    end
-    for (int e = 0; e < 2; e++) begin
-      early_cand[e] = '0;
-      for (int i = 0; i < 32; i++) begin
-        if (early_tag[e] == 5'(i)) begin
-          early_cand[e] = early_cand[e] | cand[i];
-        end
-      end
-      early_less[e] = early_entry[e][11:0] < early_cand[e];
     end
     replay_valid = 1'b0;
     replay_slot = 1'b0;
@@ -593,6 +607,7 @@ module cmp_lane_walk #(
     replay_tag = early_tag[replay_slot];
     replay_entry = early_entry[replay_slot];
     replay_less = early_less[replay_slot];
+    replay_match = early_match[replay_slot];
     early_free[0] = !early_valid[0] || (replay_valid && replay_slot == 1'b0);
     early_free[1] = !early_valid[1] || (replay_valid && replay_slot == 1'b1);
     early_store[0] = early_wait[0] && (early_free[0] || early_free[1]);
@@ -635,7 +650,9 @@ module cmp_lane_walk #(
     for (int k = 0; k < 2; k++) begin
       if (early_store[k]) begin
         early_tag[early_slot[k]] <= reply_tag[k];
-        early_entry[early_slot[k]] <= reply_entry[k];
+        early_entry[early_slot[k]] <= reply_entry[k][11:0];
+        early_less[early_slot[k]] <= port_less[k];
+        early_match[early_slot[k]] <= port_match[k];
       end
     end
     early_go <= early_go_next;
@@ -699,16 +716,20 @@ module cmp_lane_walk #(
       got[i] = 1'b0;
       kept[i] = 1'b0;
       reply_in[i] = '0;
+      step_ok[i] = 1'b0;
+      step_match[i] = 1'b0;
       if (reply_valid[i % 2] && reply_tag[i % 2] == 5'(i)) begin
         got[i] = 1'b1;
         kept[i] = early_store[i % 2];
-        reply_in[i] = reply_entry[i % 2];
+        reply_in[i] = reply_entry[i % 2][11:0];
+        step_ok[i] = port_less[i % 2];
+        step_match[i] = port_match[i % 2];
       end
-      step_ok[i] = reply_in[i][11:0] < cand[i];
       if (replay_valid && replay_tag == 5'(i)) begin
         got[i] = 1'b1;
         reply_in[i] = replay_entry;
         step_ok[i] = replay_less;
+        step_match[i] = replay_match;
       end
       reply_stale[i] = got[i] && stale_read[i];
       reply_early[i] = got[i] && !stale_read[i] && live[i] && !ended[i] && cmp_pend[i];
@@ -783,7 +804,7 @@ module cmp_lane_walk #(
           end
           if (reply_step[i]) begin
             if (step_ok[i]) begin
-              cmp_pend[i] <= reply_in[i][15:12] == check[i];
+              cmp_pend[i] <= step_match[i];
               want_read[i] <= remaining[i] != 3'd1;
             end else begin
               ended[i] <= 1'b1;
@@ -817,7 +838,7 @@ module cmp_lane_walk #(
         check[i] <= h4_check1;
         cand[i] <= h4_entry1[11:0];
       end else if (reply_step[i] && step_ok[i]) begin
-        cand[i] <= reply_in[i][11:0];
+        cand[i] <= reply_in[i];
       end
       if (alloc0[i] || alloc1[i]) begin
         remaining[i] <= depth_m1;
