@@ -523,6 +523,7 @@ module cmp_lane (
     .clk             (walk_clk),
     .rst_n           (rst_n),
     .depth_m1        (depth_m1),
+    .scan_en         (scan_en),
     .h4_valid        (h4_valid),
     .h4_pos          (h4_pos),
     .h4_entry0       (h4_entry0),

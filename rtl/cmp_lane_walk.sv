@@ -4,6 +4,7 @@ module cmp_lane_walk #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [2:0]  depth_m1,
+  input  logic        scan_en,
 
   input  logic        h4_valid,
   input  logic [11:0] h4_pos,
@@ -827,37 +828,85 @@ module cmp_lane_walk #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // per-entry fields on their own clock gates: written at allocation, at a chain step and at a better result
+  logic [31:0] step_write;
+  logic [31:0] best_write;
+  logic [31:0] alloc_clk;
+  logic [31:0] step_clk;
+  logic [31:0] best_clk;
+
+  always_comb begin
     for (int i = 0; i < 32; i++) begin
+      step_write[i] = fresh[i] || (reply_step[i] && step_ok[i]);
+      best_write[i] = fresh[i] || take_best[0][i] || take_best[1][i];
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    cmp_clock_gate u_alloc_gate (
+      .clk       (clk),
+      .enable    (fresh[i]),
+      .scan_en   (scan_en),
+      .gated_clk (alloc_clk[i])
+    );
+
+    cmp_clock_gate u_step_gate (
+      .clk       (clk),
+      .enable    (step_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (step_clk[i])
+    );
+
+    cmp_clock_gate u_best_gate (
+      .clk       (clk),
+      .enable    (best_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (best_clk[i])
+    );
+
+    logic [11:0] pos_q;
+    logic [3:0]  check_q;
+    logic [11:0] cand_q;
+    logic [2:0]  remaining_q;
+    logic [LEN_BITS-1:0] best_len_q;
+    logic [11:0] best_cand_q;
+
+    // the pair position is even, so the odd position differs from it in bit 0 alone
+    always_ff @(posedge alloc_clk[i]) begin
+      pos_q <= {h4_pos[11:1], !alloc0[i]};
+      check_q <= alloc0[i] ? h4_check0 : h4_check1;
+    end
+
+    always_ff @(posedge step_clk[i]) begin
       if (alloc0[i]) begin
-        pos[i] <= h4_pos;
-        check[i] <= h4_check0;
-        cand[i] <= h4_entry0[11:0];
+        cand_q <= h4_entry0[11:0];
       end else if (alloc1[i]) begin
-        pos[i] <= h4_pos + 12'd1;
-        check[i] <= h4_check1;
-        cand[i] <= h4_entry1[11:0];
-      end else if (reply_step[i] && step_ok[i]) begin
-        cand[i] <= reply_in[i];
-      end
-      if (alloc0[i] || alloc1[i]) begin
-        remaining[i] <= depth_m1;
-        best_len[i] <= '0;
-        best_cand[i] <= '0;
+        cand_q <= h4_entry1[11:0];
       end else begin
-        if (reply_step[i] && step_ok[i]) begin
-          remaining[i] <= remaining[i] - 3'd1;
-        end
-        if (take_best[0][i]) begin
-          best_len[i] <= result_len[0];
-          best_cand[i] <= result_cand[0];
-        end
-        if (take_best[1][i]) begin
-          best_len[i] <= result_len[1];
-          best_cand[i] <= result_cand[1];
-        end
+        cand_q <= reply_in[i];
+      end
+      remaining_q <= fresh[i] ? depth_m1 : remaining_q - 3'd1;
+    end
+
+    always_ff @(posedge best_clk[i]) begin
+      if (fresh[i]) begin
+        best_len_q <= '0;
+        best_cand_q <= '0;
+      end else if (take_best[1][i]) begin
+        best_len_q <= result_len[1];
+        best_cand_q <= result_cand[1];
+      end else begin
+        best_len_q <= result_len[0];
+        best_cand_q <= result_cand[0];
       end
     end
+
+    assign pos[i] = pos_q;
+    assign check[i] = check_q;
+    assign cand[i] = cand_q;
+    assign remaining[i] = remaining_q;
+    assign best_len[i] = best_len_q;
+    assign best_cand[i] = best_cand_q;
   end
 
   // A slot reserved now is written four cycles later, so slots that are certain to drain count as free.
