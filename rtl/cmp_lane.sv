@@ -349,6 +349,7 @@ module cmp_lane (
     .rst_n           (rst_n),
     .start           (start),
     .active          (active),
+    .scan_en         (scan_en),
     .fetch_req       (fetch_req),
     .fetch_word      (fetch_word),
     .fetch_gnt       (fetch_gnt),
@@ -434,6 +435,7 @@ module cmp_lane (
     .clk              (clk),
     .rst_n            (rst_n),
     .start            (start),
+    .scan_en          (scan_en),
     .h4_valid         (h4_valid),
     .h4_pos           (h4_pos),
     .h4_entry0        (h4_entry0),
@@ -659,6 +661,7 @@ module cmp_lane (
   cmp_lane_encode u_encode (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .seq_valid     (seq_valid),
     .seq_ready     (seq_ready),
     .seq_lit_start (seq_lit_start),

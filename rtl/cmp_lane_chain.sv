@@ -2,6 +2,7 @@ module cmp_lane_chain (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         start,
+  input  logic         scan_en,
 
   input  logic         h4_valid,
   input  logic [11:0]  h4_pos,
@@ -129,21 +130,47 @@ module cmp_lane_chain (
     end
   end
 
+  // the word registers are written through clock gates
+  logic         pack_clk;
+  logic         pending_clk;
+  logic         send_clk;
+
+  cmp_clock_gate u_pack_gate (
+    .clk       (clk),
+    .enable    (h4_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pack_clk)
+  );
+
+  cmp_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (word_done && !send_now),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  cmp_clock_gate u_send_gate (
+    .clk       (clk),
+    .enable    (send_now || send_pending),
+    .scan_en   (scan_en),
+    .gated_clk (send_clk)
+  );
+
+  always_ff @(posedge pack_clk) begin
+    pack_data <= pack_next;
+  end
+
+  always_ff @(posedge pending_clk) begin
+    pending_addr <= pack_word;
+    pending_data <= pack_next;
+  end
+
   // the last two words sent stay readable here until the bank holds them
-  always_ff @(posedge clk) begin
-    if (h4_valid) begin
-      pack_data <= pack_next;
-    end
-    if (word_done && !send_now) begin
-      pending_addr <= pack_word;
-      pending_data <= pack_next;
-    end
-    if (send_now || send_pending) begin
-      chain_wr_addr <= send_pending ? pending_addr : pack_word;
-      chain_wr_data <= send_pending ? pending_data : pack_next;
-      older_addr <= chain_wr_addr;
-      older_data <= chain_wr_data;
-    end
+  always_ff @(posedge send_clk) begin
+    chain_wr_addr <= send_pending ? pending_addr : pack_word;
+    chain_wr_data <= send_pending ? pending_data : pack_next;
+    older_addr <= chain_wr_addr;
+    older_data <= chain_wr_data;
   end
 
   assign pending_full = pending_ok;

@@ -1,6 +1,7 @@
 module cmp_lane_encode (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        seq_valid,
   output logic        seq_ready,
@@ -57,14 +58,21 @@ module cmp_lane_encode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (seq_valid && seq_ready) begin
-      in_lit_start <= seq_lit_start;
-      in_lit_count <= seq_lit_count;
-      in_has_match <= seq_has_match;
-      in_offset <= seq_offset;
-      in_match_len <= seq_match_len[11:0];
-    end
+  logic        in_clk;
+
+  cmp_clock_gate u_in_gate (
+    .clk       (clk),
+    .enable    (seq_valid && seq_ready),
+    .scan_en   (scan_en),
+    .gated_clk (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_lit_start <= seq_lit_start;
+    in_lit_count <= seq_lit_count;
+    in_has_match <= seq_has_match;
+    in_offset <= seq_offset;
+    in_match_len <= seq_match_len[11:0];
   end
 
   // literal length field
@@ -140,18 +148,46 @@ module cmp_lane_encode (
 
   assign queue_full = (queue_wr[1] != pack_ptr[1]) && (queue_wr[0] == pack_ptr[0]);
 
-  always_ff @(posedge clk) begin
-    if (in_push) begin
-      queue_lit_start[queue_wr[0]] <= in_lit_start;
-      queue_lit_count[queue_wr[0]] <= in_lit_count;
-      queue_head_len[queue_wr[0]] <= head_len;
-      queue_frame_len[queue_wr[0]] <= frame_len;
-      queue_token[queue_wr[0]] <= token;
-      queue_lit_final[queue_wr[0]] <= lit_final;
-      queue_offset[queue_wr[0]] <= in_offset;
-      queue_match_final[queue_wr[0]] <= match_final;
-      queue_last[queue_wr[0]] <= !in_has_match;
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    logic        queue_clk;
+    logic [11:0] lit_start_q;
+    logic [12:0] lit_count_q;
+    logic [4:0]  head_len_q;
+    logic [5:0]  frame_len_q;
+    logic [7:0]  token_q;
+    logic [7:0]  lit_final_q;
+    logic [11:0] offset_q;
+    logic [7:0]  match_final_q;
+    logic        last_q;
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_push && queue_wr[0] == 1'(q)),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      lit_start_q <= in_lit_start;
+      lit_count_q <= in_lit_count;
+      head_len_q <= head_len;
+      frame_len_q <= frame_len;
+      token_q <= token;
+      lit_final_q <= lit_final;
+      offset_q <= in_offset;
+      match_final_q <= match_final;
+      last_q <= !in_has_match;
     end
+
+    assign queue_lit_start[q] = lit_start_q;
+    assign queue_lit_count[q] = lit_count_q;
+    assign queue_head_len[q] = head_len_q;
+    assign queue_frame_len[q] = frame_len_q;
+    assign queue_token[q] = token_q;
+    assign queue_lit_final[q] = lit_final_q;
+    assign queue_offset[q] = offset_q;
+    assign queue_match_final[q] = match_final_q;
+    assign queue_last[q] = last_q;
   end
 
   always_ff @(posedge clk) begin
@@ -271,10 +307,22 @@ module cmp_lane_encode (
   assign buffer_first = (buffer_count == 3'd0) ? hist_data : buffer_word[buffer_rd];
   assign buffer_second = (buffer_count == 3'd1) ? hist_data : buffer_word[buffer_rd + 2'd1];
 
-  always_ff @(posedge clk) begin
-    if (return_valid[1]) begin
-      buffer_word[buffer_wr] <= hist_data;
+  for (genvar w = 0; w < 4; w++) begin : g_buffer
+    logic        buffer_clk;
+    logic [63:0] word_q;
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (return_valid[1] && buffer_wr == 2'(w)),
+      .scan_en   (scan_en),
+      .gated_clk (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      word_q <= hist_data;
     end
+
+    assign buffer_word[w] = word_q;
   end
 
   always_ff @(posedge clk) begin
@@ -358,20 +406,32 @@ module cmp_lane_encode (
     end
   end
 
+  logic        load_clk;
+
+  cmp_clock_gate u_load_gate (
+    .clk       (clk),
+    .enable    (pack_load),
+    .scan_en   (scan_en),
+    .gated_clk (load_clk)
+  );
+
+  always_ff @(posedge load_clk) begin
+    pack_token_lane <= load_fill;
+    pack_rotate <= queue_lit_start[load_ptr][2:0] - queue_head_len[load_ptr][2:0] - load_fill;
+    pack_has_lit <= queue_lit_count[load_ptr] != 13'd0;
+    pack_last <= queue_last[load_ptr];
+    pack_token <= queue_token[load_ptr];
+    pack_lit_final <= queue_lit_final[load_ptr];
+    pack_offset <= queue_offset[load_ptr];
+    pack_match_final <= queue_match_final[load_ptr];
+  end
+
   always_ff @(posedge clk) begin
     if (pack_load) begin
       pack_first <= 1'b1;
-      pack_token_lane <= load_fill;
-      pack_rotate <= queue_lit_start[load_ptr][2:0] - queue_head_len[load_ptr][2:0] - load_fill;
       pack_head_end <= $signed(load_head_end);
       pack_lit_end <= $signed({1'b0, queue_lit_count[load_ptr]} + {8'd0, load_head_end});
       pack_seq_end <= queue_lit_count[load_ptr] + {7'd0, queue_frame_len[load_ptr]} + {10'd0, load_fill};
-      pack_has_lit <= queue_lit_count[load_ptr] != 13'd0;
-      pack_last <= queue_last[load_ptr];
-      pack_token <= queue_token[load_ptr];
-      pack_lit_final <= queue_lit_final[load_ptr];
-      pack_offset <= queue_offset[load_ptr];
-      pack_match_final <= queue_match_final[load_ptr];
     end else if (pack_issue) begin
       pack_first <= 1'b0;
       if (pack_head_end >= 0) begin
@@ -442,19 +502,26 @@ module cmp_lane_encode (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pack_issue) begin
-      place_low <= pop_low ? buffer_first : place_high;
-      place_high <= pop_low ? buffer_second : buffer_first;
-      place_rotate <= pack_rotate;
-      place_code <= lane_code;
-      place_token <= pack_token;
-      place_lit_final <= pack_lit_final;
-      place_offset <= pack_offset;
-      place_match_final <= pack_match_final;
-      place_emit <= !pack_final || pack_seq_end[3] || pack_last;
-      place_last <= pack_final && pack_last;
-    end
+  logic        place_clk;
+
+  cmp_clock_gate u_place_gate (
+    .clk       (clk),
+    .enable    (pack_issue),
+    .scan_en   (scan_en),
+    .gated_clk (place_clk)
+  );
+
+  always_ff @(posedge place_clk) begin
+    place_low <= pop_low ? buffer_first : place_high;
+    place_high <= pop_low ? buffer_second : buffer_first;
+    place_rotate <= pack_rotate;
+    place_code <= lane_code;
+    place_token <= pack_token;
+    place_lit_final <= pack_lit_final;
+    place_offset <= pack_offset;
+    place_match_final <= pack_match_final;
+    place_emit <= !pack_final || pack_seq_end[3] || pack_last;
+    place_last <= pack_final && pack_last;
   end
 
   assign window = {place_high, place_low};
@@ -477,10 +544,17 @@ module cmp_lane_encode (
   end
 
   // a partial word waits here for the next sequence
-  always_ff @(posedge clk) begin
-    if (place_valid && !stall) begin
-      pending <= merged;
-    end
+  logic        pending_clk;
+
+  cmp_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (place_valid && !stall),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending <= merged;
   end
 
   // output word

@@ -5,6 +5,7 @@ module cmp_lane_hash #(
   input  logic         rst_n,
   input  logic         start,
   input  logic         active,
+  input  logic         scan_en,
 
   output logic         fetch_req,
   output logic [8:0]   fetch_word,
@@ -157,9 +158,29 @@ module cmp_lane_hash #(
   always_ff @(posedge clk) begin
     fetch1_word <= fetch_word;
     fetch2_word <= fetch1_word;
-    if (fetch2_valid) begin
-      ring_word[fetch2_word[SLOT_BITS-1:0]] <= narrow_data;
+  end
+
+  // each ring word is written through its own clock gate
+  logic [RING_WORDS-1:0] ring_write;
+  logic [RING_WORDS-1:0] ring_clk;
+
+  for (genvar w = 0; w < RING_WORDS; w++) begin : g_ring_word
+    logic [63:0] word_q;
+
+    assign ring_write[w] = fetch2_valid && fetch2_word[SLOT_BITS-1:0] == SLOT_BITS'(w);
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (ring_write[w]),
+      .scan_en   (scan_en),
+      .gated_clk (ring_clk[w])
+    );
+
+    always_ff @(posedge ring_clk[w]) begin
+      word_q <= narrow_data;
     end
+
+    assign ring_word[w] = word_q;
   end
 
   // The bytes of the pair are taken from the ring a cycle ahead, for this pair or the next one.
