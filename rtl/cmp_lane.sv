@@ -589,6 +589,7 @@ module cmp_lane (
     ) u_compare (
       .clk             (walk_clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .issue_new       (issue_new[u]),
       .issue_cont      (issue_cont[u]),
       .issue_index     (issue_index[u]),
@@ -634,6 +635,7 @@ module cmp_lane (
   ) u_select (
     .clk             (walk_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (start),
     .pairs_done      (pairs_done),
     .any_live        (any_live),
@@ -684,6 +686,7 @@ module cmp_lane (
   cmp_lane_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_ready    (word_ready),
     .word_data     (word_data),

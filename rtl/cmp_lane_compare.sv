@@ -4,6 +4,7 @@ module cmp_lane_compare #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         issue_new,
   input  logic         issue_cont,
@@ -164,12 +165,34 @@ module cmp_lane_compare #(
     a_word <= queue_word[queue_head];
     a_pick <= issue_cand;
     a_base <= queue_base[queue_head];
-    if (queue_push) begin
-      queue_index[queue_tail] <= d_index;
-      queue_gen[queue_tail] <= d_gen;
-      queue_word[queue_tail] <= d_more_word;
-      queue_base[queue_tail] <= d_more_base;
+  end
+
+  // queue entries are written through their own clock gates
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    logic       queue_clk;
+    logic [4:0] index_q;
+    logic       gen_q;
+    logic [8:0] word_q;
+    logic [4:0] base_q;
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (queue_push && queue_tail == 3'(q)),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      index_q <= d_index;
+      gen_q <= d_gen;
+      word_q <= d_more_word;
+      base_q <= d_more_base;
     end
+
+    assign queue_index[q] = index_q;
+    assign queue_gen[q] = gen_q;
+    assign queue_word[q] = word_q;
+    assign queue_base[q] = base_q;
   end
 
   // the bank of the queue head is kept in its own register so that the pick sees it without a read mux

@@ -1,6 +1,7 @@
 module cmp_lane_output (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         word_valid,
   output logic         word_ready,
@@ -112,9 +113,19 @@ module cmp_lane_output (
     word1_high <= high_half;
     word1_last <= read_last;
     word1_bytes <= last_bytes;
-    if (word1_valid && !word1_ends_beat) begin
-      low_word <= fifo_rdata;
-    end
+  end
+
+  logic        low_clk;
+
+  cmp_clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (word1_valid && !word1_ends_beat),
+    .scan_en   (scan_en),
+    .gated_clk (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    low_word <= fifo_rdata;
   end
 
   // byte enables of a block's last beat
@@ -172,18 +183,26 @@ module cmp_lane_output (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic        beat_clk;
+
+  cmp_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat1_valid || (word1_valid && word1_ends_beat)),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     if (beat1_valid) begin
       out_data <= wide_now;
       out_keep <= 16'hFFFF;
       out_raw <= 1'b1;
-      out_tag <= block_tag;
-    end else if (word1_valid && word1_ends_beat) begin
+    end else begin
       out_data <= word1_high ? {fifo_rdata, low_word} : {64'd0, fifo_rdata};
       out_keep <= word1_keep;
       out_raw <= block_raw;
-      out_tag <= block_tag;
     end
+    out_tag <= block_tag;
   end
 
 endmodule

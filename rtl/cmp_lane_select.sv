@@ -3,6 +3,7 @@ module cmp_lane_select #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         pairs_done,
 
@@ -193,6 +194,32 @@ module cmp_lane_select #(
     end
   end
 
+  // held words of the extension, written through clock gates
+  logic        own_clk;
+  logic        cand_clk;
+
+  cmp_clock_gate u_own_gate (
+    .clk       (clk),
+    .enable    (ext_state != EXT_IDLE && fly2_valid && (fly2_kind == 2'd0 || fly2_kind == 2'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
+  );
+
+  cmp_clock_gate u_cand_gate (
+    .clk       (clk),
+    .enable    (ext_state != EXT_IDLE && fly2_valid && fly2_kind == 2'd1),
+    .scan_en   (scan_en),
+    .gated_clk (cand_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_held <= fly2_kind == 2'd2 ? ext_data[127:64] : ext_data[63:0];
+  end
+
+  always_ff @(posedge cand_clk) begin
+    cand_held <= ext_data;
+  end
+
   // extension of a full-width match, 16 bytes of each side every two cycles
   // The candidate side is read as aligned word pairs from the last word boundary within its first W bytes,
   // which the compare has found equal. The own side runs one word ahead, so that a shifted 16-byte window can be formed.
@@ -302,14 +329,7 @@ module cmp_lane_select #(
         ext_pword <= ext_pword + 9'd2;
         ext_cside <= 1'b1;
       end
-      if (fly2_valid && fly2_kind == 2'd0) begin
-        own_held <= ext_data[63:0];
-      end
-      if (fly2_valid && fly2_kind == 2'd1) begin
-        cand_held <= ext_data;
-      end
       if (fly2_valid && fly2_kind == 2'd2) begin
-        own_held <= ext_data[127:64];
         ext_equal_q <= ext_equal;
       end
       if (fly3_valid) begin
