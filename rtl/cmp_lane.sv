@@ -481,11 +481,12 @@ module cmp_lane (
   logic [1:0]   issue_cont;
   logic [4:0]   issue_index [2];
   logic [2:0]   issue_bank [2];
-  logic [1:0]   issue_gen;
   logic [1:0]   result_gen;
   logic [4:0]   lookup_index [2];
-  logic [11:0]  issue_cand [2];
+  logic [8:0]   issue_word [2];
   logic [11:0]  lookup_pos [2];
+  logic [2:0]   lookup_low [2];
+  logic [1:0]   lookup_gen;
   logic [1:0]   result_valid;
   logic [4:0]   result_index [2];
   logic [4:0]   next_index [2];
@@ -554,10 +555,11 @@ module cmp_lane (
     .issue_cont      (issue_cont),
     .issue_index     (issue_index),
     .issue_bank      (issue_bank),
-    .issue_gen       (issue_gen),
-    .issue_cand      (issue_cand),
+    .issue_word      (issue_word),
     .lookup_index    (lookup_index),
     .lookup_pos      (lookup_pos),
+    .lookup_low      (lookup_low),
+    .lookup_gen      (lookup_gen),
     .result_valid    (result_valid),
     .result_gen      (result_gen),
     .result_index    (result_index),
@@ -594,14 +596,15 @@ module cmp_lane (
       .issue_cont      (issue_cont[u]),
       .issue_index     (issue_index[u]),
       .issue_bank      (issue_bank[u]),
-      .issue_gen       (issue_gen[u]),
-      .issue_cand      (issue_cand[u]),
+      .issue_word      (issue_word[u]),
       .cont_hold       (cont_hold[u]),
       .cont_bank       (cont_bank[u]),
       .cont_valid_next (cont_valid_next[u]),
       .cont_bank_next  (cont_bank_next[u]),
       .lookup_index    (lookup_index[u]),
       .lookup_pos      (lookup_pos[u]),
+      .lookup_low      (lookup_low[u]),
+      .lookup_gen      (lookup_gen[u]),
       .read_req        (cmp_req[u]),
       .read_bank       (cmp_bank[u]),
       .read_word       (cmp_word[u]),

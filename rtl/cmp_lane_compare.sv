@@ -10,8 +10,7 @@ module cmp_lane_compare #(
   input  logic         issue_cont,
   input  logic [4:0]   issue_index,
   input  logic [2:0]   issue_bank,
-  input  logic         issue_gen,
-  input  logic [11:0]  issue_cand,
+  input  logic [8:0]   issue_word,
   output logic         cont_hold,
   output logic [2:0]   cont_bank,
   output logic         cont_valid_next,
@@ -19,6 +18,8 @@ module cmp_lane_compare #(
 
   output logic [4:0]   lookup_index,
   input  logic [11:0]  lookup_pos,
+  input  logic [2:0]   lookup_low,
+  input  logic         lookup_gen,
   output logic [1:0]   read_req,
   output logic [2:0]   read_bank,
   output logic [8:0]   read_word,
@@ -69,9 +70,10 @@ module cmp_lane_compare #(
   logic        a_cont;
   logic [4:0]  a_index;
   logic        a_gen;
+  logic        a_queue_gen;
   logic [2:0]  a_bank;
   logic [8:0]  a_word;
-  logic [11:0] a_pick;
+  logic [8:0]  a_pick;
   logic [4:0]  a_base;
   logic [11:0] a_start;
   logic [11:0] a_cand;
@@ -160,10 +162,10 @@ module cmp_lane_compare #(
   always_ff @(posedge clk) begin
     a_cont <= take_cont;
     a_index <= take_cont ? queue_index[queue_head] : issue_index;
-    a_gen <= take_cont ? queue_gen[queue_head] : issue_gen;
+    a_queue_gen <= queue_gen[queue_head];
     a_bank <= take_cont ? queue_word[queue_head][2:0] : issue_bank;
     a_word <= queue_word[queue_head];
-    a_pick <= issue_cand;
+    a_pick <= issue_word;
     a_base <= queue_base[queue_head];
   end
 
@@ -215,11 +217,12 @@ module cmp_lane_compare #(
 
   // stage A: history address, the continuation needs only its first word
   assign lookup_index = a_index;
-  assign a_start = a_cont ? {a_word, 3'b000} : a_pick;
-  assign a_cand = a_cont ? {a_word, 3'b000} - 12'(a_base) : a_pick;
+  assign a_gen = a_cont ? a_queue_gen : lookup_gen;
+  assign a_start = a_cont ? {a_word, 3'b000} : {a_pick, lookup_low};
+  assign a_cand = a_cont ? {a_word, 3'b000} - 12'(a_base) : {a_pick, lookup_low};
   assign read_req = a_valid ? (a_cont ? 2'b01 : 2'b11) : 2'b00;
   assign read_bank = a_bank;
-  assign read_word = a_start[11:3];
+  assign read_word = a_cont ? a_word : a_pick;
 
   // one-hot ring word selects are formed here so that stage R is a plain AND-OR
   assign a_ppos = lookup_pos + (a_cont ? 12'(a_base) : 12'd0);

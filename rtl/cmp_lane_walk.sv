@@ -36,11 +36,12 @@ module cmp_lane_walk #(
   output logic [1:0]  issue_cont,
   output logic [4:0]  issue_index [2],
   output logic [2:0]  issue_bank [2],
-  output logic [1:0]  issue_gen,
-  output logic [11:0] issue_cand [2],
+  output logic [8:0]  issue_word [2],
 
   input  logic [4:0]  lookup_index [2],
   output logic [11:0] lookup_pos [2],
+  output logic [2:0]  lookup_low [2],
+  output logic [1:0]  lookup_gen,
 
   input  logic [1:0]  result_valid,
   input  logic [1:0]  result_gen,
@@ -264,12 +265,10 @@ module cmp_lane_walk #(
   logic [7:0]  bank_have;
   logic [4:0]  bank_index [8];
   logic [31:0] bank_hot [8];
-  logic [7:0]  bank_gen;
-  logic [8:0]  bank_cand [8];
+  logic [5:0]  bank_row [8];
   logic [7:0]  bank_have_q;
   logic [4:0]  bank_index_q [8];
-  logic [7:0]  bank_gen_q;
-  logic [8:0]  bank_cand_q [8];
+  logic [5:0]  bank_row_q [8];
   logic [7:0]  bank_ok;
   logic [1:0]  last_new;
   logic [4:0]  last_index [2];
@@ -291,11 +290,10 @@ module cmp_lane_walk #(
       bank_have[b] = |bank_ready[b];
       bank_hot[b] = |(bank_ready[b] & older) ? first32(bank_ready[b] & older) : first32(bank_ready[b]);
       bank_index[b] = encode32(bank_hot[b]);
-      bank_gen[b] = |(bank_hot[b] & gen);
-      bank_cand[b] = '0;
+      bank_row[b] = '0;
       for (int i = 0; i < 32; i++) begin
         if (bank_hot[b][i]) begin
-          bank_cand[b] = bank_cand[b] | {cand[i][11:6], cand[i][2:0]};
+          bank_row[b] = bank_row[b] | cand[i][11:6];
         end
       end
     end
@@ -304,14 +302,12 @@ module cmp_lane_walk #(
   // an entry written this cycle becomes the candidate of its bank at once when the bank has none
   logic [7:0]  fresh_have;
   logic [4:0]  fresh_index [8];
-  logic [7:0]  fresh_gen;
   logic [11:0] fresh_cand [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       fresh_have[b] = 1'b0;
       fresh_index[b] = h4_slot1;
-      fresh_gen[b] = !(|(decode32(h4_slot1) & gen));
       fresh_cand[b] = h4_entry1[11:0];
       if (h4_valid && h4_walk1 && h4_found1 && h4_compare1 && h4_entry1[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
@@ -319,7 +315,6 @@ module cmp_lane_walk #(
       if (h4_valid && h4_walk0 && h4_found0 && h4_compare0 && h4_entry0[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
         fresh_index[b] = h4_slot0;
-        fresh_gen[b] = !(|(decode32(h4_slot0) & gen));
         fresh_cand[b] = h4_entry0[11:0];
       end
     end
@@ -340,8 +335,7 @@ module cmp_lane_walk #(
     last_index[1] <= issue_index[1];
     for (int b = 0; b < 8; b++) begin
       bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
-      bank_gen_q[b] <= bank_have[b] ? bank_gen[b] : fresh_gen[b];
-      bank_cand_q[b] <= bank_have[b] ? bank_cand[b] : {fresh_cand[b][11:6], fresh_cand[b][2:0]};
+      bank_row_q[b] <= bank_have[b] ? bank_row[b] : fresh_cand[b][11:6];
     end
   end
 
@@ -426,23 +420,26 @@ module cmp_lane_walk #(
   assign issue_index[1] = bank_index_q[pick1[2:0]];
   assign issue_bank[0] = pick0[2:0];
   assign issue_bank[1] = pick1[2:0];
-  assign issue_gen[0] = bank_gen_q[pick0[2:0]];
-  assign issue_gen[1] = bank_gen_q[pick1[2:0]];
-  assign issue_cand[0] = {bank_cand_q[pick0[2:0]][8:3], pick0[2:0], bank_cand_q[pick0[2:0]][2:0]};
-  assign issue_cand[1] = {bank_cand_q[pick1[2:0]][8:3], pick1[2:0], bank_cand_q[pick1[2:0]][2:0]};
+  assign issue_word[0] = {bank_row_q[pick0[2:0]], pick0[2:0]};
+  assign issue_word[1] = {bank_row_q[pick1[2:0]], pick1[2:0]};
 
   // stage A lookups
+  // The candidate's byte offset and the generation of a new compare are read here, a cycle after the issue,
+  // because a picked entry cannot change either before its compare has left stage A.
   logic [31:0] lookup_hot [2];
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
       lookup_hot[u] = decode32(lookup_index[u]);
       lookup_pos[u] = '0;
+      lookup_low[u] = '0;
       for (int i = 0; i < 32; i++) begin
         if (lookup_hot[u][i]) begin
           lookup_pos[u] = lookup_pos[u] | pos[i];
+          lookup_low[u] = lookup_low[u] | cand[i][2:0];
         end
       end
+      lookup_gen[u] = |(lookup_hot[u] & gen);
     end
   end
 
