@@ -38,6 +38,7 @@ module cmp_lane_compare #(
   localparam int LEN_BITS = $clog2(W + 1);
   localparam int SLOT_BITS = $clog2(RING_WORDS);
   localparam int OWN_WORDS = W / 8 + 1;
+  localparam int OWN_KEPT_BITS = 64 * OWN_WORDS - 8;
 
   // The two words of a compare hold 9 to 16 of the candidate's bytes, so at W = 8 no compare continues.
   localparam bit CONTINUES = W > 9;
@@ -102,7 +103,7 @@ module cmp_lane_compare #(
   logic [4:0]  c_base;
   logic [11:0] c_pos;
   logic [8:0]  c_word;
-  logic [64*OWN_WORDS-1:0] c_words;
+  logic [OWN_KEPT_BITS-1:0] c_words;
   logic [2:0]  c_offset;
   logic [127:0] c_own;
   logic [3:0]  c_skew;
@@ -272,13 +273,14 @@ module cmp_lane_compare #(
     c_base <= r_base;
     c_pos <= r_pos;
     c_word <= r_word;
-    c_words <= own_words;
+    c_words <= own_words[OWN_KEPT_BITS-1:0];
     c_offset <= r_offset;
   end
 
   // stage C: byte compare
   // The own bytes are moved to the candidate's place in its two words, so the history data needs no shifter.
   // Bytes below the candidate meet the seven zero bytes put in front and are never counted.
+  // A counted byte lies at most W + 6 bytes into the own words, so their last byte is never reached and is not kept.
   assign c_skew = 4'(c_offset) + 4'd7 - 4'(c_shift);
   assign c_own = 128'({c_words, 56'd0} >> {c_skew, 3'b000});
   assign cap = 12'd4091 - c_pos;

@@ -174,7 +174,19 @@ module cmp_lane_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic        seq_load;
+  logic        seq_clk;
+
+  assign seq_load = (head_match && !head_long) || (ext_state == EXT_HOLD && seq_free) || finish;
+
+  cmp_clock_gate u_seq_gate (
+    .clk       (clk),
+    .enable    (seq_load),
+    .scan_en   (scan_en),
+    .gated_clk (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk) begin
     if (head_match && !head_long) begin
       seq_lit_start <= lit_start[11:0];
       seq_lit_count <= 13'(head_pos) - lit_start;
@@ -187,7 +199,7 @@ module cmp_lane_select #(
       seq_has_match <= 1'b1;
       seq_offset <= ext_pos - ext_cand;
       seq_match_len <= ext_final;
-    end else if (finish) begin
+    end else begin
       seq_lit_start <= lit_start[11:0];
       seq_lit_count <= 13'd4096 - lit_start;
       seq_has_match <= 1'b0;
@@ -218,6 +230,23 @@ module cmp_lane_select #(
 
   always_ff @(posedge cand_clk) begin
     cand_held <= ext_data;
+  end
+
+  // the extension's match is taken while the extension is idle
+  logic        idle_clk;
+
+  cmp_clock_gate u_idle_gate (
+    .clk       (clk),
+    .enable    (ext_state == EXT_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    ext_pos <= head_pos;
+    ext_cand <= head_cand;
+    ext_cap <= 12'd4091 - head_pos;
+    ext_shift <= head_pos[2:0] - head_cand[2:0];
   end
 
   // extension of a full-width match, 16 bytes of each side every two cycles
@@ -311,10 +340,6 @@ module cmp_lane_select #(
     fly2_kind <= fly1_kind;
     ext_word <= plan_word;
     if (ext_state == EXT_IDLE) begin
-      ext_pos <= head_pos;
-      ext_cand <= head_cand;
-      ext_cap <= 12'd4091 - head_pos;
-      ext_shift <= head_pos[2:0] - head_cand[2:0];
       ext_len <= 13'(W) - 13'(head_cand[2:0]);
       ext_cword <= head_cand[11:3] + 9'(W / 8);
       ext_pword <= 9'((13'(head_pos) + 13'(W) - 13'(head_cand[2:0])) >> 3);

@@ -645,15 +645,40 @@ module cmp_lane_walk #(
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (early_store[k]) begin
-        early_tag[early_slot[k]] <= reply_tag[k];
-        early_entry[early_slot[k]] <= reply_entry[k][11:0];
-        early_less[early_slot[k]] <= port_less[k];
-        early_match[early_slot[k]] <= port_match[k];
-      end
-    end
     early_go <= early_go_next;
+  end
+
+  // each waiting place is written through its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : g_early
+    logic        store_here;
+    logic        store_port;
+    logic        early_clk;
+    logic [4:0]  tag_q;
+    logic [11:0] entry_q;
+    logic        less_q;
+    logic        match_q;
+
+    assign store_here = (early_store[0] && early_slot[0] == 1'(e)) || (early_store[1] && early_slot[1] == 1'(e));
+    assign store_port = early_store[1] && early_slot[1] == 1'(e);
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (store_here),
+      .scan_en   (scan_en),
+      .gated_clk (early_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      tag_q <= reply_tag[store_port];
+      entry_q <= reply_entry[store_port][11:0];
+      less_q <= port_less[store_port];
+      match_q <= port_match[store_port];
+    end
+
+    assign early_tag[e] = tag_q;
+    assign early_entry[e] = entry_q;
+    assign early_less[e] = less_q;
+    assign early_match[e] = match_q;
   end
 
   // a result for an earlier occupant of the slot carries the other generation and is dropped
