@@ -482,9 +482,11 @@ module cmp_lane (
   logic [4:0]   issue_index [2];
   logic [2:0]   issue_bank [2];
   logic [1:0]   result_gen;
-  logic [4:0]   lookup_index [2];
-  logic [8:0]   issue_word [2];
-  logic [11:0]  lookup_pos [2];
+  logic [11:0]  lookup_select [2];
+  logic [11:0]  issue_select [2];
+  logic [6:0]   lookup_pos [2];
+  logic [1:0]   lookup_near;
+  logic [5:0]   lookup_row [2];
   logic [2:0]   lookup_low [2];
   logic [1:0]   lookup_gen;
   logic [1:0]   result_valid;
@@ -554,10 +556,12 @@ module cmp_lane (
     .issue_new       (issue_new),
     .issue_cont      (issue_cont),
     .issue_index     (issue_index),
+    .issue_select    (issue_select),
     .issue_bank      (issue_bank),
-    .issue_word      (issue_word),
-    .lookup_index    (lookup_index),
+    .lookup_select   (lookup_select),
     .lookup_pos      (lookup_pos),
+    .lookup_near     (lookup_near),
+    .lookup_row      (lookup_row),
     .lookup_low      (lookup_low),
     .lookup_gen      (lookup_gen),
     .result_valid    (result_valid),
@@ -594,15 +598,16 @@ module cmp_lane (
       .scan_en         (scan_en),
       .issue_new       (issue_new[u]),
       .issue_cont      (issue_cont[u]),
-      .issue_index     (issue_index[u]),
+      .issue_select    (issue_select[u]),
       .issue_bank      (issue_bank[u]),
-      .issue_word      (issue_word[u]),
       .cont_hold       (cont_hold[u]),
       .cont_bank       (cont_bank[u]),
       .cont_valid_next (cont_valid_next[u]),
       .cont_bank_next  (cont_bank_next[u]),
-      .lookup_index    (lookup_index[u]),
+      .lookup_select   (lookup_select[u]),
       .lookup_pos      (lookup_pos[u]),
+      .lookup_near     (lookup_near[u]),
+      .lookup_row      (lookup_row[u]),
       .lookup_low      (lookup_low[u]),
       .lookup_gen      (lookup_gen[u]),
       .read_req        (cmp_req[u]),

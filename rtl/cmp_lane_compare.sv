@@ -8,16 +8,17 @@ module cmp_lane_compare #(
 
   input  logic         issue_new,
   input  logic         issue_cont,
-  input  logic [4:0]   issue_index,
+  input  logic [11:0]  issue_select,
   input  logic [2:0]   issue_bank,
-  input  logic [8:0]   issue_word,
   output logic         cont_hold,
   output logic [2:0]   cont_bank,
   output logic         cont_valid_next,
   output logic [2:0]   cont_bank_next,
 
-  output logic [4:0]   lookup_index,
-  input  logic [11:0]  lookup_pos,
+  output logic [11:0]  lookup_select,
+  input  logic [6:0]   lookup_pos,
+  input  logic         lookup_near,
+  input  logic [5:0]   lookup_row,
   input  logic [2:0]   lookup_low,
   input  logic         lookup_gen,
   output logic [1:0]   read_req,
@@ -74,7 +75,7 @@ module cmp_lane_compare #(
   logic        a_queue_gen;
   logic [2:0]  a_bank;
   logic [8:0]  a_word;
-  logic [8:0]  a_pick;
+  logic [11:0] a_pick;
   logic [4:0]  a_base;
   logic [11:0] a_start;
   logic [11:0] a_cand;
@@ -86,9 +87,10 @@ module cmp_lane_compare #(
   logic [11:0] r_cand;
   logic [2:0]  r_shift;
   logic [4:0]  r_base;
-  logic [11:0] r_pos;
+  logic [4:0]  r_pos;
+  logic        r_near;
   logic [8:0]  r_word;
-  logic [11:0] a_ppos;
+  logic [6:0]  a_ppos;
   logic [SLOT_BITS-1:0] a_slot [OWN_WORDS];
   logic [RING_WORDS-1:0] r_select [OWN_WORDS];
   logic [2:0]  r_offset;
@@ -101,7 +103,8 @@ module cmp_lane_compare #(
   logic [11:0] c_cand;
   logic [2:0]  c_shift;
   logic [4:0]  c_base;
-  logic [11:0] c_pos;
+  logic [4:0]  c_pos;
+  logic        c_near;
   logic [8:0]  c_word;
   logic [OWN_KEPT_BITS-1:0] c_words;
   logic [2:0]  c_offset;
@@ -162,11 +165,11 @@ module cmp_lane_compare #(
 
   always_ff @(posedge clk) begin
     a_cont <= take_cont;
-    a_index <= take_cont ? queue_index[queue_head] : issue_index;
+    // the entry of stage A is kept predecoded, so that its lookups in the walk table pass one gate
+    lookup_select <= take_cont ? {4'(1) << queue_index[queue_head][4:3], 8'(1) << queue_index[queue_head][2:0]} : issue_select;
     a_queue_gen <= queue_gen[queue_head];
     a_bank <= take_cont ? queue_word[queue_head][2:0] : issue_bank;
     a_word <= queue_word[queue_head];
-    a_pick <= issue_word;
     a_base <= queue_base[queue_head];
   end
 
@@ -217,16 +220,30 @@ module cmp_lane_compare #(
   end
 
   // stage A: history address, the continuation needs only its first word
-  assign lookup_index = a_index;
+  always_comb begin
+    a_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (lookup_select[8 + k]) begin
+        a_index[4:3] = a_index[4:3] | 2'(k);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (lookup_select[k]) begin
+        a_index[2:0] = a_index[2:0] | 3'(k);
+      end
+    end
+  end
+
   assign a_gen = a_cont ? a_queue_gen : lookup_gen;
-  assign a_start = a_cont ? {a_word, 3'b000} : {a_pick, lookup_low};
-  assign a_cand = a_cont ? {a_word, 3'b000} - 12'(a_base) : {a_pick, lookup_low};
+  assign a_pick = {lookup_row, a_bank, lookup_low};
+  assign a_start = a_cont ? {a_word, 3'b000} : a_pick;
+  assign a_cand = a_cont ? {a_word, 3'b000} - 12'(a_base) : a_pick;
   assign read_req = a_valid ? (a_cont ? 2'b01 : 2'b11) : 2'b00;
   assign read_bank = a_bank;
-  assign read_word = a_cont ? a_word : a_pick;
+  assign read_word = a_cont ? a_word : a_pick[11:3];
 
   // one-hot ring word selects are formed here so that stage R is a plain AND-OR
-  assign a_ppos = lookup_pos + (a_cont ? 12'(a_base) : 12'd0);
+  assign a_ppos = lookup_pos + (a_cont ? 7'(a_base) : 7'd0);
 
   always_comb begin
     for (int k = 0; k < OWN_WORDS; k++) begin
@@ -249,7 +266,8 @@ module cmp_lane_compare #(
     r_cand <= a_cand;
     r_shift <= a_start[2:0];
     r_base <= a_cont ? a_base : 5'd0;
-    r_pos <= lookup_pos;
+    r_pos <= lookup_pos[4:0];
+    r_near <= lookup_near;
     r_word <= a_start[11:3];
   end
 
@@ -272,6 +290,7 @@ module cmp_lane_compare #(
     c_shift <= r_shift;
     c_base <= r_base;
     c_pos <= r_pos;
+    c_near <= r_near;
     c_word <= r_word;
     c_words <= own_words[OWN_KEPT_BITS-1:0];
     c_offset <= r_offset;
@@ -283,7 +302,9 @@ module cmp_lane_compare #(
   // A counted byte lies at most W + 6 bytes into the own words, so their last byte is never reached and is not kept.
   assign c_skew = 4'(c_offset) + 4'd7 - 4'(c_shift);
   assign c_own = 128'({c_words, 56'd0} >> {c_skew, 3'b000});
-  assign cap = 12'd4091 - c_pos;
+  // Only a position in the last 32 bytes of the block can have W bytes or fewer left, and any larger
+  // count gives the same window, so the count is formed from the low bits alone.
+  assign cap = c_near ? 12'd27 - 12'(c_pos) : 12'd28;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin

@@ -35,11 +35,13 @@ module cmp_lane_walk #(
   output logic [1:0]  issue_new,
   output logic [1:0]  issue_cont,
   output logic [4:0]  issue_index [2],
+  output logic [11:0] issue_select [2],
   output logic [2:0]  issue_bank [2],
-  output logic [8:0]  issue_word [2],
 
-  input  logic [4:0]  lookup_index [2],
-  output logic [11:0] lookup_pos [2],
+  input  logic [11:0] lookup_select [2],
+  output logic [6:0]  lookup_pos [2],
+  output logic [1:0]  lookup_near,
+  output logic [5:0]  lookup_row [2],
   output logic [2:0]  lookup_low [2],
   output logic [1:0]  lookup_gen,
 
@@ -90,6 +92,11 @@ module cmp_lane_walk #(
     return 32'(1) << index;
   endfunction
 
+  // index as a 1-of-4 and a 1-of-8 select, which the stage A lookups combine with one gate
+  function automatic logic [11:0] predecode32(input logic [4:0] index);
+    return {4'(1) << index[4:3], 8'(1) << index[2:0]};
+  endfunction
+
   function automatic logic [4:0] encode32(input logic [31:0] v);
     logic [4:0] r;
     r = '0;
@@ -137,6 +144,7 @@ module cmp_lane_walk #(
   logic [31:0] stale_read;
   logic [31:0] gen;
   logic [11:0] pos [32];
+  logic [31:0] near;
   logic [3:0]  check [32];
   logic [11:0] cand [32];
   logic [2:0]  remaining [32];
@@ -265,11 +273,11 @@ module cmp_lane_walk #(
   logic [7:0]  bank_have;
   logic [4:0]  bank_index [8];
   logic [31:0] bank_hot [8];
-  logic [5:0]  bank_row [8];
   logic [7:0]  bank_have_q;
   logic [4:0]  bank_index_q [8];
-  logic [5:0]  bank_row_q [8];
+  logic [11:0] bank_select_q [8];
   logic [7:0]  bank_ok;
+  logic [31:0] bank_last [8];
   logic [1:0]  last_new;
   logic [4:0]  last_index [2];
   logic [1:0]  cont_go;
@@ -290,32 +298,23 @@ module cmp_lane_walk #(
       bank_have[b] = |bank_ready[b];
       bank_hot[b] = |(bank_ready[b] & older) ? first32(bank_ready[b] & older) : first32(bank_ready[b]);
       bank_index[b] = encode32(bank_hot[b]);
-      bank_row[b] = '0;
-      for (int i = 0; i < 32; i++) begin
-        if (bank_hot[b][i]) begin
-          bank_row[b] = bank_row[b] | cand[i][11:6];
-        end
-      end
     end
   end
 
   // an entry written this cycle becomes the candidate of its bank at once when the bank has none
   logic [7:0]  fresh_have;
   logic [4:0]  fresh_index [8];
-  logic [11:0] fresh_cand [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       fresh_have[b] = 1'b0;
       fresh_index[b] = h4_slot1;
-      fresh_cand[b] = h4_entry1[11:0];
       if (h4_valid && h4_walk1 && h4_found1 && h4_compare1 && h4_entry1[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
       end
       if (h4_valid && h4_walk0 && h4_found0 && h4_compare0 && h4_entry0[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
         fresh_index[b] = h4_slot0;
-        fresh_cand[b] = h4_entry0[11:0];
       end
     end
   end
@@ -335,14 +334,17 @@ module cmp_lane_walk #(
     last_index[1] <= issue_index[1];
     for (int b = 0; b < 8; b++) begin
       bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
-      bank_row_q[b] <= bank_have[b] ? bank_row[b] : fresh_cand[b][11:6];
+      bank_select_q[b] <= predecode32(bank_have[b] ? bank_index[b] : fresh_index[b]);
     end
   end
 
   // a candidate picked last cycle or no longer waiting is dropped
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_ok[b] = bank_have_q[b] && live[bank_index_q[b]] && cmp_pend[bank_index_q[b]];
+      for (int i = 0; i < 32; i++) begin
+        bank_last[b][i] = bank_select_q[b][8 + i / 8] && bank_select_q[b][i % 8];
+      end
+      bank_ok[b] = bank_have_q[b] && |(bank_last[b] & ready);
       for (int u = 0; u < 2; u++) begin
         if (last_new[u] && last_index[u] == bank_index_q[b]) begin
           bank_ok[b] = 1'b0;
@@ -418,28 +420,33 @@ module cmp_lane_walk #(
   assign issue_new = {!pick1[3], !pick0[3]};
   assign issue_index[0] = bank_index_q[pick0[2:0]];
   assign issue_index[1] = bank_index_q[pick1[2:0]];
+  assign issue_select[0] = bank_select_q[pick0[2:0]];
+  assign issue_select[1] = bank_select_q[pick1[2:0]];
   assign issue_bank[0] = pick0[2:0];
   assign issue_bank[1] = pick1[2:0];
-  assign issue_word[0] = {bank_row_q[pick0[2:0]], pick0[2:0]};
-  assign issue_word[1] = {bank_row_q[pick1[2:0]], pick1[2:0]};
 
   // stage A lookups
-  // The candidate's byte offset and the generation of a new compare are read here, a cycle after the issue,
-  // because a picked entry cannot change either before its compare has left stage A.
+  // The candidate and the generation of a new compare are read here, a cycle after the issue, because a
+  // picked entry cannot change either before its compare has left stage A. Its bank comes with the issue.
   logic [31:0] lookup_hot [2];
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      lookup_hot[u] = decode32(lookup_index[u]);
+      for (int i = 0; i < 32; i++) begin
+        lookup_hot[u][i] = lookup_select[u][8 + i / 8] && lookup_select[u][i % 8];
+      end
       lookup_pos[u] = '0;
+      lookup_row[u] = '0;
       lookup_low[u] = '0;
       for (int i = 0; i < 32; i++) begin
         if (lookup_hot[u][i]) begin
-          lookup_pos[u] = lookup_pos[u] | pos[i];
+          lookup_pos[u] = lookup_pos[u] | pos[i][6:0];
+          lookup_row[u] = lookup_row[u] | cand[i][11:6];
           lookup_low[u] = lookup_low[u] | cand[i][2:0];
         end
       end
       lookup_gen[u] = |(lookup_hot[u] & gen);
+      lookup_near[u] = |(lookup_hot[u] & near);
     end
   end
 
@@ -887,6 +894,7 @@ module cmp_lane_walk #(
     );
 
     logic [11:0] pos_q;
+    logic        near_q;
     logic [3:0]  check_q;
     logic [11:0] cand_q;
     logic [2:0]  remaining_q;
@@ -896,6 +904,7 @@ module cmp_lane_walk #(
     // the pair position is even, so the odd position differs from it in bit 0 alone
     always_ff @(posedge alloc_clk[i]) begin
       pos_q <= {h4_pos[11:1], !alloc0[i]};
+      near_q <= &h4_pos[11:5];
       check_q <= alloc0[i] ? h4_check0 : h4_check1;
     end
 
@@ -924,6 +933,7 @@ module cmp_lane_walk #(
     end
 
     assign pos[i] = pos_q;
+    assign near[i] = near_q;
     assign check[i] = check_q;
     assign cand[i] = cand_q;
     assign remaining[i] = remaining_q;
