@@ -479,7 +479,6 @@ module cmp_lane (
   logic [2:0]   cont_bank_next [2];
   logic [1:0]   issue_new;
   logic [1:0]   issue_cont;
-  logic [4:0]   issue_index [2];
   logic [2:0]   issue_bank [2];
   logic [1:0]   result_gen;
   logic [11:0]  lookup_select [2];
@@ -555,7 +554,6 @@ module cmp_lane (
     .cont_bank_next  (cont_bank_next),
     .issue_new       (issue_new),
     .issue_cont      (issue_cont),
-    .issue_index     (issue_index),
     .issue_select    (issue_select),
     .issue_bank      (issue_bank),
     .lookup_select   (lookup_select),

@@ -251,11 +251,29 @@ module cmp_lane_chain (
         reply_entry[k] <= local_entry[k];
         reply_tag[k] <= q1_tag[k];
       end
-      if (local_take[k] && !local_direct[k]) begin
-        held_entry[k] <= local_entry[k];
-        held_tag[k] <= q1_tag[k];
-      end
     end
+  end
+
+  // holding slots, written through clock gates
+  for (genvar k = 0; k < 2; k++) begin : g_held
+    logic        held_clk;
+    logic [15:0] entry_q;
+    logic [4:0]  tag_q;
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (local_take[k] && !local_direct[k]),
+      .scan_en   (scan_en),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      entry_q <= local_entry[k];
+      tag_q <= q1_tag[k];
+    end
+
+    assign held_entry[k] = entry_q;
+    assign held_tag[k] = tag_q;
   end
 
 endmodule

@@ -34,7 +34,6 @@ module cmp_lane_walk #(
   input  logic [2:0]  cont_bank_next [2],
   output logic [1:0]  issue_new,
   output logic [1:0]  issue_cont,
-  output logic [4:0]  issue_index [2],
   output logic [11:0] issue_select [2],
   output logic [2:0]  issue_bank [2],
 
@@ -271,14 +270,14 @@ module cmp_lane_walk #(
   logic [31:0] ready;
   logic [31:0] bank_ready [8];
   logic [7:0]  bank_have;
-  logic [4:0]  bank_index [8];
+  logic [11:0] bank_select [8];
   logic [31:0] bank_hot [8];
   logic [7:0]  bank_have_q;
-  logic [4:0]  bank_index_q [8];
   logic [11:0] bank_select_q [8];
   logic [7:0]  bank_ok;
   logic [31:0] bank_last [8];
   logic [1:0]  last_new;
+  logic [11:0] last_select [2];
   logic [4:0]  last_index [2];
   logic [1:0]  cont_go;
   logic [7:0]  busy_banks;
@@ -297,7 +296,12 @@ module cmp_lane_walk #(
       end
       bank_have[b] = |bank_ready[b];
       bank_hot[b] = |(bank_ready[b] & older) ? first32(bank_ready[b] & older) : first32(bank_ready[b]);
-      bank_index[b] = encode32(bank_hot[b]);
+      for (int k = 0; k < 4; k++) begin
+        bank_select[b][8 + k] = |bank_hot[b][8 * k +: 8];
+      end
+      for (int j = 0; j < 8; j++) begin
+        bank_select[b][j] = bank_hot[b][j] || bank_hot[b][8 + j] || bank_hot[b][16 + j] || bank_hot[b][24 + j];
+      end
     end
   end
 
@@ -330,11 +334,26 @@ module cmp_lane_walk #(
   end
 
   always_ff @(posedge clk) begin
-    last_index[0] <= issue_index[0];
-    last_index[1] <= issue_index[1];
+    last_select[0] <= issue_select[0];
+    last_select[1] <= issue_select[1];
     for (int b = 0; b < 8; b++) begin
-      bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
-      bank_select_q[b] <= predecode32(bank_have[b] ? bank_index[b] : fresh_index[b]);
+      bank_select_q[b] <= bank_have[b] ? bank_select[b] : predecode32(fresh_index[b]);
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      last_index[u] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (last_select[u][8 + k]) begin
+          last_index[u][4:3] = last_index[u][4:3] | 2'(k);
+        end
+      end
+      for (int j = 0; j < 8; j++) begin
+        if (last_select[u][j]) begin
+          last_index[u][2:0] = last_index[u][2:0] | 3'(j);
+        end
+      end
     end
   end
 
@@ -346,7 +365,7 @@ module cmp_lane_walk #(
       end
       bank_ok[b] = bank_have_q[b] && |(bank_last[b] & ready);
       for (int u = 0; u < 2; u++) begin
-        if (last_new[u] && last_index[u] == bank_index_q[b]) begin
+        if (last_new[u] && |(last_select[u][11:8] & bank_select_q[b][11:8]) && |(last_select[u][7:0] & bank_select_q[b][7:0])) begin
           bank_ok[b] = 1'b0;
         end
       end
@@ -418,8 +437,6 @@ module cmp_lane_walk #(
 
   assign issue_cont = cont_go;
   assign issue_new = {!pick1[3], !pick0[3]};
-  assign issue_index[0] = bank_index_q[pick0[2:0]];
-  assign issue_index[1] = bank_index_q[pick1[2:0]];
   assign issue_select[0] = bank_select_q[pick0[2:0]];
   assign issue_select[1] = bank_select_q[pick1[2:0]];
   assign issue_bank[0] = pick0[2:0];
@@ -740,7 +757,7 @@ module cmp_lane_walk #(
     for (int i = 0; i < 32; i++) begin
       alloc0[i] = h4_valid && h4_walk0 && h4_slot0 == 5'(i) && h4_found0 && (h4_compare0 || depth_m1 != 3'd0);
       alloc1[i] = h4_valid && h4_walk1 && h4_slot1 == 5'(i) && h4_found1 && (h4_compare1 || depth_m1 != 3'd0);
-      compare_pick[i] = (last_new[0] && last_index[0] == 5'(i)) || (last_new[1] && last_index[1] == 5'(i));
+      compare_pick[i] = (last_new[0] && last_select[0][8 + i / 8] && last_select[0][i % 8]) || (last_new[1] && last_select[1][8 + i / 8] && last_select[1][i % 8]);
       read_sent[i] = in_q1[i];
       read_undo[i] = (refused_q[0] && refused_tag[0] == 5'(i)) || (refused_q[1] && refused_tag[1] == 5'(i));
       got[i] = 1'b0;
