@@ -174,31 +174,40 @@ module cmp_lane_compare #(
   end
 
   // queue entries are written through their own clock gates
-  for (genvar q = 0; q < 8; q++) begin : g_queue
-    logic       queue_clk;
-    logic [4:0] index_q;
-    logic       gen_q;
-    logic [8:0] word_q;
-    logic [4:0] base_q;
+  if (CONTINUES) begin : g_continue
+    for (genvar q = 0; q < 8; q++) begin : g_queue
+      logic       queue_clk;
+      logic [4:0] index_q;
+      logic       gen_q;
+      logic [8:0] word_q;
+      logic [4:0] base_q;
 
-    cmp_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (queue_push && queue_tail == 3'(q)),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk)
-    );
+      cmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (queue_push && queue_tail == 3'(q)),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+      );
 
-    always_ff @(posedge queue_clk) begin
-      index_q <= d_index;
-      gen_q <= d_gen;
-      word_q <= d_more_word;
-      base_q <= d_more_base;
+      always_ff @(posedge queue_clk) begin
+        index_q <= d_index;
+        gen_q <= d_gen;
+        word_q <= d_more_word;
+        base_q <= d_more_base;
+      end
+
+      assign queue_index[q] = index_q;
+      assign queue_gen[q] = gen_q;
+      assign queue_word[q] = word_q;
+      assign queue_base[q] = base_q;
     end
-
-    assign queue_index[q] = index_q;
-    assign queue_gen[q] = gen_q;
-    assign queue_word[q] = word_q;
-    assign queue_base[q] = base_q;
+  end else begin : g_no_continue
+    for (genvar q = 0; q < 8; q++) begin : g_queue
+      assign queue_index[q] = '0;
+      assign queue_gen[q] = 1'b0;
+      assign queue_word[q] = '0;
+      assign queue_base[q] = '0;
+    end
   end
 
   // the bank of the queue head is kept in its own register so that the pick sees it without a read mux
