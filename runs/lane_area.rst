@@ -70,3 +70,21 @@ last picks predecoded, chain holding slots on clock gates              59,473
 =====================================================================  ===========================
 
 At W = 16 the workload figure stayed at 6.078 bytes a cycle. Timed before placement at SS with ideal wires and an ideal clock, the worst endpoint in the walk table and the compare units moved from 91 ps to 165 ps of slack, and the path from the stage A entry select through the position lookup to the ring select from 217 ps to 190 ps. Placement of the lane at W = 16 on the predecoded stage A step gave +13.0 ps after repair, from -30.1 ps on 61 endpoints, with the worst path from the stage A entry select through the candidate row lookup to a history read address.
+
+Placement at W = 8
+------------------
+
+``make BLOCK=cmp_lane place THREADS=2`` on commit ad07a27 took about 9 minutes. The outline follows the smaller cell area and shrinks from 203.69 x 124.20 um to 171.29 x 124.20 um at the same starting utilization, so the top's floorplan must be derived again from the new lane width. Timing before repair was already met, and the repair left 55,233 cells placed with 2 SLVT cells. The lines of build/cmp_lane/2_floorplan.log and build/cmp_lane/3_place.log::
+
+    outline: 171.29 x 124.20 um for 7639 um2 of cells at 46%, 3043 um2 of SRAM, 985 um2 of halos
+           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |    3.113 |        0.0 |        0.0 |      4 | u_select/cover_end\[10\]_reg/D
+    worst slack max 16.2
+    tns max 0.0
+    utilization: 46.4% (7684 um2 of cells in 16575 um2 of rows)
+
+The worst path runs from the extension's byte count in the selector to its cover end. The clock is ideal here, and the SRAM clock tap about 50 ps early is not in these figures.
+
+Other checks
+------------
+
+The faults check (``signoff run signoff/cmp_lane.toml --only faults``) passes, so the planted late reply still fails the bench, and ``scripts/fourstate.sh`` passes on the RTL. The size check counts ``synth_cells=55450`` against the bound of 60,000 but still fails, because the pending row for the lane's size has nothing left to excuse. Clock tree synthesis, routing, the floorplan and scan check (``make BLOCK=cmp_lane check``), gate-level simulation and mutants were not run. The clock gates have not been through a clock tree, so their insertion delay and the hold paths around them are unchecked. At W = 16 the RTL was only linted after the merge, and its bench was not run.
