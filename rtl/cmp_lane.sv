@@ -349,6 +349,7 @@ module cmp_lane (
     .rst_n           (rst_n),
     .start           (start),
     .active          (active),
+    .scan_en         (scan_en),
     .fetch_req       (fetch_req),
     .fetch_word      (fetch_word),
     .fetch_gnt       (fetch_gnt),
@@ -434,6 +435,7 @@ module cmp_lane (
     .clk              (clk),
     .rst_n            (rst_n),
     .start            (start),
+    .scan_en          (scan_en),
     .h4_valid         (h4_valid),
     .h4_pos           (h4_pos),
     .h4_entry0        (h4_entry0),
@@ -477,13 +479,15 @@ module cmp_lane (
   logic [2:0]   cont_bank_next [2];
   logic [1:0]   issue_new;
   logic [1:0]   issue_cont;
-  logic [4:0]   issue_index [2];
   logic [2:0]   issue_bank [2];
-  logic [1:0]   issue_gen;
   logic [1:0]   result_gen;
-  logic [4:0]   lookup_index [2];
-  logic [11:0]  issue_cand [2];
-  logic [11:0]  lookup_pos [2];
+  logic [11:0]  lookup_select [2];
+  logic [11:0]  issue_select [2];
+  logic [6:0]   lookup_pos [2];
+  logic [1:0]   lookup_near;
+  logic [5:0]   lookup_row [2];
+  logic [2:0]   lookup_low [2];
+  logic [1:0]   lookup_gen;
   logic [1:0]   result_valid;
   logic [4:0]   result_index [2];
   logic [4:0]   next_index [2];
@@ -523,6 +527,7 @@ module cmp_lane (
     .clk             (walk_clk),
     .rst_n           (rst_n),
     .depth_m1        (depth_m1),
+    .scan_en         (scan_en),
     .h4_valid        (h4_valid),
     .h4_pos          (h4_pos),
     .h4_entry0       (h4_entry0),
@@ -549,12 +554,14 @@ module cmp_lane (
     .cont_bank_next  (cont_bank_next),
     .issue_new       (issue_new),
     .issue_cont      (issue_cont),
-    .issue_index     (issue_index),
+    .issue_select    (issue_select),
     .issue_bank      (issue_bank),
-    .issue_gen       (issue_gen),
-    .issue_cand      (issue_cand),
-    .lookup_index    (lookup_index),
+    .lookup_select   (lookup_select),
     .lookup_pos      (lookup_pos),
+    .lookup_near     (lookup_near),
+    .lookup_row      (lookup_row),
+    .lookup_low      (lookup_low),
+    .lookup_gen      (lookup_gen),
     .result_valid    (result_valid),
     .result_gen      (result_gen),
     .result_index    (result_index),
@@ -586,18 +593,21 @@ module cmp_lane (
     ) u_compare (
       .clk             (walk_clk),
       .rst_n           (rst_n),
+      .scan_en         (scan_en),
       .issue_new       (issue_new[u]),
       .issue_cont      (issue_cont[u]),
-      .issue_index     (issue_index[u]),
+      .issue_select    (issue_select[u]),
       .issue_bank      (issue_bank[u]),
-      .issue_gen       (issue_gen[u]),
-      .issue_cand      (issue_cand[u]),
       .cont_hold       (cont_hold[u]),
       .cont_bank       (cont_bank[u]),
       .cont_valid_next (cont_valid_next[u]),
       .cont_bank_next  (cont_bank_next[u]),
-      .lookup_index    (lookup_index[u]),
+      .lookup_select   (lookup_select[u]),
       .lookup_pos      (lookup_pos[u]),
+      .lookup_near     (lookup_near[u]),
+      .lookup_row      (lookup_row[u]),
+      .lookup_low      (lookup_low[u]),
+      .lookup_gen      (lookup_gen[u]),
       .read_req        (cmp_req[u]),
       .read_bank       (cmp_bank[u]),
       .read_word       (cmp_word[u]),
@@ -631,6 +641,7 @@ module cmp_lane (
   ) u_select (
     .clk             (walk_clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .start           (start),
     .pairs_done      (pairs_done),
     .any_live        (any_live),
@@ -658,6 +669,7 @@ module cmp_lane (
   cmp_lane_encode u_encode (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .seq_valid     (seq_valid),
     .seq_ready     (seq_ready),
     .seq_lit_start (seq_lit_start),
@@ -680,6 +692,7 @@ module cmp_lane (
   cmp_lane_output u_output (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_ready    (word_ready),
     .word_data     (word_data),

@@ -4,20 +4,23 @@ module cmp_lane_compare #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         issue_new,
   input  logic         issue_cont,
-  input  logic [4:0]   issue_index,
+  input  logic [11:0]  issue_select,
   input  logic [2:0]   issue_bank,
-  input  logic         issue_gen,
-  input  logic [11:0]  issue_cand,
   output logic         cont_hold,
   output logic [2:0]   cont_bank,
   output logic         cont_valid_next,
   output logic [2:0]   cont_bank_next,
 
-  output logic [4:0]   lookup_index,
-  input  logic [11:0]  lookup_pos,
+  output logic [11:0]  lookup_select,
+  input  logic [6:0]   lookup_pos,
+  input  logic         lookup_near,
+  input  logic [5:0]   lookup_row,
+  input  logic [2:0]   lookup_low,
+  input  logic         lookup_gen,
   output logic [1:0]   read_req,
   output logic [2:0]   read_bank,
   output logic [8:0]   read_word,
@@ -36,6 +39,7 @@ module cmp_lane_compare #(
   localparam int LEN_BITS = $clog2(W + 1);
   localparam int SLOT_BITS = $clog2(RING_WORDS);
   localparam int OWN_WORDS = W / 8 + 1;
+  localparam int OWN_KEPT_BITS = 64 * OWN_WORDS - 8;
 
   // The two words of a compare hold 9 to 16 of the candidate's bytes, so at W = 8 no compare continues.
   localparam bit CONTINUES = W > 9;
@@ -68,6 +72,7 @@ module cmp_lane_compare #(
   logic        a_cont;
   logic [4:0]  a_index;
   logic        a_gen;
+  logic        a_queue_gen;
   logic [2:0]  a_bank;
   logic [8:0]  a_word;
   logic [11:0] a_pick;
@@ -82,9 +87,10 @@ module cmp_lane_compare #(
   logic [11:0] r_cand;
   logic [2:0]  r_shift;
   logic [4:0]  r_base;
-  logic [11:0] r_pos;
+  logic [4:0]  r_pos;
+  logic        r_near;
   logic [8:0]  r_word;
-  logic [11:0] a_ppos;
+  logic [6:0]  a_ppos;
   logic [SLOT_BITS-1:0] a_slot [OWN_WORDS];
   logic [RING_WORDS-1:0] r_select [OWN_WORDS];
   logic [2:0]  r_offset;
@@ -97,9 +103,10 @@ module cmp_lane_compare #(
   logic [11:0] c_cand;
   logic [2:0]  c_shift;
   logic [4:0]  c_base;
-  logic [11:0] c_pos;
+  logic [4:0]  c_pos;
+  logic        c_near;
   logic [8:0]  c_word;
-  logic [64*OWN_WORDS-1:0] c_words;
+  logic [OWN_KEPT_BITS-1:0] c_words;
   logic [2:0]  c_offset;
   logic [127:0] c_own;
   logic [3:0]  c_skew;
@@ -158,17 +165,48 @@ module cmp_lane_compare #(
 
   always_ff @(posedge clk) begin
     a_cont <= take_cont;
-    a_index <= take_cont ? queue_index[queue_head] : issue_index;
-    a_gen <= take_cont ? queue_gen[queue_head] : issue_gen;
+    // the entry of stage A is kept predecoded, so that its lookups in the walk table pass one gate
+    lookup_select <= take_cont ? {4'(1) << queue_index[queue_head][4:3], 8'(1) << queue_index[queue_head][2:0]} : issue_select;
+    a_queue_gen <= queue_gen[queue_head];
     a_bank <= take_cont ? queue_word[queue_head][2:0] : issue_bank;
     a_word <= queue_word[queue_head];
-    a_pick <= issue_cand;
     a_base <= queue_base[queue_head];
-    if (queue_push) begin
-      queue_index[queue_tail] <= d_index;
-      queue_gen[queue_tail] <= d_gen;
-      queue_word[queue_tail] <= d_more_word;
-      queue_base[queue_tail] <= d_more_base;
+  end
+
+  // queue entries are written through their own clock gates
+  if (CONTINUES) begin : g_continue
+    for (genvar q = 0; q < 8; q++) begin : g_queue
+      logic       queue_clk;
+      logic [4:0] index_q;
+      logic       gen_q;
+      logic [8:0] word_q;
+      logic [4:0] base_q;
+
+      cmp_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (queue_push && queue_tail == 3'(q)),
+        .scan_en   (scan_en),
+        .gated_clk (queue_clk)
+      );
+
+      always_ff @(posedge queue_clk) begin
+        index_q <= d_index;
+        gen_q <= d_gen;
+        word_q <= d_more_word;
+        base_q <= d_more_base;
+      end
+
+      assign queue_index[q] = index_q;
+      assign queue_gen[q] = gen_q;
+      assign queue_word[q] = word_q;
+      assign queue_base[q] = base_q;
+    end
+  end else begin : g_no_continue
+    for (genvar q = 0; q < 8; q++) begin : g_queue
+      assign queue_index[q] = '0;
+      assign queue_gen[q] = 1'b0;
+      assign queue_word[q] = '0;
+      assign queue_base[q] = '0;
     end
   end
 
@@ -191,15 +229,30 @@ module cmp_lane_compare #(
   end
 
   // stage A: history address, the continuation needs only its first word
-  assign lookup_index = a_index;
+  always_comb begin
+    a_index = '0;
+    for (int k = 0; k < 4; k++) begin
+      if (lookup_select[8 + k]) begin
+        a_index[4:3] = a_index[4:3] | 2'(k);
+      end
+    end
+    for (int k = 0; k < 8; k++) begin
+      if (lookup_select[k]) begin
+        a_index[2:0] = a_index[2:0] | 3'(k);
+      end
+    end
+  end
+
+  assign a_gen = a_cont ? a_queue_gen : lookup_gen;
+  assign a_pick = {lookup_row, a_bank, lookup_low};
   assign a_start = a_cont ? {a_word, 3'b000} : a_pick;
   assign a_cand = a_cont ? {a_word, 3'b000} - 12'(a_base) : a_pick;
   assign read_req = a_valid ? (a_cont ? 2'b01 : 2'b11) : 2'b00;
   assign read_bank = a_bank;
-  assign read_word = a_start[11:3];
+  assign read_word = a_cont ? a_word : a_pick[11:3];
 
   // one-hot ring word selects are formed here so that stage R is a plain AND-OR
-  assign a_ppos = lookup_pos + (a_cont ? 12'(a_base) : 12'd0);
+  assign a_ppos = lookup_pos + (a_cont ? 7'(a_base) : 7'd0);
 
   always_comb begin
     for (int k = 0; k < OWN_WORDS; k++) begin
@@ -222,7 +275,8 @@ module cmp_lane_compare #(
     r_cand <= a_cand;
     r_shift <= a_start[2:0];
     r_base <= a_cont ? a_base : 5'd0;
-    r_pos <= lookup_pos;
+    r_pos <= lookup_pos[4:0];
+    r_near <= lookup_near;
     r_word <= a_start[11:3];
   end
 
@@ -245,17 +299,21 @@ module cmp_lane_compare #(
     c_shift <= r_shift;
     c_base <= r_base;
     c_pos <= r_pos;
+    c_near <= r_near;
     c_word <= r_word;
-    c_words <= own_words;
+    c_words <= own_words[OWN_KEPT_BITS-1:0];
     c_offset <= r_offset;
   end
 
   // stage C: byte compare
   // The own bytes are moved to the candidate's place in its two words, so the history data needs no shifter.
   // Bytes below the candidate meet the seven zero bytes put in front and are never counted.
+  // A counted byte lies at most W + 6 bytes into the own words, so their last byte is never reached and is not kept.
   assign c_skew = 4'(c_offset) + 4'd7 - 4'(c_shift);
   assign c_own = 128'({c_words, 56'd0} >> {c_skew, 3'b000});
-  assign cap = 12'd4091 - c_pos;
+  // Only a position in the last 32 bytes of the block can have W bytes or fewer left, and any larger
+  // count gives the same window, so the count is formed from the low bits alone.
+  assign cap = c_near ? 12'd27 - 12'(c_pos) : 12'd28;
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin

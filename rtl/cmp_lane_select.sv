@@ -3,6 +3,7 @@ module cmp_lane_select #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         start,
   input  logic         pairs_done,
 
@@ -173,7 +174,19 @@ module cmp_lane_select #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic        seq_load;
+  logic        seq_clk;
+
+  assign seq_load = (head_match && !head_long) || (ext_state == EXT_HOLD && seq_free) || finish;
+
+  cmp_clock_gate u_seq_gate (
+    .clk       (clk),
+    .enable    (seq_load),
+    .scan_en   (scan_en),
+    .gated_clk (seq_clk)
+  );
+
+  always_ff @(posedge seq_clk) begin
     if (head_match && !head_long) begin
       seq_lit_start <= lit_start[11:0];
       seq_lit_count <= 13'(head_pos) - lit_start;
@@ -186,11 +199,54 @@ module cmp_lane_select #(
       seq_has_match <= 1'b1;
       seq_offset <= ext_pos - ext_cand;
       seq_match_len <= ext_final;
-    end else if (finish) begin
+    end else begin
       seq_lit_start <= lit_start[11:0];
       seq_lit_count <= 13'd4096 - lit_start;
       seq_has_match <= 1'b0;
     end
+  end
+
+  // held words of the extension, written through clock gates
+  logic        own_clk;
+  logic        cand_clk;
+
+  cmp_clock_gate u_own_gate (
+    .clk       (clk),
+    .enable    (ext_state != EXT_IDLE && fly2_valid && (fly2_kind == 2'd0 || fly2_kind == 2'd2)),
+    .scan_en   (scan_en),
+    .gated_clk (own_clk)
+  );
+
+  cmp_clock_gate u_cand_gate (
+    .clk       (clk),
+    .enable    (ext_state != EXT_IDLE && fly2_valid && fly2_kind == 2'd1),
+    .scan_en   (scan_en),
+    .gated_clk (cand_clk)
+  );
+
+  always_ff @(posedge own_clk) begin
+    own_held <= fly2_kind == 2'd2 ? ext_data[127:64] : ext_data[63:0];
+  end
+
+  always_ff @(posedge cand_clk) begin
+    cand_held <= ext_data;
+  end
+
+  // the extension's match is taken while the extension is idle
+  logic        idle_clk;
+
+  cmp_clock_gate u_idle_gate (
+    .clk       (clk),
+    .enable    (ext_state == EXT_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (idle_clk)
+  );
+
+  always_ff @(posedge idle_clk) begin
+    ext_pos <= head_pos;
+    ext_cand <= head_cand;
+    ext_cap <= 12'd4091 - head_pos;
+    ext_shift <= head_pos[2:0] - head_cand[2:0];
   end
 
   // extension of a full-width match, 16 bytes of each side every two cycles
@@ -284,10 +340,6 @@ module cmp_lane_select #(
     fly2_kind <= fly1_kind;
     ext_word <= plan_word;
     if (ext_state == EXT_IDLE) begin
-      ext_pos <= head_pos;
-      ext_cand <= head_cand;
-      ext_cap <= 12'd4091 - head_pos;
-      ext_shift <= head_pos[2:0] - head_cand[2:0];
       ext_len <= 13'(W) - 13'(head_cand[2:0]);
       ext_cword <= head_cand[11:3] + 9'(W / 8);
       ext_pword <= 9'((13'(head_pos) + 13'(W) - 13'(head_cand[2:0])) >> 3);
@@ -302,14 +354,7 @@ module cmp_lane_select #(
         ext_pword <= ext_pword + 9'd2;
         ext_cside <= 1'b1;
       end
-      if (fly2_valid && fly2_kind == 2'd0) begin
-        own_held <= ext_data[63:0];
-      end
-      if (fly2_valid && fly2_kind == 2'd1) begin
-        cand_held <= ext_data;
-      end
       if (fly2_valid && fly2_kind == 2'd2) begin
-        own_held <= ext_data[127:64];
         ext_equal_q <= ext_equal;
       end
       if (fly3_valid) begin

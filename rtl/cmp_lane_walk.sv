@@ -4,6 +4,7 @@ module cmp_lane_walk #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [2:0]  depth_m1,
+  input  logic        scan_en,
 
   input  logic        h4_valid,
   input  logic [11:0] h4_pos,
@@ -33,13 +34,15 @@ module cmp_lane_walk #(
   input  logic [2:0]  cont_bank_next [2],
   output logic [1:0]  issue_new,
   output logic [1:0]  issue_cont,
-  output logic [4:0]  issue_index [2],
+  output logic [11:0] issue_select [2],
   output logic [2:0]  issue_bank [2],
-  output logic [1:0]  issue_gen,
-  output logic [11:0] issue_cand [2],
 
-  input  logic [4:0]  lookup_index [2],
-  output logic [11:0] lookup_pos [2],
+  input  logic [11:0] lookup_select [2],
+  output logic [6:0]  lookup_pos [2],
+  output logic [1:0]  lookup_near,
+  output logic [5:0]  lookup_row [2],
+  output logic [2:0]  lookup_low [2],
+  output logic [1:0]  lookup_gen,
 
   input  logic [1:0]  result_valid,
   input  logic [1:0]  result_gen,
@@ -73,15 +76,24 @@ module cmp_lane_walk #(
   // at W = 8 a compare never continues
   localparam bit CONTINUES = W > 9;
 
-  function automatic logic [4:0] lowest32(input logic [31:0] v);
-    logic [4:0] r;
-    r = '0;
-    for (int i = 31; i >= 0; i--) begin
-      if (v[i]) begin
-        r = 5'(i);
-      end
+  function automatic logic [31:0] first32(input logic [31:0] v);
+    logic [31:0] r;
+    logic        seen;
+    seen = 1'b0;
+    for (int i = 0; i < 32; i++) begin
+      r[i] = v[i] && !seen;
+      seen = seen || v[i];
     end
     return r;
+  endfunction
+
+  function automatic logic [31:0] decode32(input logic [4:0] index);
+    return 32'(1) << index;
+  endfunction
+
+  // index as a 1-of-4 and a 1-of-8 select, which the stage A lookups combine with one gate
+  function automatic logic [11:0] predecode32(input logic [4:0] index);
+    return {4'(1) << index[4:3], 8'(1) << index[2:0]};
   endfunction
 
   function automatic logic [4:0] encode32(input logic [31:0] v);
@@ -131,6 +143,7 @@ module cmp_lane_walk #(
   logic [31:0] stale_read;
   logic [31:0] gen;
   logic [11:0] pos [32];
+  logic [31:0] near;
   logic [3:0]  check [32];
   logic [11:0] cand [32];
   logic [2:0]  remaining [32];
@@ -160,6 +173,7 @@ module cmp_lane_walk #(
   logic [31:0] fresh;
   logic [31:0] younger;
   logic [31:0] oldest;
+  logic [31:0] head_hot;
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
@@ -192,8 +206,32 @@ module cmp_lane_walk #(
       oldest[i] = live[i] && !younger[i];
     end
     sel_next = encode32(oldest);
+    older_next[0] = oldest[0];
+    for (int i = 1; i < 32; i++) begin
+      older_next[i] = older_next[i - 1] || oldest[i];
+    end
+    head_hot = oldest;
+    head_hot[0] = oldest[0] || !(|live);
+  end
+
+  logic        head_live_next;
+  logic        head_done_next;
+  logic [11:0] head_pos_next;
+  logic [LEN_BITS-1:0] head_len_next;
+  logic [11:0] head_cand_next;
+
+  always_comb begin
+    head_live_next = |(head_hot & live);
+    head_done_next = |(head_hot & done);
+    head_pos_next = '0;
+    head_len_next = '0;
+    head_cand_next = '0;
     for (int i = 0; i < 32; i++) begin
-      older_next[i] = 5'(i) >= sel_next;
+      if (head_hot[i]) begin
+        head_pos_next = head_pos_next | pos[i];
+        head_len_next = head_len_next | best_len[i];
+        head_cand_next = head_cand_next | best_cand[i];
+      end
     end
   end
 
@@ -211,7 +249,7 @@ module cmp_lane_walk #(
         older <= older_next;
       end
       rotate <= rotate + 3'd1;
-      head_live <= live[sel_next];
+      head_live <= head_live_next;
     end
   end
 
@@ -219,10 +257,10 @@ module cmp_lane_walk #(
   always_ff @(posedge clk) begin
     early_index <= sel_ptr;
     keep_index <= early_index;
-    head_pos <= pos[sel_next];
-    head_done <= done[sel_next];
-    head_len <= best_len[sel_next];
-    head_cand <= best_cand[sel_next];
+    head_pos <= head_pos_next;
+    head_done <= head_done_next;
+    head_len <= head_len_next;
+    head_cand <= head_cand_next;
   end
 
   // the snapshot also bounds every live entry for the lookahead ring
@@ -232,13 +270,14 @@ module cmp_lane_walk #(
   logic [31:0] ready;
   logic [31:0] bank_ready [8];
   logic [7:0]  bank_have;
-  logic [4:0]  bank_index [8];
+  logic [11:0] bank_select [8];
+  logic [31:0] bank_hot [8];
   logic [7:0]  bank_have_q;
-  logic [4:0]  bank_index_q [8];
-  logic [7:0]  bank_gen_q;
-  logic [8:0]  bank_cand_q [8];
+  logic [11:0] bank_select_q [8];
   logic [7:0]  bank_ok;
+  logic [31:0] bank_last [8];
   logic [1:0]  last_new;
+  logic [11:0] last_select [2];
   logic [4:0]  last_index [2];
   logic [1:0]  cont_go;
   logic [7:0]  busy_banks;
@@ -256,30 +295,30 @@ module cmp_lane_walk #(
         bank_ready[b][i] = ready[i] && cand[i][5:3] == 3'(b);
       end
       bank_have[b] = |bank_ready[b];
-      bank_index[b] = |(bank_ready[b] & older) ? lowest32(bank_ready[b] & older) : lowest32(bank_ready[b]);
+      bank_hot[b] = |(bank_ready[b] & older) ? first32(bank_ready[b] & older) : first32(bank_ready[b]);
+      for (int k = 0; k < 4; k++) begin
+        bank_select[b][8 + k] = |bank_hot[b][8 * k +: 8];
+      end
+      for (int j = 0; j < 8; j++) begin
+        bank_select[b][j] = bank_hot[b][j] || bank_hot[b][8 + j] || bank_hot[b][16 + j] || bank_hot[b][24 + j];
+      end
     end
   end
 
   // an entry written this cycle becomes the candidate of its bank at once when the bank has none
   logic [7:0]  fresh_have;
   logic [4:0]  fresh_index [8];
-  logic [7:0]  fresh_gen;
-  logic [11:0] fresh_cand [8];
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       fresh_have[b] = 1'b0;
       fresh_index[b] = h4_slot1;
-      fresh_gen[b] = !gen[h4_slot1];
-      fresh_cand[b] = h4_entry1[11:0];
       if (h4_valid && h4_walk1 && h4_found1 && h4_compare1 && h4_entry1[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
       end
       if (h4_valid && h4_walk0 && h4_found0 && h4_compare0 && h4_entry0[5:3] == 3'(b)) begin
         fresh_have[b] = 1'b1;
         fresh_index[b] = h4_slot0;
-        fresh_gen[b] = !gen[h4_slot0];
-        fresh_cand[b] = h4_entry0[11:0];
       end
     end
   end
@@ -295,21 +334,38 @@ module cmp_lane_walk #(
   end
 
   always_ff @(posedge clk) begin
-    last_index[0] <= issue_index[0];
-    last_index[1] <= issue_index[1];
+    last_select[0] <= issue_select[0];
+    last_select[1] <= issue_select[1];
     for (int b = 0; b < 8; b++) begin
-      bank_index_q[b] <= bank_have[b] ? bank_index[b] : fresh_index[b];
-      bank_gen_q[b] <= bank_have[b] ? gen[bank_index[b]] : fresh_gen[b];
-      bank_cand_q[b] <= bank_have[b] ? {cand[bank_index[b]][11:6], cand[bank_index[b]][2:0]} : {fresh_cand[b][11:6], fresh_cand[b][2:0]};
+      bank_select_q[b] <= bank_have[b] ? bank_select[b] : predecode32(fresh_index[b]);
+    end
+  end
+
+  always_comb begin
+    for (int u = 0; u < 2; u++) begin
+      last_index[u] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (last_select[u][8 + k]) begin
+          last_index[u][4:3] = last_index[u][4:3] | 2'(k);
+        end
+      end
+      for (int j = 0; j < 8; j++) begin
+        if (last_select[u][j]) begin
+          last_index[u][2:0] = last_index[u][2:0] | 3'(j);
+        end
+      end
     end
   end
 
   // a candidate picked last cycle or no longer waiting is dropped
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      bank_ok[b] = bank_have_q[b] && live[bank_index_q[b]] && cmp_pend[bank_index_q[b]];
+      for (int i = 0; i < 32; i++) begin
+        bank_last[b][i] = bank_select_q[b][8 + i / 8] && bank_select_q[b][i % 8];
+      end
+      bank_ok[b] = bank_have_q[b] && |(bank_last[b] & ready);
       for (int u = 0; u < 2; u++) begin
-        if (last_new[u] && last_index[u] == bank_index_q[b]) begin
+        if (last_new[u] && |(last_select[u][11:8] & bank_select_q[b][11:8]) && |(last_select[u][7:0] & bank_select_q[b][7:0])) begin
           bank_ok[b] = 1'b0;
         end
       end
@@ -381,19 +437,33 @@ module cmp_lane_walk #(
 
   assign issue_cont = cont_go;
   assign issue_new = {!pick1[3], !pick0[3]};
-  assign issue_index[0] = bank_index_q[pick0[2:0]];
-  assign issue_index[1] = bank_index_q[pick1[2:0]];
+  assign issue_select[0] = bank_select_q[pick0[2:0]];
+  assign issue_select[1] = bank_select_q[pick1[2:0]];
   assign issue_bank[0] = pick0[2:0];
   assign issue_bank[1] = pick1[2:0];
-  assign issue_gen[0] = bank_gen_q[pick0[2:0]];
-  assign issue_gen[1] = bank_gen_q[pick1[2:0]];
-  assign issue_cand[0] = {bank_cand_q[pick0[2:0]][8:3], pick0[2:0], bank_cand_q[pick0[2:0]][2:0]};
-  assign issue_cand[1] = {bank_cand_q[pick1[2:0]][8:3], pick1[2:0], bank_cand_q[pick1[2:0]][2:0]};
 
   // stage A lookups
+  // The candidate and the generation of a new compare are read here, a cycle after the issue, because a
+  // picked entry cannot change either before its compare has left stage A. Its bank comes with the issue.
+  logic [31:0] lookup_hot [2];
+
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      lookup_pos[u] = pos[lookup_index[u]];
+      for (int i = 0; i < 32; i++) begin
+        lookup_hot[u][i] = lookup_select[u][8 + i / 8] && lookup_select[u][i % 8];
+      end
+      lookup_pos[u] = '0;
+      lookup_row[u] = '0;
+      lookup_low[u] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (lookup_hot[u][i]) begin
+          lookup_pos[u] = lookup_pos[u] | pos[i][6:0];
+          lookup_row[u] = lookup_row[u] | cand[i][11:6];
+          lookup_low[u] = lookup_low[u] | cand[i][2:0];
+        end
+      end
+      lookup_gen[u] = |(lookup_hot[u] & gen);
+      lookup_near[u] = |(lookup_hot[u] & near);
     end
   end
 
@@ -408,6 +478,8 @@ module cmp_lane_walk #(
   logic [31:0] elig_old [2];
   logic [31:0] elig_new [2];
   logic [4:0]  read_pick_index [2];
+  logic [31:0] read_hot [2];
+  logic [11:0] read_ptr [2];
   logic [1:0]  read_go;
 
   always_comb begin
@@ -420,8 +492,15 @@ module cmp_lane_walk #(
     for (int k = 0; k < 2; k++) begin
       elig_old[k] = eligible & port_mask[k] & older;
       elig_new[k] = eligible & port_mask[k] & ~older;
-      read_pick_index[k] = |elig_old[k] ? lowest32(elig_old[k]) : lowest32(elig_new[k]);
+      read_hot[k] = |elig_old[k] ? first32(elig_old[k]) : first32(elig_new[k]);
+      read_pick_index[k] = encode32(read_hot[k]);
       read_go[k] = |(eligible & port_mask[k]);
+      read_ptr[k] = read_go[k] ? '0 : cand[0];
+      for (int i = 0; i < 32; i++) begin
+        if (read_hot[k][i]) begin
+          read_ptr[k] = read_ptr[k] | cand[i];
+        end
+      end
     end
   end
 
@@ -436,8 +515,8 @@ module cmp_lane_walk #(
   always_ff @(posedge clk) begin
     q1_tag[0] <= read_pick_index[0];
     q1_tag[1] <= read_pick_index[1];
-    q1_ptr[0] <= cand[read_pick_index[0]];
-    q1_ptr[1] <= cand[read_pick_index[1]];
+    q1_ptr[0] <= read_ptr[0];
+    q1_ptr[1] <= read_ptr[1];
     refused_tag[0] <= q1_tag[0];
     refused_tag[1] <= q1_tag[1];
   end
@@ -453,8 +532,8 @@ module cmp_lane_walk #(
 
 
   // a local reply would return before the pending compare is picked, so a local read waits for it
-  assign q1_wait[0] = cmp_pend[q1_tag[0]];
-  assign q1_wait[1] = cmp_pend[q1_tag[1]];
+  assign q1_wait[0] = |(decode32(q1_tag[0]) & cmp_pend);
+  assign q1_wait[1] = |(decode32(q1_tag[1]) & cmp_pend);
 
   // entry updates
   // A reply comes back on the port that its read left by, which is the one of its entry's parity.
@@ -470,8 +549,9 @@ module cmp_lane_walk #(
   logic [31:0] reply_early;
   logic [31:0] reply_step;
   logic [31:0] reply_stale;
-  logic [15:0] reply_in [32];
+  logic [11:0] reply_in [32];
   logic [31:0] step_ok;
+  logic [31:0] step_match;
   logic [31:0] full_match;
   logic [1:0]  finished [32];
   logic [31:0] take_best [2];
@@ -490,33 +570,53 @@ module cmp_lane_walk #(
   logic [11:0] seen_cand [2];
 
   // a reply that arrives before its entry's compare is picked waits here instead of being read again
-  // The pointer test of a waiting reply is made beside its slot, since its entry's candidate cannot change
-  // while it waits. Its release is decided a cycle ahead, from the compare picked two cycles back, which
+  // The pointer and check tests of a waiting reply are kept from its arrival, since its entry's candidate
+  // cannot change while it waits. Its release is decided a cycle ahead, from the compare picked two cycles back, which
   // clears the entry's wait at the next edge.
   logic [1:0]  early_valid;
   logic [4:0]  early_tag [2];
-  logic [15:0] early_entry [2];
+  logic [11:0] early_entry [2];
   logic [1:0]  early_less;
+  logic [1:0]  early_match;
   logic [1:0]  early_wait;
   logic [1:0]  early_store;
   logic        early_slot [2];
   logic        replay_valid;
   logic        replay_slot;
   logic [4:0]  replay_tag;
-  logic [15:0] replay_entry;
+  logic [11:0] replay_entry;
   logic        replay_less;
+  logic        replay_match;
   logic [1:0]  early_free;
   logic [1:0]  early_go;
   logic [1:0]  early_go_next;
   logic [1:0]  store_go;
   logic [1:0]  wait_over;
 
+  // pointer and check tests of a reply, made at its port against the entry of its tag
+  logic [11:0] port_cand [2];
+  logic [3:0]  port_check [2];
+  logic [1:0]  port_less;
+  logic [1:0]  port_match;
+
   always_comb begin
     for (int k = 0; k < 2; k++) begin
-      early_wait[k] = reply_valid[k] && !stale_read[reply_tag[k]] && live[reply_tag[k]] && !ended[reply_tag[k]] && cmp_pend[reply_tag[k]];
+      port_cand[k] = '0;
+      port_check[k] = '0;
+      for (int i = k; i < 32; i += 2) begin
+        if (reply_tag[k][4:1] == 4'(i / 2)) begin
+          port_cand[k] = port_cand[k] | cand[i];
+          port_check[k] = port_check[k] | check[i];
+        end
+      end
+      port_less[k] = reply_entry[k][11:0] < port_cand[k];
+      port_match[k] = reply_entry[k][15:12] == port_check[k];
     end
-    for (int e = 0; e < 2; e++) begin
-      early_less[e] = early_entry[e][11:0] < cand[early_tag[e]];
+  end
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      early_wait[k] = reply_valid[k] && |(decode32(reply_tag[k]) & ~stale_read & live & ~ended & cmp_pend);
     end
     replay_valid = 1'b0;
     replay_slot = 1'b0;
@@ -529,6 +629,7 @@ module cmp_lane_walk #(
     replay_tag = early_tag[replay_slot];
     replay_entry = early_entry[replay_slot];
     replay_less = early_less[replay_slot];
+    replay_match = early_match[replay_slot];
     early_free[0] = !early_valid[0] || (replay_valid && replay_slot == 1'b0);
     early_free[1] = !early_valid[1] || (replay_valid && replay_slot == 1'b1);
     early_store[0] = early_wait[0] && (early_free[0] || early_free[1]);
@@ -542,7 +643,7 @@ module cmp_lane_walk #(
       store_go[k] = (last_new[0] && last_index[0] == reply_tag[k]) || (last_new[1] && last_index[1] == reply_tag[k]);
     end
     for (int e = 0; e < 2; e++) begin
-      wait_over[e] = !cmp_pend[early_tag[e]] || !live[early_tag[e]] || (last_new[0] && last_index[0] == early_tag[e]) || (last_new[1] && last_index[1] == early_tag[e]);
+      wait_over[e] = !(|(decode32(early_tag[e]) & cmp_pend & live)) || (last_new[0] && last_index[0] == early_tag[e]) || (last_new[1] && last_index[1] == early_tag[e]);
       early_go_next[e] = wait_over[e];
       for (int k = 0; k < 2; k++) begin
         if (early_store[k] && early_slot[k] == 1'(e)) begin
@@ -568,13 +669,40 @@ module cmp_lane_walk #(
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) begin
-      if (early_store[k]) begin
-        early_tag[early_slot[k]] <= reply_tag[k];
-        early_entry[early_slot[k]] <= reply_entry[k];
-      end
-    end
     early_go <= early_go_next;
+  end
+
+  // each waiting place is written through its own clock gate
+  for (genvar e = 0; e < 2; e++) begin : g_early
+    logic        store_here;
+    logic        store_port;
+    logic        early_clk;
+    logic [4:0]  tag_q;
+    logic [11:0] entry_q;
+    logic        less_q;
+    logic        match_q;
+
+    assign store_here = (early_store[0] && early_slot[0] == 1'(e)) || (early_store[1] && early_slot[1] == 1'(e));
+    assign store_port = early_store[1] && early_slot[1] == 1'(e);
+
+    cmp_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (store_here),
+      .scan_en   (scan_en),
+      .gated_clk (early_clk)
+    );
+
+    always_ff @(posedge early_clk) begin
+      tag_q <= reply_tag[store_port];
+      entry_q <= reply_entry[store_port][11:0];
+      less_q <= port_less[store_port];
+      match_q <= port_match[store_port];
+    end
+
+    assign early_tag[e] = tag_q;
+    assign early_entry[e] = entry_q;
+    assign early_less[e] = less_q;
+    assign early_match[e] = match_q;
   end
 
   // a result for an earlier occupant of the slot carries the other generation and is dropped
@@ -582,7 +710,7 @@ module cmp_lane_walk #(
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      result_live[u] = result_valid[u] && result_gen[u] == gen[result_index[u]];
+      result_live[u] = result_valid[u] && result_gen[u] == |(decode32(result_index[u]) & gen);
     end
   end
 
@@ -601,8 +729,14 @@ module cmp_lane_walk #(
 
   always_comb begin
     for (int u = 0; u < 2; u++) begin
-      ahead_len[u] = best_len[next_index[u]];
-      ahead_cand[u] = best_cand[next_index[u]];
+      ahead_len[u] = '0;
+      ahead_cand[u] = '0;
+      for (int i = 0; i < 32; i++) begin
+        if (next_index[u] == 5'(i)) begin
+          ahead_len[u] = ahead_len[u] | best_len[i];
+          ahead_cand[u] = ahead_cand[u] | best_cand[i];
+        end
+      end
       for (int v = 0; v < 2; v++) begin
         if (take_any[v] && result_index[v] == next_index[u]) begin
           ahead_len[u] = result_len[v];
@@ -623,22 +757,26 @@ module cmp_lane_walk #(
     for (int i = 0; i < 32; i++) begin
       alloc0[i] = h4_valid && h4_walk0 && h4_slot0 == 5'(i) && h4_found0 && (h4_compare0 || depth_m1 != 3'd0);
       alloc1[i] = h4_valid && h4_walk1 && h4_slot1 == 5'(i) && h4_found1 && (h4_compare1 || depth_m1 != 3'd0);
-      compare_pick[i] = (last_new[0] && last_index[0] == 5'(i)) || (last_new[1] && last_index[1] == 5'(i));
+      compare_pick[i] = (last_new[0] && last_select[0][8 + i / 8] && last_select[0][i % 8]) || (last_new[1] && last_select[1][8 + i / 8] && last_select[1][i % 8]);
       read_sent[i] = in_q1[i];
       read_undo[i] = (refused_q[0] && refused_tag[0] == 5'(i)) || (refused_q[1] && refused_tag[1] == 5'(i));
       got[i] = 1'b0;
       kept[i] = 1'b0;
       reply_in[i] = '0;
+      step_ok[i] = 1'b0;
+      step_match[i] = 1'b0;
       if (reply_valid[i % 2] && reply_tag[i % 2] == 5'(i)) begin
         got[i] = 1'b1;
         kept[i] = early_store[i % 2];
-        reply_in[i] = reply_entry[i % 2];
+        reply_in[i] = reply_entry[i % 2][11:0];
+        step_ok[i] = port_less[i % 2];
+        step_match[i] = port_match[i % 2];
       end
-      step_ok[i] = reply_in[i][11:0] < cand[i];
       if (replay_valid && replay_tag == 5'(i)) begin
         got[i] = 1'b1;
         reply_in[i] = replay_entry;
         step_ok[i] = replay_less;
+        step_match[i] = replay_match;
       end
       reply_stale[i] = got[i] && stale_read[i];
       reply_early[i] = got[i] && !stale_read[i] && live[i] && !ended[i] && cmp_pend[i];
@@ -713,7 +851,7 @@ module cmp_lane_walk #(
           end
           if (reply_step[i]) begin
             if (step_ok[i]) begin
-              cmp_pend[i] <= reply_in[i][15:12] == check[i];
+              cmp_pend[i] <= step_match[i];
               want_read[i] <= remaining[i] != 3'd1;
             end else begin
               ended[i] <= 1'b1;
@@ -736,37 +874,88 @@ module cmp_lane_walk #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // per-entry fields on their own clock gates: written at allocation, at a chain step and at a better result
+  logic [31:0] step_write;
+  logic [31:0] best_write;
+  logic [31:0] alloc_clk;
+  logic [31:0] step_clk;
+  logic [31:0] best_clk;
+
+  always_comb begin
     for (int i = 0; i < 32; i++) begin
+      step_write[i] = fresh[i] || (reply_step[i] && step_ok[i]);
+      best_write[i] = fresh[i] || take_best[0][i] || take_best[1][i];
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    cmp_clock_gate u_alloc_gate (
+      .clk       (clk),
+      .enable    (fresh[i]),
+      .scan_en   (scan_en),
+      .gated_clk (alloc_clk[i])
+    );
+
+    cmp_clock_gate u_step_gate (
+      .clk       (clk),
+      .enable    (step_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (step_clk[i])
+    );
+
+    cmp_clock_gate u_best_gate (
+      .clk       (clk),
+      .enable    (best_write[i]),
+      .scan_en   (scan_en),
+      .gated_clk (best_clk[i])
+    );
+
+    logic [11:0] pos_q;
+    logic        near_q;
+    logic [3:0]  check_q;
+    logic [11:0] cand_q;
+    logic [2:0]  remaining_q;
+    logic [LEN_BITS-1:0] best_len_q;
+    logic [11:0] best_cand_q;
+
+    // the pair position is even, so the odd position differs from it in bit 0 alone
+    always_ff @(posedge alloc_clk[i]) begin
+      pos_q <= {h4_pos[11:1], !alloc0[i]};
+      near_q <= &h4_pos[11:5];
+      check_q <= alloc0[i] ? h4_check0 : h4_check1;
+    end
+
+    always_ff @(posedge step_clk[i]) begin
       if (alloc0[i]) begin
-        pos[i] <= h4_pos;
-        check[i] <= h4_check0;
-        cand[i] <= h4_entry0[11:0];
+        cand_q <= h4_entry0[11:0];
       end else if (alloc1[i]) begin
-        pos[i] <= h4_pos + 12'd1;
-        check[i] <= h4_check1;
-        cand[i] <= h4_entry1[11:0];
-      end else if (reply_step[i] && step_ok[i]) begin
-        cand[i] <= reply_in[i][11:0];
-      end
-      if (alloc0[i] || alloc1[i]) begin
-        remaining[i] <= depth_m1;
-        best_len[i] <= '0;
-        best_cand[i] <= '0;
+        cand_q <= h4_entry1[11:0];
       end else begin
-        if (reply_step[i] && step_ok[i]) begin
-          remaining[i] <= remaining[i] - 3'd1;
-        end
-        if (take_best[0][i]) begin
-          best_len[i] <= result_len[0];
-          best_cand[i] <= result_cand[0];
-        end
-        if (take_best[1][i]) begin
-          best_len[i] <= result_len[1];
-          best_cand[i] <= result_cand[1];
-        end
+        cand_q <= reply_in[i];
+      end
+      remaining_q <= fresh[i] ? depth_m1 : remaining_q - 3'd1;
+    end
+
+    always_ff @(posedge best_clk[i]) begin
+      if (fresh[i]) begin
+        best_len_q <= '0;
+        best_cand_q <= '0;
+      end else if (take_best[1][i]) begin
+        best_len_q <= result_len[1];
+        best_cand_q <= result_cand[1];
+      end else begin
+        best_len_q <= result_len[0];
+        best_cand_q <= result_cand[0];
       end
     end
+
+    assign pos[i] = pos_q;
+    assign near[i] = near_q;
+    assign check[i] = check_q;
+    assign cand[i] = cand_q;
+    assign remaining[i] = remaining_q;
+    assign best_len[i] = best_len_q;
+    assign best_cand[i] = best_cand_q;
   end
 
   // A slot reserved now is written four cycles later, so slots that are certain to drain count as free.
