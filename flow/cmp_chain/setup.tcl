@@ -15,11 +15,11 @@ set core_margin 1.08
 set macro_halo 1.08
 set bank_channel_share 0.5
 
-# Lanes stand one above the other at the top, 124.2 um tall with a 12 um
-# channel, which the top's row grid makes 136.08 um. The chain partition is
-# centred on that column, 35.1 um above the lower lane's bottom edge.
-set lane_pitch 136.08
-set column_offset 35.1
+# Lanes stand one above the other at the top, 115.29 um tall with a 12 um
+# channel, which the top's row grid makes 127.17 um. The chain partition is
+# centred on that column, 26.19 um above the lower lane's bottom edge.
+set lane_pitch 127.17
+set column_offset 26.19
 set chain_pin_span {42.0 86.0}
 
 # placement
