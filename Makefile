@@ -46,7 +46,10 @@ $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
-$(OUT)/6_final.stamp: $(OUT)/5_route.stamp FORCE
+$(OUT)/5_eco.stamp: $(OUT)/5_route.stamp FORCE
+	@$(STAMP) $@ $< flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+
+$(OUT)/6_final.stamp: $(OUT)/5_eco.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl
 
 $(OUT)/6_gds.stamp: $(OUT)/6_final.stamp $(PART_STREAMS) FORCE
@@ -78,7 +81,10 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_place.odb
 $(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_route.log flow/lib/route.tcl
 
-$(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_2_route.odb
+$(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
+	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_eco.log flow/lib/eco.tcl
+
+$(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_3_eco.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl
 
 $(OUT)/6_final.gds: $(OUT)/6_gds.stamp | $(OUT)/6_final.odb

@@ -252,48 +252,48 @@ Floorplan
 
 The die is a 2:1 rectangle with its long south edge against the controller's data-path fabric. The partitions are sized by their starting utilization, which is standard-cell area over the core area less the macros and their halos. Every macro has a 1.08-um halo (four rows), which makes 985 um2 of halos in a lane (ten 128x64 macros and one 64x64 macro) and 1,740 um2 in the chain partition. Each partition has a 1.08-um margin round its core.
 
-The outlines below follow from the first synthesis with scan flops in (flow synthesis, W = 8). They replace the planning figures of 2,800 um2 of lane cells and 2,650 um2 of chain cells, which gave a 414 x 207 um die. The lane came out at 3.4 times its planning area, and the die keeps its 2:1 shape only because the lane's height is derived from it.
+The outlines below follow from the flow's synthesis with scan flops in, at W = 8 and after the lane's area rework (runs record "Lane area"). They replace the planning figures of 2,800 um2 of lane cells and 2,650 um2 of chain cells, which gave a 414 x 207 um die. The lane came out at 2.7 times its planning area, and the die keeps its 2:1 shape only because the lane's height is derived from it.
 
 =========  ===================================================================  ==================
 level      derivation                                                           outline (um)
 =========  ===================================================================  ==================
 cmp_chain  2,542 um2 of cells / 0.44 + 11,236 um2 of SRAM + 1,740 um2 of         101.95 x 190.08
            halos = 18,753 um2 of core, over a core height of 187.92
-cmp_lane   9,459 um2 of cells / 0.46 + 3,043 um2 of SRAM + 985 um2 of halos     203.69 x 124.20
-           = 24,591 um2 of core, over a core height of 122.04
-cmp_top    height 15 (strip) + 12 (channel) + 2 x 124.2 + 12 (lane column)      580.39 x 289.44
-           + 2.16 (margins) = 289.56, width 2 x 203.69 + 101.95 + 2 x 12
-           + 2 x 22.5 (ends) + 2.16 = 580.49, both on the row and site grid
+cmp_lane   7,645 um2 of cells / 0.46 + 3,043 um2 of SRAM + 985 um2 of halos     184.68 x 115.29
+           = 20,648 um2 of core, over a core height of 113.13
+cmp_top    height 15 (strip) + 12 (channel) + 115.29 + 127.17 (lane pitch)      542.52 x 271.62
+           + 2.16 (margins) = 271.62, width 2 x 184.68 + 101.95 + 2 x 12
+           + 2 x 22.5 (ends) + 2.16 = 542.47, both on the row and site grid
 =========  ===================================================================  ==================
 
-The die is 580.39 x 289.44 um, 0.168 mm2, and 2.005:1. The chain partition's height comes from its two rows of 84-um banks. A row of four banks takes 4 x 18.88 = 75.5 um, which leaves 7.7 um for each of the two logic channels between the bank pairs and 7.7 um at each end, and the band between the rows is 19.9 um. The lane's height is the one that makes the die 2:1: with the lane's core area A and height h, the die is 2h + 41.16 um high and 2 (A / (h - 2.16) + 2.16) + 173.1 um wide, which gives h = 124.2 um (460 rows). Two lanes and a channel make a column of 260.4 um, taller than the chain partition, so the chain partition is centred on that column, 35.1 um above the lower lane's edge. The partition band leaves 22.5 um of top-level area at each end. Channels between partitions are 12 um, the specification's maximum.
+The die is 542.52 x 271.62 um, 0.147 mm2, and 1.997:1. The chain partition's height comes from its two rows of 84-um banks. A row of four banks takes 4 x 18.88 = 75.5 um, which leaves 7.7 um for each of the two logic channels between the bank pairs and 7.7 um at each end, and the band between the rows is 19.9 um. The lane's height is the one that makes the die 2:1: with the lane's core area A and height h, the die is 2h + 41.16 um high and 2 (A / (h - 2.16) + 2.16) + 173.1 um wide, which gives h = 115.29 um (427 rows). The lanes of a column stand 127.17 um apart on the top's row grid (a channel of 11.88 um), so two lanes make a column of 242.46 um, taller than the chain partition, and the chain partition is centred on that column, 26.19 um above the lower lane's edge. The partition band leaves 22.5 um of top-level area at each end. Channels between partitions are 12 um, the specification's maximum.
 
-The top's own cells (22,800 placed, about 3,200 um2) and the estimator's two SRAMs are placed in the strip (580 x 15 = 8,700 um2), the two ends (2 x 22.5 x 260 = 11,700 um2) and the chain column's two free ends (2 x 102 x 35 = 7,100 um2).
+The top's own cells (22,800 placed, about 3,200 um2) and the estimator's two SRAMs are placed in the strip (542 x 15 = 8,100 um2), the two ends (2 x 22.5 x 242 = 10,900 um2) and the chain column's two free ends (2 x 102 x 26 = 5,300 um2).
 
 ::
 
      north: clock, reset and scan pins
      +------+-----------------+----+-----------+----+-----------------+------+
      |      | u_lane1 (R0)    |    |           |    | u_lane3 (MY)    |      |
-     |      | 203.7 x 124.2   |    | u_chain   |    | 203.7 x 124.2   |      |
+     |      | 184.7 x 115.3   |    | u_chain   |    | 184.7 x 115.3   |      |
      | west |    chain ports >|    | 102 x 190 |    |< chain ports    | east |
      | end  +-----------------+ 12 |           | 12 +-----------------+ end  |
      | est. |    12 um        |    | 2 rows of |    |    12 um        |      |
      | SRAMs+-----------------+    | 4 banks,  |    +-----------------+      |
      |      | u_lane0 (R0)    |    | crossbar  |    | u_lane2 (MY)    |      |
-     |      | 203.7 x 124.2   |    | between   |    | 203.7 x 124.2   |      |
+     |      | 184.7 x 115.3   |    | between   |    | 184.7 x 115.3   |      |
      |      |    chain ports >|    |           |    |< chain ports    |      |
      +------+-----------------+----+-----------+----+-----------------+------+
      |                            12 um channel                              |
      +-----------------------------------------------------------------------+
      | top strip (15 um): parser, dispatcher        | merge                  |
      +-----------------------------------------------------------------------+
-     south: s_axis_* then m_axis_* in the middle third (193 um)
-     die 580.39 x 289.44 um
+     south: s_axis_* then m_axis_* in the middle third (181 um)
+     die 542.52 x 271.62 um
 
 The chain partition stands in the middle column so that all four lanes abut it across one channel and no chain port crosses another lane. Its banks face their pin edges in pairs, so that each pair shares a logic channel, and the crossbar runs in the band between the rows. Its lane0 and lane1 ports are on its west edge, and its lane2 and lane3 ports on its east edge. The fakeram_256x128 macros block M1 to M4 only, so the crossbar can also route over the banks on M5 and M6.
 
-u_lane0 and u_lane1 are placed R0 on the west side, and u_lane2 and u_lane3 are mirrored (MY) on the east side. A lane's stream ports are on its south edge and its chain ports on its east edge, which becomes the west edge when mirrored. Each lane's history banks stand along its south side near the load path, and every partition macro faces its pins toward the logic. u_lane1 and u_lane3 reach the strip on M7 over u_lane0 and u_lane2, about 150 um with registers at both ends. A lane has about 315 stream signals, against 203 / 0.064 = 3,180 M7 tracks over a lane before the power straps. A lane's chain ports lie between 42 and 86 um above its south edge, so that both lanes of a column face the chain partition's west or east edge (at 6.9 to 50.9 um and 142.98 to 186.98 um on the chain partition).
+u_lane0 and u_lane1 are placed R0 on the west side, and u_lane2 and u_lane3 are mirrored (MY) on the east side. A lane's stream ports are on its south edge and its chain ports on its east edge, which becomes the west edge when mirrored. Each lane's history banks stand along its south side near the load path, and every partition macro faces its pins toward the logic. u_lane1 and u_lane3 reach the strip on M7 over u_lane0 and u_lane2, about 150 um with registers at both ends. A lane has about 315 stream signals, against 184 / 0.064 = 2,880 M7 tracks over a lane before the power straps. A lane's chain ports lie between 42 and 86 um above its south edge, so that both lanes of a column face the chain partition's west or east edge (at 15.81 to 59.81 um and 142.98 to 186.98 um on the chain partition).
 
 The parser and the dispatcher sit behind the input pins and the merge behind the output pins. The estimator and its two SRAMs, which are 28 um tall, stand at the west end beside the strip, one pipeline stage from the parser.
 
@@ -303,7 +303,7 @@ Pins
 =====  ========================================
 edge   pins
 =====  ========================================
-south  313 stream pins in the middle third of the edge (193 um, a pitch of about 0.62 um), s_axis_* (148 pins) from the west, then m_axis_* (165 pins)
+south  313 stream pins in the middle third of the edge (181 um, a pitch of about 0.58 um), s_axis_* (148 pins) from the west, then m_axis_* (165 pins)
 north  core_clk, scan_clk, rst_n, scan_mode, scan_en, scan_in[47:0], scan_out[47:0] (101 pins)
 east   none
 west   none

@@ -315,10 +315,19 @@ module cmp_chain (
     assign read_granted[p] = |read_grant[p / 2][p % 2];
   end
 
+  // Simulation only, with no load: the assertion below judges the partition once its reset has
+  // acted, since a start from random or all-ones state can show rst_n high before the reset arrives.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a port has one return register, so two grants in a cycle would lose a reply
   for (genvar p = 0; p < 8; p++) begin : g_one_reply
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (reset_seen && rst_n) begin
         assert ($onehot0(read_grant[p / 2][p % 2]))
         else $error("port %0d granted by two banks", p);
       end

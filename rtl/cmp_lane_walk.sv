@@ -972,10 +972,19 @@ module cmp_lane_walk #(
   assign any_used = |used || |read_busy || |stale_read;
   assign any_live = |live;
 
+  // Simulation only, with no load: the assertions below judge the lane once its reset has acted,
+  // since a start from random or all-ones state can show rst_n high before the reset arrives.
+  logic reset_seen = 1'b0;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // a chain reply only answers an entry with a read out, so a late reply never reaches a new owner
   for (genvar k = 0; k < 2; k++) begin : g_reply_owner
     always_ff @(posedge clk) begin
-      if (rst_n && reply_valid[k]) begin
+      if (reset_seen && rst_n && reply_valid[k]) begin
         assert (read_busy[reply_tag[k]] || stale_read[reply_tag[k]])
         else $error("chain reply for walk entry %0d with no read out", reply_tag[k]);
       end

@@ -17,12 +17,16 @@ foreach name $macros {
   read_liberty $lib_dir/$name.lib
 }
 read_db $out_dir/$stage.odb
+file mkdir $out_dir/abstract
 
 # Placed views count the unbuffered clock net as the insertion delay, so only
 # views of the routed block, with its tree and extracted wires, serve the top.
 if {$stage eq "6_final"} {
   read_tree_constraints constraints/$block.func.sdc
+  # Extraction alone leaves the timer without wires: they reach it through SPEF.
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $out_dir/abstract/${block}_$corner.spef
+  read_spef $out_dir/abstract/${block}_$corner.spef
 } else {
   read_constraints constraints/$block.func.sdc
   set_wire_parasitics
@@ -33,7 +37,6 @@ if {$stage eq "6_final"} {
 # the SDC's driving cell into every arc.
 set_drive 0 [all_inputs]
 
-file mkdir $out_dir/abstract
 write_timing_model -library_name ${block}_$corner -cell_name $block $out_dir/abstract/${block}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/abstract/$block.lef

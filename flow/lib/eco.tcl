@@ -1,0 +1,136 @@
+# Timing ECO on the routed block.
+# The routed design is timed on wires extracted from its own layout, which is
+# what the sign-off's extraction reads, and the repairs are made on those
+# figures: slew first, then setup, then hold. What has changed is placed
+# legally, and the design is routed again.
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+source flow/lib/timing.tcl
+set block $::env(BLOCK)
+set out_dir build/$block
+source flow/$block/setup.tcl
+source flow/$block/clock.tcl
+
+read_libs $macros
+read_db $out_dir/5_2_route.odb
+read_tree_constraints constraints/$block.func.sdc
+set_wire_parasitics
+set_dont_use $dont_use_cells
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+proc eco_figures {label} {
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  report_check_types -max_slew -max_capacitance -violators -digits 1
+}
+
+# Extraction alone leaves the timer without wires: they reach it through SPEF.
+proc extract_wires {rules spef} {
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  read_spef $spef
+}
+extract_wires $rcx_rules $out_dir/5_2_route.spef
+eco_figures "as routed"
+
+# each instance's master and place before the repair
+set block_db [ord::get_db_block]
+set before [dict create]
+foreach inst [$block_db getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# layers as in the route stage
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+set_global_routing_layer_adjustment M2 0.4
+
+# Long nets that the router laid on M3 are far more resistive than the
+# estimates that the earlier repairs used (one chain net of 150 um carried
+# 10.5 kOhm and reached 0.79 ns of slew at its loads). Each net whose extracted
+# slew is over the target gets a repeater halfway between its driver and its
+# loads' centre, so that each half carries a quarter of the delay.
+set slew_target_ps 280
+set_max_transition $slew_target_ps [current_design]
+set repeater_cell BUFx4f_ASAP7_75t_L
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} continue
+  # the property is in the library's unit (ps) or in seconds
+  set slew_ps [expr {$slew < 1e-6 ? $slew * 1e12 : $slew}]
+  if {$slew_ps <= $slew_target_ps} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  if {[string match clknet* [get_full_name $net]]} continue
+  dict set slow_nets [get_full_name $net] 1
+}
+puts "eco: [dict size $slow_nets] nets over $slew_target_ps ps of slew"
+proc pin_location {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} { return "" }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set repeaters 0
+foreach name [dict keys $slow_nets] {
+  set net [get_nets $name]
+  set loads {}
+  set driver ""
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] eq "input"} { lappend loads $pin } else { set driver $pin }
+  }
+  if {$driver eq "" || [llength $loads] == 0} continue
+  set dl [pin_location $driver]
+  if {$dl eq ""} continue
+  set sx 0; set sy 0; set n 0
+  foreach pin $loads {
+    set ll [pin_location $pin]
+    if {$ll eq ""} continue
+    set sx [expr {$sx + [lindex $ll 0]}]; set sy [expr {$sy + [lindex $ll 1]}]; incr n
+  }
+  if {$n == 0} continue
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set x [expr {([lindex $dl 0] + $sx / $n) / 2.0 / $dbu}]
+  set y [expr {([lindex $dl 1] + $sy / $n) / 2.0 / $dbu}]
+  insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $loads -location [list $x $y] \
+    -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+  incr repeaters
+}
+puts "eco: $repeaters repeaters inserted"
+
+# Setup and hold on the extracted wires, where the repairs can see them. A
+# net that the ECO creates or changes has no extracted wire; the resizer then
+# warns (EST-0027) and times it without one.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+# The design is routed again from new guides. An incremental detailed route
+# over the old wires started from 476,000 violations on this partition, so
+# every signal wire is removed first.
+set changed 0
+foreach inst [$block_db getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
+  }
+}
+puts "eco: $changed instances added, resized or moved"
+foreach net [$block_db getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -guide_file $out_dir/eco.guide -congestion_iterations 100 -resistance_aware
+detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+global_connect
+write_db $out_dir/5_3_eco.odb
+
+extract_wires $rcx_rules $out_dir/5_3_eco.spef
+eco_figures "after the ECO"
