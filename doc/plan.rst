@@ -261,12 +261,12 @@ cmp_chain  2,542 um2 of cells / 0.44 + 11,236 um2 of SRAM + 1,740 um2 of        
            halos = 18,753 um2 of core, over a core height of 187.92
 cmp_lane   7,645 um2 of cells / 0.46 + 3,043 um2 of SRAM + 985 um2 of halos     184.68 x 115.29
            = 20,648 um2 of core, over a core height of 113.13
-cmp_top    height 15 (strip) + 12 (channel) + 115.29 + 127.17 (lane pitch)      542.52 x 271.62
+cmp_top    height 15 (strip) + 12 (channel) + 115.29 + 127.17 (lane pitch)      542.38 x 271.62
            + 2.16 (margins) = 271.62, width 2 x 184.68 + 101.95 + 2 x 12
            + 2 x 22.5 (ends) + 2.16 = 542.47, both on the row and site grid
 =========  ===================================================================  ==================
 
-The die is 542.52 x 271.62 um, 0.147 mm2, and 1.997:1. The chain partition's height comes from its two rows of 84-um banks. A row of four banks takes 4 x 18.88 = 75.5 um, which leaves 7.7 um for each of the two logic channels between the bank pairs and 7.7 um at each end, and the band between the rows is 19.9 um. The lane's height is the one that makes the die 2:1: with the lane's core area A and height h, the die is 2h + 41.16 um high and 2 (A / (h - 2.16) + 2.16) + 173.1 um wide, which gives h = 115.29 um (427 rows). The lanes of a column stand 127.17 um apart on the top's row grid (a channel of 11.88 um), so two lanes make a column of 242.46 um, taller than the chain partition, and the chain partition is centred on that column, 26.19 um above the lower lane's edge. The partition band leaves 22.5 um of top-level area at each end. Channels between partitions are 12 um, the specification's maximum.
+The die is 542.38 x 271.62 um, 0.147 mm2, and 1.997:1. The chain partition's height comes from its two rows of 84-um banks. A row of four banks takes 4 x 18.88 = 75.5 um, which leaves 7.7 um for each of the two logic channels between the bank pairs and 7.7 um at each end, and the band between the rows is 19.9 um. The lane's height is the one that makes the die 2:1: with the lane's core area A and height h, the die is 2h + 41.16 um high and 2 (A / (h - 2.16) + 2.16) + 173.1 um wide, which gives h = 115.29 um (427 rows). The lanes of a column stand 127.17 um apart on the top's row grid (a channel of 11.88 um), so two lanes make a column of 242.46 um, taller than the chain partition, and the chain partition is centred on that column, 26.19 um above the lower lane's edge. The partition band leaves 22.5 um of top-level area at each end. Channels between partitions are 12 um, the specification's maximum.
 
 The top's own cells (22,800 placed, about 3,200 um2) and the estimator's two SRAMs are placed in the strip (542 x 15 = 8,100 um2), the two ends (2 x 22.5 x 242 = 10,900 um2) and the chain column's two free ends (2 x 102 x 26 = 5,300 um2).
 
@@ -289,7 +289,7 @@ The top's own cells (22,800 placed, about 3,200 um2) and the estimator's two SRA
      | top strip (15 um): parser, dispatcher        | merge                  |
      +-----------------------------------------------------------------------+
      south: s_axis_* then m_axis_* in the middle third (181 um)
-     die 542.52 x 271.62 um
+     die 542.38 x 271.62 um
 
 The chain partition stands in the middle column so that all four lanes abut it across one channel and no chain port crosses another lane. Its banks face their pin edges in pairs, so that each pair shares a logic channel, and the crossbar runs in the band between the rows. Its lane0 and lane1 ports are on its west edge, and its lane2 and lane3 ports on its east edge. The fakeram_256x128 macros block M1 to M4 only, so the crossbar can also route over the banks on M5 and M6.
 

@@ -1,7 +1,7 @@
 Routed partitions
 =================
 
-The chain partition and the reworked lane (55,461 cells, runs record "Lane area") were taken from synthesis towards GDS with the flow of this commit: ``make BLOCK=cmp_chain gds abstract THREADS=4`` and ``make BLOCK=cmp_lane gds abstract THREADS=8``, side by side. The chain partition reached GDS and had its first whole sign-off run; the lane stopped in global routing. The figures below are from build/BLOCK/*.log and build/signoff/cmp_chain/report.json of those runs.
+The chain partition and the reworked lane (55,461 cells, runs record "Lane area") were taken from synthesis towards GDS with the flow of commit e5b04e9 and the RTL of commit 5453812 (whose only RTL change, the assertions' wait for reset, synthesis ignores): ``make BLOCK=cmp_chain gds abstract THREADS=4`` and ``make BLOCK=cmp_lane gds abstract THREADS=8``, side by side. The chain partition reached GDS and had its first whole sign-off run; the lane stopped in global routing. The figures below are from build/BLOCK/*.log and build/signoff/cmp_chain/report.json of those runs.
 
 Chain partition, first whole run
 --------------------------------
@@ -32,7 +32,23 @@ Extraction in the flow
 ECO stage
 ---------
 
-flow/lib/eco.tcl runs between routing and fill, on the routed database with its extracted wires: a repeater halfway between driver and loads on every net over 280 ps of slew, then setup and hold repair, legal placement, and a new global and detailed route of the whole design. On the chain partition it found 99 nets over 280 ps, inserted 99 repeaters, and setup repair resized 65 cells (-78.6 ps to +5.2 ps on its own figures, changed nets timed without wires), and hold repair added 70 buffers. An incremental detailed route over the old wires was tried first and started from 476,000 violations, so every signal wire is now removed and the design is routed again. The outcome of that run is in the table of runs (runs record "Runs") where it finished; the clock tree's port skew and slew are not touched by this stage.
+flow/lib/eco.tcl (commit 5453812) runs between routing and fill, on the routed database with its extracted wires: a repeater halfway between driver and loads on every net over 280 ps of slew, then setup and hold repair, legal placement, and a new global and detailed route of the whole design. On the chain partition it found 99 nets over 280 ps, inserted 99 repeaters, setup repair resized 65 cells (-78.6 ps to +5.2 ps on its own figures, changed nets timed without wires), and hold repair added 70 buffers. An incremental detailed route over the old wires was tried first and started from 476,000 violations, so every signal wire is now removed and the design is routed again (0 router violations). The stage's own extraction then read -36.5 ps setup and +3.7 ps hold.
+
+``signoff run signoff/cmp_chain.toml --record`` after the ECO stage (the row in runs/signoff.csv): 24 checks pass, antenna is not applicable (the kit has no antenna rules), and four stay open.
+
+============================  ==========================  ===============================================================
+check                         figure                      reading
+============================  ==========================  ===============================================================
+slack, setup func SS          -36.5 ps, 17 endpoints      g_bank[5] reply_slot_q[0] to u_lane0_rsp0 entry[7]
+hold func SS / TT / FF        +13.6 / +9.6 / +1.3 ps
+electrical, slew func SS      157 pins over 0.32 ns       worst 0.79 ns at place5776/A, a net that the new route laid long
+clocks, port skew SS / TT     76.3 / 51.1 ps (46.9)       24 and 6 of 2,113 port registers over
+clocks, clock slew TT         71.8 ps (at most 60)        14 of 2,384 clock pins, g_bank[0] reply_tag[0]
+mutants at this level         24 of 30, control 13 of 20
+other figures                                             23,480 cells placed, 76.3% utilization with the banks, 53.3 mW, IR 0.83%, 0 DRC
+============================  ==========================  ===============================================================
+
+The repeaters cured the nets that the stage had found, and the route after them laid other long nets on M3. Repeating the stage would chase the router. The estimates that the route stage repairs on do not see these nets, which points to the resistance the flow gives M2 and M3 against the extraction's; that has not been measured yet. The reply path's setup miss is in the return crossbar, whose slot select and 8-to-1 selection feed the lanes' reply registers across the partition.
 
 Lane
 ----
