@@ -108,6 +108,21 @@ def head_bank_block(rng):
     return bytes(out[:BLOCK_BYTES])
 
 
+# Each phrase head comes back with its two tails in turn, so the newest earlier position of a
+# head matches 5 bytes and the full match sits one chain step further back.
+def split_tail_block(rng, heads=24, noise=8):
+    starts = [rng.bytes(5) for _ in range(heads)]
+    tails = [[rng.bytes(11), rng.bytes(11)] for _ in range(heads)]
+    turn = [0] * heads
+    out = bytearray()
+    while len(out) < BLOCK_BYTES:
+        k = rng.below(heads)
+        out += starts[k] + tails[k][turn[k]]
+        turn[k] ^= 1
+        out += rng.bytes(noise)
+    return bytes(out[:BLOCK_BYTES])
+
+
 def long_match_block(rng):
     out = bytearray(text_block(rng))
     for k in range(4):
@@ -241,9 +256,21 @@ def collide_case():
     return case
 
 
+# The same spacing at depth 2 on split-tail blocks, where the matches come from chain reads
+# while the lanes' writes still meet at the banks.
+def collide_chain_case():
+    rng = Rng(0x7313)
+    case = Case("collide_chain", 0x7100)
+    case.config(uniform_config(CODE_D2))
+    for _ in range(8):
+        case.block(split_tail_block(rng))
+    return case
+
+
 def all_cases():
     pre, after = reset_cases()
-    return [workload_case(), config_case(), malformed_case(), hazards_case(), pre, after, short_case(), collide_case()]
+    return [workload_case(), config_case(), malformed_case(), hazards_case(), pre, after, short_case(), collide_case(),
+            collide_chain_case()]
 
 
 def block_bytes(beats):

@@ -63,6 +63,7 @@ module cmp_tb;
   string test_name = "workload";
   string case_name;
   string pre_case_name;
+  string last_case_name;
   string case_folder = "tests/cases";
   string source_mode;
   string sink_mode;
@@ -736,6 +737,11 @@ module cmp_tb;
       check_segment();
     out_accepted = 0;
     comparing = 1'b1;
+    if (last_case_name != "" && resets_requested == reset_count) begin
+      case_name = last_case_name;
+      same_after_reset = 1'b0;
+      lane_floor = 0.0;
+    end
     source_index = 0;
     in_accepted = 0;
     first_in_cycle = -1;
@@ -855,12 +861,15 @@ module cmp_tb;
     // all four write the same chain bank in the same cycle. Depth 1 is the cheapest
     // search, so each lane must keep a quarter of the specification's floor there.
     // The case is then sent again after a reset and must repeat the first pass
-    // edge for edge.
+    // edge for edge. A third pass after another reset keeps the spacing at depth 2,
+    // where the output depends on the chain words written while the lanes collide.
     else if (test_name == "collide") begin
       pre_case_name = "collide";
+      last_case_name = "collide_chain";
       mid_reset = 1'b1;
       compare_before_reset = 1'b1;
       reset_when_done = 1'b1;
+      reset_count = 2;
       source_mode = "spaced";
       packet_space = 16;
       lane_floor = THROUGHPUT_FLOOR / 4.0;
