@@ -10,5 +10,13 @@ set clock_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
+# Global routing dropped the tree's non-default rules one net at a time, and
+# after 2.5 hours had not converged, so the lane's tree keeps the plain rule.
+set clock_ndr none
+
+# gated branches are set back to the free registers' mean, within the tolerance
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_tolerance 8.0
+
 # repair
 set hold_margin 10

@@ -10,5 +10,10 @@ set clock_gate_cell ICGx4_ASAP7_75t_L
 set sram_clock_lead 50
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
+
+# gated branches are set back to the free registers' mean, within the tolerance
+set gate_delay_buffer BUFx2_ASAP7_75t_L
+set gate_tolerance 8.0
+
 # repair
 set hold_margin 10

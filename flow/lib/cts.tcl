@@ -34,11 +34,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 # Clock wires are estimated on M5, where the tree is routed, in place of the
 # platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
+set ndr_option [expr {[info exists clock_ndr] ? [list -apply_ndr $clock_ndr] : {}}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter
+  -sink_clustering_max_diameter $clock_cluster_diameter {*}$ndr_option
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# gated branches
+balance_clock_gates $gate_delay_buffer $gate_tolerance
 
 # SRAMs back on the tree
 attach_sram_clocks $sram_clock_pins $sram_clock_lead $sram_clock_buffer
@@ -59,7 +63,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 10
 set buffers_before [llength [get_cells -quiet hold*]]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+repair_hold $hold_margin 15
 set hold_buffers [expr {[llength [get_cells -quiet hold*]] - $buffers_before}]
 detailed_placement
 optimize_mirroring

@@ -103,7 +103,7 @@ puts "eco: $repeaters repeaters inserted"
 # net that the ECO creates or changes has no extracted wire; the resizer then
 # warns (EST-0027) and times it without one.
 repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+repair_hold $hold_margin 2
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose

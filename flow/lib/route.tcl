@@ -29,9 +29,11 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair on global-route parasitics
-repair_design
+# Detailed routing stretches some long nets onto M3 beyond what the global
+# route shows, so slew and load are repaired with a margin.
+repair_design -slew_margin 20 -cap_margin 10
 repair_timing -setup -repair_tns 100 -setup_margin 5
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 15
+repair_hold $hold_margin 15
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose

@@ -198,3 +198,126 @@ proc report_sram_clocks {detached} {
       $corner [lindex $leads 0] [lindex $leads end]]
   }
 }
+
+# register clock pins by the nearest clock gate above them ("" for none)
+proc clock_gate_groups {} {
+  set block [ord::get_db_block]
+  set gate_of [dict create]
+  set groups [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || [string match fake* $master]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    set trail {}
+    set gate ""
+    while {1} {
+      if {[dict exists $gate_of [$net getName]]} {
+        set gate [dict get $gate_of [$net getName]]
+        break
+      }
+      lappend trail [$net getName]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq ""} break
+      if {[string match ICG* [[$driver getMaster] getName]]} {
+        set gate [$driver getName]
+        break
+      }
+      set input [$driver findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
+    }
+    foreach name $trail { dict set gate_of $name $gate }
+    dict lappend groups $gate "[$inst getName]/CLK"
+  }
+  return $groups
+}
+
+proc mean_arrival {pins corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [clock_arrival_at $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# The tree builder starts each gated branch early by the delay that it
+# expects below the gate, and on this design overshoots by up to 80 ps, which
+# leaves thousands of hold misses between gated and free registers. Each gate
+# whose registers are early gets a string of buffers ahead of its clock pin.
+# the nearest clock gate above a gate, or ""
+proc gate_above {gate} {
+  set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set gate_delay_index 0
+proc balance_clock_gates {buffer_master tolerance {step 22.0}} {
+  set groups [clock_gate_groups]
+  if {![dict exists $groups ""]} {
+    error "no register on a free branch of the tree"
+  }
+  set target [mean_arrival [dict get $groups ""] slow]
+  set count 0
+  foreach round {1 2 3 4} {
+    set deficits [dict create]
+    dict for {gate pins} $groups {
+      if {$gate eq ""} continue
+      set deficit [expr {$target - [mean_arrival $pins slow]}]
+      if {$deficit > $tolerance} {
+        dict set deficits $gate $deficit
+      }
+    }
+    if {![dict size $deficits]} break
+    dict for {gate deficit} $deficits {
+      # a gate below another that moves now waits for the next round
+      set above [gate_above $gate]
+      if {$above ne "" && [dict exists $deficits $above]} continue
+      set buffers [expr {max(1, int($deficit / $step + 0.5))}]
+      set inst [[ord::get_db_block] findInst $gate]
+      lassign [$inst getLocation] x y
+      for {set index 0} {$index < $buffers} {incr index} {
+        insert_buffer -buffer_cell $buffer_master -load_pins [get_pins $gate/CLK] -location [list [microns $x] [microns $y]] \
+          -buffer_name clkgate_delay_$::gate_delay_index -net_name clkgate_delay_net_$::gate_delay_index
+        incr ::gate_delay_index
+      }
+      incr count $buffers
+    }
+    estimate_parasitics -placement
+  }
+  set spread {}
+  dict for {gate pins} $groups {
+    lappend spread [expr {[mean_arrival $pins slow] - $target}]
+  }
+  set spread [lsort -real $spread]
+  puts [format "clock gates: %d buffers, gated branches %.1f to %.1f ps from the free registers' mean of %.1f ps" \
+    $count [lindex $spread 0] [lindex $spread end] $target]
+  return $count
+}
+
+# Hold repair may use the kit's hold buffers, which the flow's list of cells
+# otherwise bars with the other xp67 cells. At FF the HB4 cell gives about
+# 30 ps against 11 ps for BUFx2, for 1.4 times the area.
+proc repair_hold {margin buffer_percent} {
+  set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+  unset_dont_use $hold_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+  set_dont_use $hold_cells
+}
