@@ -40,10 +40,19 @@ proc cell_and_row_area {db_block} {
     if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
     set cells [expr {$cells + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  set rows 0.0
-  foreach row [$db_block getRows] {
-    set box [$row getBBox]
-    set rows [expr {$rows + [um [$box dx]] * [um [$box dy]]}]
+  # the core less each macro and its halo, as the specification defines it;
+  # rows cut elsewhere do not count against the figure
+  set core [$db_block getCoreArea]
+  set rows [expr {[um [$core dx]] * [um [$core dy]]}]
+  set halo [dbu $::macro_halo]
+  foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [expr {max([$box xMin] - $halo, [$core xMin])}]
+    set y0 [expr {max([$box yMin] - $halo, [$core yMin])}]
+    set x1 [expr {min([$box xMax] + $halo, [$core xMax])}]
+    set y1 [expr {min([$box yMax] + $halo, [$core yMax])}]
+    set rows [expr {$rows - [um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
   }
   return [list $cells $rows]
 }

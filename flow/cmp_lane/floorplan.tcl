@@ -49,6 +49,39 @@ put_macro [lindex $head 1] [expr {$x + $bank_width + $bank_channel}] [expr {$cor
 lassign [master_size $fifo] fifo_width fifo_height
 put_macro $fifo [expr {$core_x1 - $fifo_width}] [expr {$core_y1 - $fifo_height}] MX
 
+# bank row
+# The banks block M1 to M4, so the history read mux, placed between the pairs
+# behind the banks, drew every horizontal wire of the row into those gaps and
+# overflowed there. The rows behind the banks are cut, so the mux is placed
+# above the bank row, where all layers are open.
+set row_top [expr {[[[lindex $history 0] getBBox] yMax] + [dbu $macro_halo]}]
+set block_db [ord::get_db_block]
+foreach row [$block_db getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= $row_top} continue
+  if {[$box yMin] < [dbu [expr {$core_y0 + $stream_strip}]]} continue
+  set site [$row getSite]
+  set site_dbu [$site getWidth]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set y [$box yMin]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  odb::dbRow_destroy $row
+  set index 0
+  # the rows keep only the parts between the facing banks of each pair
+  foreach {left right} $history {
+    set x0 [expr {[[$left getBBox] xMin] - [dbu $macro_halo]}]
+    set x1 [expr {[[$right getBBox] xMax] + [dbu $macro_halo]}]
+    set x0 [expr {$row_x0 + int(ceil(double($x0 - $row_x0) / $site_dbu)) * $site_dbu}]
+    set sites [expr {($x1 - $x0) / $site_dbu}]
+    if {$sites > 0} {
+      odb::dbRow_create $block_db ${name}_$index $site $x0 $y $orient HORIZONTAL $sites $site_dbu
+      incr index
+    }
+  }
+}
+
 # keep-outs and taps
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo

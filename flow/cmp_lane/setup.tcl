@@ -23,6 +23,13 @@ set chain_pin_span {42.0 86.0}
 
 # placement
 set place_density 0.62
+set place_routability 1
 set top_routing_layer M6
 set scan_chains 8
 set scan_first_chain 0
+
+# routing
+# The tracks that global routing leaves free on M3 to M6 for detailed routing.
+# At the stock 0.25 the placed lane kept 312 overflowed edges after five
+# rounds, at 0.15 it kept 17.
+set route_adjustment 0.15

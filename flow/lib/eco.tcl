@@ -41,7 +41,10 @@ foreach inst [$block_db getInsts] {
 
 # layers as in the route stage
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.25
+}
+set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 set_global_routing_layer_adjustment M2 0.4
 
 # Long nets that the router laid on M3 are far more resistive than the

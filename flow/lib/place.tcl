@@ -22,7 +22,8 @@ buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
 # global placement
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 write_db $out_dir/3_1_global.odb
 

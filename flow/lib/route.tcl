@@ -7,7 +7,9 @@ source flow/$block/setup.tcl
 source flow/$block/clock.tcl
 
 # M2 carries the cells' pins and rails, so it keeps more of its tracks free.
-set route_adjustment 0.25
+if {![info exists route_adjustment]} {
+  set route_adjustment 0.25
+}
 set route_adjustment_m2 0.4
 
 read_libs $macros
