@@ -19,3 +19,8 @@ Fix
 ---
 
 The floorplan now cuts the rows behind the banks: in the bank row only the rows between the facing banks of each pair stay, and the stream strip below the banks keeps its full rows. The mux then lies above the bank row, where every layer is open. This leaves 14,251 um2 of rows for 7,677 um2 of cells (53.9%), while the starting utilization as the specification defines it (the core less macros and halos) stays at 46.1%. The floorplan check now computes that figure from the core and the macros instead of the rows. Placement is routability-driven in the lane, and the lane's global route leaves 15% of the tracks on M3 to M6 for detailed routing in place of 25%. Placed setup at SS went from +12.7 ps to +19.2 ps.
+
+Stages after the fix
+--------------------
+
+``make BLOCK=cmp_lane THREADS=8 route`` at this commit, from build/cmp_lane/4_cts.log and 5_route.log. The balancing stage placed 66 buffers (gated branches 7.3 ps early to 51.1 ps late on the free registers' mean of 482.2 ps), and the SRAMs were clocked 12.8 to 45.8 ps ahead of their registers at SS. After the tree and its repairs, setup read -25.9 ps and hold +2.9 ps with 3,351 hold buffers. Global routing converged with no overflow in 10.4 minutes at 43% of the resources, and read -22.7 ps setup and -14.3 ps hold on its own parasitics before the route stage's repairs.

@@ -3,22 +3,26 @@ Runs
 
 One row for each run that decided something. The first chain and lane placements ran on the RTL of the commit named, with flow scripts that were committed later in 3026008. The first lane placement ran on lane RTL that was still being edited after 40a2f46 and was committed in 1076255. Timing is setup at SS with an ideal clock unless a row says otherwise. The e5b04e9 rows ran with the assertion guards that 5453812 committed, which synthesis ignores. Hold, overflow and DRC need a clock tree and routing; the sign-off rows give the extracted worst setup and hold over the corners.
 
-=======  =========  =========  ====================  ======  ==========  ====  ========  ===  ============================  ============================
-commit   level      stage      what changed          WNS ps  TNS ps      hold  overflow  DRC  cells, area                   record
-=======  =========  =========  ====================  ======  ==========  ====  ========  ===  ============================  ============================
-d2505e6  model      cycle      W = 8, 16, 24         n/a     n/a         n/a   n/a       n/a  6.87, 6.68, 6.72 bytes/cycle  Cycle model
-f3d2eb8  cmp_chain  placement  first floorplan       -191.0  -32,514     n/a   n/a       n/a  21,626, 2,750 um2             Placement
-3068b13  cmp_chain  placement  port budgets 300/600  +11.2   0           n/a   n/a       n/a  21,446, 2,725 um2             Placement
-40a2f46  cmp_lane   placement  first floorplan       -83.6   -60,405     n/a   n/a       n/a  84,715, 10,343 um2            Placement
-4eecebe  cmp_lane   placement  budgets, lane timing  +11.7   0           n/a   n/a       n/a  79,638, 10,068 um2            Placement
-9a4fbec  cmp_lane   placement  out-of-order slots    +9.0    0           n/a   n/a       n/a  81,724, 10,366 um2            Placement
-3026008  cmp_top    placement  placed abstracts      -3,552  -1,933,601  n/a   n/a       n/a  23,194, 3,299 um2             Placement (views before CTS)
-7b3d4e9  cmp_lane   placement  W = 8                 +11.8   0           n/a   n/a       n/a  77,484, 9,746 um2             Compare width
-e5b04e9  cmp_lane   CTS        area rework, 2:1      +10.7   0           +6.4  n/a       n/a  4,924 hold buffers            Routed partitions
-e5b04e9  cmp_lane   glob. rte  NDRs off, 10 iter.    n/a     n/a         n/a   1,319     n/a  53% of resources used         Routed partitions
-e5b04e9  cmp_chain  sign-off   first whole run       -78.9   n/a         +0.5  0         0    23,311, 2,897 um2             Routed partitions
-5453812  cmp_chain  sign-off   ECO stage             -36.5   n/a         +1.3  0         0    23,480, 2,914 um2             Routed partitions
-=======  =========  =========  ====================  ======  ==========  ====  ========  ===  ============================  ============================
+=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ============================
+commit   level      stage      what changed          WNS ps  TNS ps      hold   overflow  DRC  cells, area                   record
+=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ============================
+d2505e6  model      cycle      W = 8, 16, 24         n/a     n/a         n/a    n/a       n/a  6.87, 6.68, 6.72 bytes/cycle  Cycle model
+f3d2eb8  cmp_chain  placement  first floorplan       -191.0  -32,514     n/a    n/a       n/a  21,626, 2,750 um2             Placement
+3068b13  cmp_chain  placement  port budgets 300/600  +11.2   0           n/a    n/a       n/a  21,446, 2,725 um2             Placement
+40a2f46  cmp_lane   placement  first floorplan       -83.6   -60,405     n/a    n/a       n/a  84,715, 10,343 um2            Placement
+4eecebe  cmp_lane   placement  budgets, lane timing  +11.7   0           n/a    n/a       n/a  79,638, 10,068 um2            Placement
+9a4fbec  cmp_lane   placement  out-of-order slots    +9.0    0           n/a    n/a       n/a  81,724, 10,366 um2            Placement
+3026008  cmp_top    placement  placed abstracts      -3,552  -1,933,601  n/a    n/a       n/a  23,194, 3,299 um2             Placement (views before CTS)
+7b3d4e9  cmp_lane   placement  W = 8                 +11.8   0           n/a    n/a       n/a  77,484, 9,746 um2             Compare width
+e5b04e9  cmp_lane   CTS        area rework, 2:1      +10.7   0           +6.4   n/a       n/a  4,924 hold buffers            Routed partitions
+e5b04e9  cmp_lane   glob. rte  NDRs off, 10 iter.    n/a     n/a         n/a    1,319     n/a  53% of resources used         Routed partitions
+e5b04e9  cmp_chain  sign-off   first whole run       -78.9   n/a         +0.5   0         0    23,311, 2,897 um2             Routed partitions
+5453812  cmp_chain  sign-off   ECO stage             -36.5   n/a         +1.3   0         0    23,480, 2,914 um2             Routed partitions
+d098b76  cmp_lane   CTS        gates balanced, HB    -18.4   n/a         +6.4   n/a       n/a  3,332 hold buffers            Lane clock tree
+a5b293e  cmp_lane   placement  rows cut, routab.     +19.2   0           n/a    n/a       n/a  55,163, 7,677 um2             Lane congestion
+a5b293e  cmp_lane   CTS        rows cut, routab.     -25.9   n/a         +2.9   n/a       n/a  3,351 hold buffers            Lane congestion
+a5b293e  cmp_lane   glob. rte  adjustment 0.15       -22.7   n/a         -14.3  0         n/a  43% of resources used         Lane congestion
+=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ============================
 
 Bench figures
 -------------
