@@ -24,3 +24,5 @@ Stages after the fix
 --------------------
 
 ``make BLOCK=cmp_lane THREADS=8 route`` at this commit, from build/cmp_lane/4_cts.log and 5_route.log. The balancing stage placed 66 buffers (gated branches 7.3 ps early to 51.1 ps late on the free registers' mean of 482.2 ps), and the SRAMs were clocked 12.8 to 45.8 ps ahead of their registers at SS. After the tree and its repairs, setup read -25.9 ps and hold +2.9 ps with 3,351 hold buffers. Global routing converged with no overflow in 10.4 minutes at 43% of the resources, and read -22.7 ps setup and -14.3 ps hold on its own parasitics before the route stage's repairs.
+
+The route stage's repairs on global-route parasitics left -7.2 ps setup and -14.8 ps hold after the second global route (166 hold buffers added, 327 endpoints had missed hold). Detailed routing was still running when this record was written: the first pass ended with 29,919 violations and the second with 7,278, at 8 threads and about 15 minutes a pass.
