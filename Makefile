@@ -46,7 +46,10 @@ $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
-$(OUT)/5_eco.stamp: $(OUT)/5_route.stamp FORCE
+$(OUT)/5_droute.stamp: $(OUT)/5_route.stamp FORCE
+	@$(STAMP) $@ $< flow/lib/droute.tcl flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
+
+$(OUT)/5_eco.stamp: $(OUT)/5_droute.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/6_final.stamp: $(OUT)/5_eco.stamp FORCE
@@ -78,8 +81,11 @@ $(OUT)/3_place.odb: $(OUT)/3_place.stamp | $(OUT)/2_floorplan.odb
 $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_place.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/4_cts.log flow/lib/cts.tcl
 
-$(OUT)/5_2_route.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
+$(OUT)/5_1_grt.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_route.log flow/lib/route.tcl
+
+$(OUT)/5_2_route.odb: $(OUT)/5_droute.stamp | $(OUT)/5_1_grt.odb
+	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_droute.log flow/lib/droute.tcl
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_eco.log flow/lib/eco.tcl

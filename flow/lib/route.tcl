@@ -49,7 +49,3 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_db $out_dir/5_1_grt.odb
-
-# detailed route
-detailed_route -output_drc $out_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $out_dir/5_2_route.odb
