@@ -41,13 +41,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# gated branches
-balance_clock_gates $gate_delay_buffer $gate_tolerance
-
 # SRAMs back on the tree
 attach_sram_clocks $sram_clock_pins $sram_clock_lead $sram_clock_buffer
 global_connect
 set_placement_padding -global -left 1 -right 1
+detailed_placement
+if {[relocate_clock_leaves 15.0]} {
+  detailed_placement
+}
+estimate_parasitics -placement
+
+# gated branches, with the SRAMs' load in place and the tree legalized
+balance_clock_gates $gate_delay_buffer $gate_tolerance
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $sram_clock_pins

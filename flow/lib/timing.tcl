@@ -245,10 +245,54 @@ proc mean_arrival {pins corner} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# The tree builder puts buffers at points of its own tree, and where such a
+# point falls in an SRAM, legalization takes the buffer down the channel
+# beside it. One leaf buffer of the chain partition ended 89 um from its
+# registers, whose clock then slewed at 122 ps. Each leaf buffer that far
+# from the middle of its loads is put back there.
+proc relocate_clock_leaves {limit} {
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set xs {}
+    set ys {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[string match BUF* $master] || [string match ICG* $master]} { set leaf 0 }
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {!$leaf || $driver eq "" || ![llength $xs]} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set box [$driver getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set distance [expr {abs([$box xMin] + $width / 2 - $x) + abs([$box yMin] + $height / 2 - $y)}]
+    if {[microns $distance] <= $limit} continue
+    $driver setLocation [expr {$x - $width / 2}] [expr {$y - $height / 2}]
+    $driver setPlacementStatus PLACED
+    incr moved
+  }
+  puts "clock tree: $moved leaf buffers moved back to their loads"
+  return $moved
+}
+
 # The tree builder starts each gated branch early by the delay that it
 # expects below the gate, and on this design overshoots by up to 80 ps, which
 # leaves thousands of hold misses between gated and free registers. Each gate
 # whose registers are early gets a string of buffers ahead of its clock pin.
+# An SRAM hung straight on a gate's output slows the whole branch instead (the
+# chain partition's banks were 45 to 90 ps late), so a late gate is moved up
+# the tree, one buffer at a time, onto the net that feeds its driver.
 # the nearest clock gate above a gate, or ""
 proc gate_above {gate} {
   set net [[[[ord::get_db_block] findInst $gate] findITerm CLK] getNet]
@@ -268,6 +312,40 @@ proc gate_above {gate} {
   return ""
 }
 
+# Moves a gate's clock pin one buffer up the tree when that gains at least
+# half its lateness, and returns whether it moved.
+proc advance_clock_gate {gate lateness} {
+  set clock [[[ord::get_db_block] findInst $gate] findITerm CLK]
+  set net [$clock getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    return 0
+  }
+  set input [$driver findITerm A]
+  set parent [$input getNet]
+  if {$parent eq "NULL"} {
+    return 0
+  }
+  set gain [expr {[clock_arrival_at $gate/CLK slow] - [clock_arrival_at [$driver getName]/A slow]}]
+  if {$gain > 2.0 * $lateness} {
+    return 0
+  }
+  $clock disconnect
+  $clock connect $parent
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads == 0} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+  return 1
+}
+
 set gate_delay_index 0
 proc balance_clock_gates {buffer_master tolerance {step 22.0}} {
   set groups [clock_gate_groups]
@@ -276,20 +354,29 @@ proc balance_clock_gates {buffer_master tolerance {step 22.0}} {
   }
   set target [mean_arrival [dict get $groups ""] slow]
   set count 0
-  foreach round {1 2 3 4} {
+  set moves 0
+  foreach round {1 2 3 4 5 6} {
     set deficits [dict create]
     dict for {gate pins} $groups {
       if {$gate eq ""} continue
       set deficit [expr {$target - [mean_arrival $pins slow]}]
-      if {$deficit > $tolerance} {
+      if {abs($deficit) > $tolerance} {
         dict set deficits $gate $deficit
       }
     }
     if {![dict size $deficits]} break
+    set changed 0
     dict for {gate deficit} $deficits {
       # a gate below another that moves now waits for the next round
       set above [gate_above $gate]
       if {$above ne "" && [dict exists $deficits $above]} continue
+      if {$deficit < 0} {
+        if {[advance_clock_gate $gate [expr {-$deficit}]]} {
+          incr moves
+          incr changed
+        }
+        continue
+      }
       set buffers [expr {max(1, int($deficit / $step + 0.5))}]
       set inst [[ord::get_db_block] findInst $gate]
       lassign [$inst getLocation] x y
@@ -299,7 +386,9 @@ proc balance_clock_gates {buffer_master tolerance {step 22.0}} {
         incr ::gate_delay_index
       }
       incr count $buffers
+      incr changed
     }
+    if {!$changed} break
     estimate_parasitics -placement
   }
   set spread {}
@@ -307,8 +396,8 @@ proc balance_clock_gates {buffer_master tolerance {step 22.0}} {
     lappend spread [expr {[mean_arrival $pins slow] - $target}]
   }
   set spread [lsort -real $spread]
-  puts [format "clock gates: %d buffers, gated branches %.1f to %.1f ps from the free registers' mean of %.1f ps" \
-    $count [lindex $spread 0] [lindex $spread end] $target]
+  puts [format "clock gates: %d buffers, %d gates moved up, gated branches %.1f to %.1f ps from the free registers' mean of %.1f ps" \
+    $count $moves [lindex $spread 0] [lindex $spread end] $target]
   return $count
 }
 
