@@ -2,7 +2,7 @@
 # The routed design is timed on wires extracted from its own layout, which is
 # what the sign-off's extraction reads, and the repairs are made on those
 # figures: slew first, then setup, then hold. What has changed is placed
-# legally, and its nets are routed again.
+# legally, and the design is routed again.
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/timing.tcl
@@ -47,9 +47,6 @@ if {![info exists route_adjustment]} {
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 set_global_routing_layer_adjustment M2 0.4
 
-# The global router follows every change from here on, so that only the nets
-# of new, resized or moved cells get new guides.
-global_route -start_incremental
 
 # Long nets that the router laid on M3 are far more resistive than the
 # estimates that the earlier repairs used (one chain net of 150 um carried
@@ -114,7 +111,7 @@ repair_hold $hold_margin 2
 
 # legalize
 # Cells that the repairs left alone are locked, so that only new and resized
-# cells move and the rest of the route stands.
+# cells move and the timing that was repaired stands.
 set locked {}
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
@@ -131,45 +128,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets to route again
+# changed cells
 set changed 0
-set touched [dict create]
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    dict set touched [$net getName] $net
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    incr changed
   }
 }
-puts "eco: $changed instances added, resized or moved, [dict size $touched] nets to route again"
+puts "eco: $changed instances added, resized or moved"
 
-proc destroy_wires {nets} {
-  foreach net $nets {
+# The design is routed again from new guides, every signal wire removed
+# first. An incremental detailed route over the old wires of the lane started
+# from 2.9 million violations, and one of the chain partition from 476,000.
+if {$changed > 0} {
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-}
-
-if {$changed > 0} {
-  destroy_wires [dict values $touched]
-  global_route -end_incremental
-  # An incremental detailed route can stop on a pin that it finds no access to
-  # (DRT-1231) on nets that were not touched. The whole design is then routed
-  # again from new guides, as a fallback that costs a full detailed route.
-  if {[catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "eco: incremental detailed route stopped ($message), routing every net again"
-    destroy_wires [$block_db getNets]
-    global_route -guide_file $out_dir/eco.guide -congestion_iterations 100 -resistance_aware
-    detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  }
-} else {
-  global_route -end_incremental
+  global_route -guide_file $out_dir/eco.guide -congestion_iterations 100 -resistance_aware
+  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
 write_db $out_dir/5_3_eco.odb
