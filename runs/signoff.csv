@@ -13,3 +13,17 @@ cmp_chain,setup_slack_ns,-0.036495
 cmp_chain,synth_cells,19707
 cmp_chain,timed_endpoints,12152
 cmp_chain,wire_length_um,333512
+cmp_lane,bench_bytes_per_cycle,6.317
+cmp_lane,bench_cycles,41501
+cmp_lane,cell_area_um2,8409.9
+cmp_lane,core_area_um2,20648.5
+cmp_lane,die_area_um2,21291.8
+cmp_lane,excepted_endpoints,0
+cmp_lane,exceptions,2
+cmp_lane,hold_slack_ns,-0.006541
+cmp_lane,period_ns,0.938
+cmp_lane,power_mw,109.505
+cmp_lane,setup_slack_ns,-0.076796
+cmp_lane,synth_cells,55477
+cmp_lane,timed_endpoints,35202
+cmp_lane,wire_length_um,655642
