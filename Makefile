@@ -50,7 +50,7 @@ $(OUT)/5_droute.stamp: $(OUT)/5_route.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/droute.tcl flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
 
 $(OUT)/5_eco.stamp: $(OUT)/5_droute.stamp FORCE
-	@$(STAMP) $@ $< flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+	@$(STAMP) $@ $< flow/lib/extract.tcl flow/lib/eco.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/6_final.stamp: $(OUT)/5_eco.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl
@@ -88,6 +88,7 @@ $(OUT)/5_2_route.odb: $(OUT)/5_droute.stamp | $(OUT)/5_1_grt.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_droute.log flow/lib/droute.tcl
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
+	BLOCK=$(BLOCK) STAGE=5_2_route $(OPENROAD) -log $(OUT)/5_2_extract.log flow/lib/extract.tcl
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_eco.log flow/lib/eco.tcl
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_3_eco.odb

@@ -2,7 +2,7 @@
 # The routed design is timed on wires extracted from its own layout, which is
 # what the sign-off's extraction reads, and the repairs are made on those
 # figures: slew first, then setup, then hold. What has changed is placed
-# legally, and the design is routed again.
+# legally, and only its nets are routed again.
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/timing.tcl
@@ -29,7 +29,9 @@ proc extract_wires {rules spef} {
   write_spef $spef
   read_spef $spef
 }
-extract_wires $rcx_rules $out_dir/5_2_route.spef
+# The routed wires were extracted in a session of their own, because the
+# detailed router reads extracted wires as millions of violations.
+read_spef $out_dir/5_2_route.spef
 eco_figures "as routed"
 
 # each instance's master and place before the repair
@@ -46,6 +48,10 @@ if {![info exists route_adjustment]} {
 }
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 set_global_routing_layer_adjustment M2 0.4
+
+# The global router follows every change from here on, so that only the nets
+# of new, resized or moved cells get new guides.
+global_route -start_incremental
 
 
 # Long nets that the router laid on M3 are far more resistive than the
@@ -111,7 +117,7 @@ repair_hold $hold_margin 2
 
 # legalize
 # Cells that the repairs left alone are locked, so that only new and resized
-# cells move and the timing that was repaired stands.
+# cells move and the rest of the route stands.
 set locked {}
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
@@ -128,28 +134,40 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# changed cells
+# nets to route again
 set changed 0
+set touched [dict create]
 foreach inst [$block_db getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    incr changed
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    dict set touched [$net getName] $net
   }
 }
-puts "eco: $changed instances added, resized or moved"
+puts "eco: $changed instances added, resized or moved, [dict size $touched] nets to route again"
 
-# The design is routed again from new guides, every signal wire removed
-# first. An incremental detailed route over the old wires of the lane started
-# from 2.9 million violations, and one of the chain partition from 476,000.
-if {$changed > 0} {
-  foreach net [$block_db getNets] {
+proc destroy_wires {nets} {
+  foreach net $nets {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
+}
+
+destroy_wires [dict values $touched]
+global_route -end_incremental
+# A detailed route can stop on a pin that it finds no access to (DRT-1231).
+# The whole design is then routed again from new guides, which costs a full
+# detailed route.
+if {[catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  puts "eco: incremental detailed route stopped ($message), routing every net again"
+  destroy_wires [$block_db getNets]
   global_route -guide_file $out_dir/eco.guide -congestion_iterations 100 -resistance_aware
   detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
 }
