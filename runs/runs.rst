@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. The first chain and lane placements ran on the RTL of the commit named, with flow scripts that were committed later in 3026008. The first lane placement ran on lane RTL that was still being edited after 40a2f46 and was committed in 1076255. Timing is setup at SS with an ideal clock unless a row says otherwise. The e5b04e9 rows ran with the assertion guards that 5453812 committed, which synthesis ignores. Hold, overflow and DRC need a clock tree and routing; the sign-off rows give the extracted worst setup and hold over the corners.
 
-=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ============================
+=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 commit   level      stage      what changed          WNS ps  TNS ps      hold   overflow  DRC  cells, area                   record
-=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ============================
+=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 d2505e6  model      cycle      W = 8, 16, 24         n/a     n/a         n/a    n/a       n/a  6.87, 6.68, 6.72 bytes/cycle  Cycle model
 f3d2eb8  cmp_chain  placement  first floorplan       -191.0  -32,514     n/a    n/a       n/a  21,626, 2,750 um2             Placement
 3068b13  cmp_chain  placement  port budgets 300/600  +11.2   0           n/a    n/a       n/a  21,446, 2,725 um2             Placement
@@ -22,7 +22,11 @@ d098b76  cmp_lane   CTS        gates balanced, HB    -18.4   n/a         +6.4   
 a5b293e  cmp_lane   placement  rows cut, routab.     +19.2   0           n/a    n/a       n/a  55,163, 7,677 um2             Lane congestion
 a5b293e  cmp_lane   CTS        rows cut, routab.     -25.9   n/a         +2.9   n/a       n/a  3,351 hold buffers            Lane congestion
 a5b293e  cmp_lane   glob. rte  adjustment 0.15       -22.7   n/a         -14.3  0         n/a  43% of resources used         Lane congestion
-=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ============================
+9d18e4e  cmp_lane   det. rte   first detailed route  n/a     n/a         n/a    0         0    6 passes, 57 min, 8 threads   Lane route
+2bfd4bc  cmp_lane   sign-off   first whole run       -76.8   n/a         -6.5   0         0    60,950, 8,410 um2             Lane route
+42e0d16  cmp_chain  CTS        SRAMs first, gates    +12.5   n/a         +0.1   n/a       n/a  874 hold buffers              Gated branches after the SRAMs
+42e0d16  cmp_chain  sign-off   tree fix, ECO 2bfd4b  -18.7   n/a         +5.5   0         0    22,847, 2,910 um2             Gated branches after the SRAMs
+=======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures
 -------------
