@@ -35,12 +35,11 @@ set_output_delay {*}$outside -max 375 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # scan ports
-# With scan_en low the chains carry no data. Their ports get 100 ps each way
-# only so that every endpoint is constrained, since they cross the die to the
-# partitions' edges. The shift mode times them against the 2 ns budgets.
-set_input_delay {*}$outside -max 100 [get_ports scan_in[*]]
+# With scan_en low the chains carry no data, but their ports still get half
+# the cycle each way so that every endpoint is constrained.
+set_input_delay {*}$outside -max 469 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$outside -max 100 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 469 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # reset
