@@ -45,7 +45,14 @@ other checks  pass, or failed only because a pending row was still listed for th
 
 The worst setup path runs through ten gates of the walk table's age order, from u_walk/live[12] to u_walk/older[31]. The launching register drives 32.5 fF and its output slews at 275 ps. The rtl failure has not been traced. The equivalence check against the synthesized netlist passes, so the difference lies between the RTL and the synthesized netlist, or in how the check matches the 59 RTL registers that it found no partner for.
 
+Incremental ECO probe
+---------------------
+
+The stopped incremental route had a cause. Extraction in the same session leaves the wires in a form that the detailed router reads as violations. On the chain partition, with 20 buffers inserted, a fresh database started its first pass with 137 violations at 70% of the die, and the same database after extraction had 495,629 at 30%. The ECO stage now reads wires that were extracted in a session of their own (ee82c0c).
+
+A scratch copy of that stage ran on the lane's route of 9d18e4e, with the same repairs as above (69 repeaters, 331 cells resized, 151 hold buffers). It routed the 1,424 nets of the 649 changed cells again and kept every other wire. The detailed route took 21 minutes with 8 threads, in seven passes (8,140, 576, 350, 34, 9, 9, 0 violations). The flow's figure after it read -90.0 ps of setup and +3.0 ps of hold, with 7 pins over 280 ps of slew (worst 0.52 ns), where the full reroute had read -106.4 ps and -5.5 ps in the same figures and sign-off then found 79 pins over 0.32 ns. It was not taken through sign-off. The setup repair had read +5.0 ps, but it timed the new and changed nets without wires (EST-0027), so a second round on the extracted result is needed.
+
 Open
 ----
 
-The ECO stage chases its own route. A repair made on one set of wires does not survive a full reroute, and the incremental route that would keep the wires failed here. The route stage's repairs, made on global-route parasitics, also leave too little margin for the long nets of the detailed route. Both need work before the lane can close.
+A repair made on one set of wires does not survive a full reroute, so the ECO stage now keeps the wires of unchanged nets. Its repairs still time new nets without wires, and the route stage's repairs, made on global-route parasitics, leave too little margin for the long nets of the detailed route. The lane must also be rebuilt on the tree of 42e0d16.

@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-Figures name their commit or run record. The chain partition's layout figures come from the flow of 42e0d16 (tree) and 2bfd4bc (ECO stage), run records "Gated branches after the SRAMs". The lane's come from the tree and route of 9d18e4e and the ECO stage of 2bfd4bc (runs record "Lane route"), so the lane has not yet been built with the tree fix of 42e0d16. The mutant figures come from the bench of c6c66ee. This table was last written in the commit after ee82c0c. Nothing is signed off yet: no level has passed a whole sign-off run.
+Figures name their commit or run record. The chain partition's layout figures come from the flow of 42e0d16 (tree) and 2bfd4bc (ECO stage), run records "Gated branches after the SRAMs". The lane's come from the tree and route of 9d18e4e and the ECO stage of 2bfd4bc (runs record "Lane route"), so the lane has not yet been built with the tree fix of 42e0d16. The mutant figures come from the bench of c6c66ee. This table was last written in the commit after 1f1b655. Nothing is signed off yet: no level has passed a whole sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ Figures name their commit or run record. The chain partition's layout figures co
 | chain partition slew | at most 0.32 ns | 87 pins over at SS (worst 0.96 ns; was 157): open | same |
 | chain partition clock tree | port skew 46.9 ps, clock slew 60 ps | 19.9 ps, 38.8 ps (were 76.3 and 71.8 ps) | same |
 | chain partition DRC, LVS, IR | clean, clean, 1.5% | 0 violations, clean, 0.90% | same |
-| top placement on routed views | within 5% of 938 ps | see runs record "Top placement" | `make BLOCK=cmp_top place` |
+| top placement on routed views | within 5% of 938 ps (-46.9 ps) | -198.8 ps on 55 endpoints, 53 of them scan ports; -72.2 ps without them (reset inputs of two lanes): open | `make BLOCK=cmp_top place`, runs record "Top placement" |
 | mutants (top) | 26 of 30, 14 of 20 in control | 24 of 30, 16 of 20: open | `signoff run signoff/cmp_top.toml --only mutants` |
 | mutants (chain partition) | 26 of 30, 14 of 20 in control | 24 of 30 (open), 14 of 20 | `signoff run signoff/cmp_chain.toml --only mutants` |
 | mutants (lane, at its own level) | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | `signoff run signoff/cmp_lane.toml --only mutants` |
@@ -36,7 +36,7 @@ Figures name their commit or run record. The chain partition's layout figures co
 
 Closed: specification, review table, reference and cycle models, full RTL at W = 8 (chosen by the plan's rule, runs record "Compare width") with the lane under its 60,000-cell bound (runs record "Lane area"), testbench with coverage in CI, the scan shift check, and a flow from synthesis through clock tree, global and detailed routing (each a saved stage), an ECO stage on extracted wires, fill, GDS and routed views. The lane has had its first whole sign-off run. It passes every check but slack, slew and the RTL comparison, among them DRC, LVS, IR, power, clock tree, routing, grid, macros, placement, equivalence, gate-level simulation and crossings. The chain partition, rebuilt on the corrected tree, passes every check but slack, slew and its mutants. Both runs are recorded in runs/signoff.csv.
 
-Open, each in signoff/pending: setup and slew at both partitions, which an ECO stage that reroutes everything could not hold (runs record "Lane route"). The ECO stage now routes only the changed nets, on wires extracted in a separate session, and this has not yet been through a whole run. Also open are the lane's RTL comparison, the lane's rebuild on the corrected tree, the top's clock tree and route, mutants at the top (24 of 30) and at the chain partition (24 of 30), flat timing, and every sign-off check of the top. A known weakness of the bench: the collide run's third pass (case collide_chain) catches the lost chain write of control mutant 95 only with its generated data set, which was chosen among about 30 tried, and only two of them caught it.
+Open, each in signoff/pending: setup and slew at both partitions, which an ECO stage that reroutes everything could not hold (runs record "Lane route"). The ECO stage now routes only the changed nets, on wires extracted in a separate session, and this has not yet been through a whole run. Also open are the lane's RTL comparison, the lane's rebuild on the corrected tree, the top's placement (within 5% of the period is needed, -198.8 ps was reached, runs record "Top placement"), its clock tree and route, mutants at the top (24 of 30) and at the chain partition (24 of 30), flat timing, and every sign-off check of the top. A known weakness of the bench: the collide run's third pass (case collide_chain) catches the lost chain write of control mutant 95 only with its generated data set, which was chosen among about 30 tried, and only two of them caught it.
 
 ## Layout of the repository
 
