@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-Figures name their commit or run record. The chain partition's layout figures come from the flow of 42e0d16 (tree) and 2bfd4bc (ECO stage), run records "Gated branches after the SRAMs". The lane's come from the tree and route of 9d18e4e and the ECO stage of 2bfd4bc (runs record "Lane route"), so the lane has not yet been built with the tree fix of 42e0d16. The mutant figures come from the bench of c6c66ee. This table was last written in the commit after 1f1b655. Nothing is signed off yet: no level has passed a whole sign-off run.
+Figures name their commit or run record. The chain partition's layout figures come from the flow of 42e0d16 (tree) and 2bfd4bc (ECO stage), runs record "Gated branches after the SRAMs". The lane's come from the tree and route of 9d18e4e and the ECO stage of 2bfd4bc (runs record "Lane route"), so the lane has not yet been built with the tree fix of 42e0d16. The mutant figures come from the bench of c6c66ee. This table was last written in the commit after 1f1b655. Nothing is signed off yet: no level has passed a whole sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
