@@ -89,9 +89,13 @@ $(OUT)/5_2_route.odb: $(OUT)/5_droute.stamp | $(OUT)/5_1_grt.odb
 
 $(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
 	BLOCK=$(BLOCK) STAGE=5_2_route $(OPENROAD) -log $(OUT)/5_2_extract.log flow/lib/extract.tcl
-	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_eco.log flow/lib/eco.tcl
+	BLOCK=$(BLOCK) ECO_IN=5_2_route ECO_OUT=5_3_eco $(OPENROAD) -log $(OUT)/5_eco.log flow/lib/eco.tcl
 
-$(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_3_eco.odb
+# second ECO round, on the first round's extracted wires
+$(OUT)/5_4_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_3_eco.odb
+	BLOCK=$(BLOCK) ECO_IN=5_3_eco ECO_OUT=5_4_eco $(OPENROAD) -log $(OUT)/5_eco2.log flow/lib/eco.tcl
+
+$(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_4_eco.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl
 
 $(OUT)/6_final.gds: $(OUT)/6_gds.stamp | $(OUT)/6_final.odb

@@ -10,9 +10,14 @@ set block $::env(BLOCK)
 set out_dir build/$block
 source flow/$block/setup.tcl
 source flow/$block/clock.tcl
+# A round reads a routed stage and the SPEF extracted from it, and writes the
+# next. Repairs in one round time the nets that they create without wires
+# (EST-0027), so a second round repairs on the first round's extracted wires.
+set in_stage $::env(ECO_IN)
+set out_stage $::env(ECO_OUT)
 
 read_libs $macros
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/$in_stage.odb
 read_tree_constraints constraints/$block.func.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
@@ -29,9 +34,10 @@ proc extract_wires {rules spef} {
   write_spef $spef
   read_spef $spef
 }
-# The routed wires were extracted in a session of their own, because the
-# detailed router reads extracted wires as millions of violations.
-read_spef $out_dir/5_2_route.spef
+# The routed wires were extracted in a session of their own (or after the
+# last detailed route of the round before), because the detailed router reads
+# wires extracted earlier in its own session as millions of violations.
+read_spef $out_dir/$in_stage.spef
 eco_figures "as routed"
 
 # each instance's master and place before the repair
@@ -165,14 +171,16 @@ global_route -end_incremental
 # A detailed route can stop on a pin that it finds no access to (DRT-1231).
 # The whole design is then routed again from new guides, which costs a full
 # detailed route.
-if {[catch {detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+if {[catch {detailed_route -output_drc $out_dir/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
   puts "eco: incremental detailed route stopped ($message), routing every net again"
   destroy_wires [$block_db getNets]
-  global_route -guide_file $out_dir/eco.guide -congestion_iterations 100 -resistance_aware
-  detailed_route -output_drc $out_dir/5_3_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  global_route -guide_file $out_dir/$out_stage.guide -congestion_iterations 100 -resistance_aware
+  detailed_route -output_drc $out_dir/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
 }
 global_connect
-write_db $out_dir/5_3_eco.odb
+write_db $out_dir/$out_stage.odb
 
-extract_wires $rcx_rules $out_dir/5_3_eco.spef
+# After the last detailed route of the round, extraction in this session is
+# safe; the next round reads this SPEF.
+extract_wires $rcx_rules $out_dir/$out_stage.spef
 eco_figures "after the ECO"

@@ -5,7 +5,7 @@ set out_dir build/$block
 source flow/$block/setup.tcl
 
 read_lefs $macros
-read_db $out_dir/5_3_eco.odb
+read_db $out_dir/5_4_eco.odb
 
 # fill
 # Each threshold flavour has its own implant layer and so its own fillers.

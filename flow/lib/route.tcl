@@ -32,9 +32,11 @@ report_worst_slack -min -digits 1
 
 # repair on global-route parasitics
 # Detailed routing stretches some long nets onto M3 beyond what the global
-# route shows, so slew and load are repaired with a margin.
-repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -repair_tns 100 -setup_margin 5
+# route shows, so slew and load are repaired with a margin. Setup gets one
+# too: the lane, repaired here to a margin of 5 ps, read -65.1 ps on its
+# extracted detailed route (runs record Lane route).
+repair_design -slew_margin 30 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin 25
 repair_hold $hold_margin 15
 set_placement_padding -global -left 0 -right 0
 detailed_placement
