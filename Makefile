@@ -12,6 +12,8 @@ STAMP := scripts/stamp
 
 KIT_SCRIPTS := flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
 FUNC_SDC := constraints/$(BLOCK).func.sdc
+# a level with a tree of its own design has its own tree stage
+CTS_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/cts.tcl) flow/lib/cts.tcl)
 
 # the top reads its partitions through their abstracts
 PARTITIONS := $(if $(filter cmp_top,$(BLOCK)),cmp_lane cmp_chain)
@@ -41,7 +43,7 @@ $(OUT)/3_place.stamp: $(OUT)/2_floorplan.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/place.tcl flow/lib/scan.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
-	@$(STAMP) $@ $< flow/lib/cts.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+	@$(STAMP) $@ $< $(CTS_SCRIPT) flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
@@ -79,7 +81,7 @@ $(OUT)/3_place.odb: $(OUT)/3_place.stamp | $(OUT)/2_floorplan.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/3_place.log flow/lib/place.tcl
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_place.odb
-	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/4_cts.log flow/lib/cts.tcl
+	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/4_cts.log $(CTS_SCRIPT)
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_route.log flow/lib/route.tcl

@@ -188,7 +188,7 @@ Clock gates are explicit instances of cmp_clock_gate, which contains an ICGx*_AS
 Resets
 ------
 
-rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. All other registers have a synchronous reset or none.
+rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. All other registers have a synchronous reset or none.
 
 s_axis_tready and m_axis_tvalid are gated by the synchronizer's output, so they fall as soon as rst_n falls, before the tree has reset the port registers. They stay low until the estimator has cleared its RAMs after the release. A reset discards every block in flight and restores the default configuration. There is only one functional clock domain, so no part of the design is reset alone. The release timing is given in Interface, section Reset.
 
@@ -272,7 +272,8 @@ The top's own cells (22,800 placed, about 3,200 um2) and the estimator's two SRA
 
 ::
 
-     north: clock, reset and scan pins
+     north: clock, reset, scan control, the chain's and top's scan pins
+     west and east ends: each lane's 16 scan pins beside the lane
      +------+-----------------+----+-----------+----+-----------------+------+
      |      | u_lane1 (R0)    |    |           |    | u_lane3 (MY)    |      |
      |      | 184.7 x 115.3   |    | u_chain   |    | 184.7 x 115.3   |      |
@@ -304,10 +305,12 @@ Pins
 edge   pins
 =====  ========================================
 south  313 stream pins in the middle third of the edge (181 um, a pitch of about 0.58 um), s_axis_* (148 pins) from the west, then m_axis_* (165 pins)
-north  core_clk, scan_clk, rst_n, scan_mode, scan_en, scan_in[47:0], scan_out[47:0] (101 pins)
-east   none
-west   none
+north  core_clk, scan_clk, rst_n, scan_mode, scan_en, scan_in[47:32], scan_out[47:32] (37 pins)
+east   scan_in[31:16], scan_out[31:16] (u_lane2 and u_lane3, 32 pins)
+west   scan_in[15:0], scan_out[15:0] (u_lane0 and u_lane1, 32 pins)
 =====  ========================================
+
+A lane's clock, reset and scan pins are on its west edge, which is the die's east side for a mirrored lane. Each lane's scan ports therefore stand on the nearer die edge at the height of the lane's own scan pins, on M6 between the grid's M6 straps, two to a gap. Placed on the north edge, the east lanes' chains crossed the die, and in func mode, where every scan port keeps the default budget of half the cycle outside, they arrived 198.8 ps late at placement (runs record Top placement).
 
 Within each stream the pins follow the fabric's bit order, which is recorded in this section at RTL freeze.
 

@@ -16,12 +16,36 @@ module cmp_top_reset_tree (
   end
 
   // one leaf a destination, so that each can be placed beside the logic it resets
-  always_ff @(posedge clk) begin
-    lane_rst_n <= {4{release_q}};
-    chain_rst_n <= release_q;
-    front_rst_n <= release_q;
-    estimator_rst_n <= release_q;
-    merge_rst_n <= release_q;
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    cmp_top_reset_leaf u_leaf (
+      .clk       (clk),
+      .release_n (release_q),
+      .rst_n     (lane_rst_n[lane])
+    );
   end
+
+  cmp_top_reset_leaf u_chain_leaf (
+    .clk       (clk),
+    .release_n (release_q),
+    .rst_n     (chain_rst_n)
+  );
+
+  cmp_top_reset_leaf u_front_leaf (
+    .clk       (clk),
+    .release_n (release_q),
+    .rst_n     (front_rst_n)
+  );
+
+  cmp_top_reset_leaf u_estimator_leaf (
+    .clk       (clk),
+    .release_n (release_q),
+    .rst_n     (estimator_rst_n)
+  );
+
+  cmp_top_reset_leaf u_merge_leaf (
+    .clk       (clk),
+    .release_n (release_q),
+    .rst_n     (merge_rst_n)
+  );
 
 endmodule

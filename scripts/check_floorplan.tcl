@@ -19,7 +19,14 @@ set targets {
   cmp_chain {utilization 44.0 chains 8 top_layer M6
              sides {lane0_* west lane1_* west lane2_* east lane3_* east}}
   cmp_top   {utilization {} chains 48 top_layer M7
-             sides {s_axis_* south m_axis_* south core_clk north scan_clk north rst_n north scan_* north}}
+             sides {s_axis_* south m_axis_* south core_clk north scan_clk north rst_n north
+                    scan_en north scan_mode north
+                    scan_in\[[0-9]\] west scan_in\[1[0-5]\] west
+                    scan_out\[[0-9]\] west scan_out\[1[0-5]\] west
+                    scan_in\[1[6-9]\] east scan_in\[2[0-9]\] east scan_in\[3[01]\] east
+                    scan_out\[1[6-9]\] east scan_out\[2[0-9]\] east scan_out\[3[01]\] east
+                    scan_in\[3[2-9]\] north scan_in\[4[0-7]\] north
+                    scan_out\[3[2-9]\] north scan_out\[4[0-7]\] north}}
 }
 set target [dict get $targets $block]
 set tolerance 1.5

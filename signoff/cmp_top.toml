@@ -34,9 +34,15 @@ reason = "scan flops replace the plain ones after the floorplan and are stitched
 
 [[macro]]
 name = "cmp_lane"
+lef = "build/cmp_lane/abstract/cmp_lane.lef"
+gds = "build/cmp_lane/6_final.gds"
+lib = { slow = "build/cmp_lane/abstract/cmp_lane_slow.lib", typical = "build/cmp_lane/abstract/cmp_lane_typical.lib", fast = "build/cmp_lane/abstract/cmp_lane_fast.lib" }
 
 [[macro]]
 name = "cmp_chain"
+lef = "build/cmp_chain/abstract/cmp_chain.lef"
+gds = "build/cmp_chain/6_final.gds"
+lib = { slow = "build/cmp_chain/abstract/cmp_chain_slow.lib", typical = "build/cmp_chain/abstract/cmp_chain_typical.lib", fast = "build/cmp_chain/abstract/cmp_chain_fast.lib" }
 
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

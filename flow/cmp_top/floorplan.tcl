@@ -59,12 +59,93 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 
 # pins
 # Both streams take the middle third of the south edge, inputs to the west.
-# Clock, reset and scan leave north on M7, over the partitions.
+# Clock, reset, scan control and the chain partition's and the top's own
+# scan ports leave north on M7, over the partitions.
 set third [expr {$die_width / 3}]
 spread_pins {s_axis_*} south [expr {$third + 1}] [expr {1.5 * $third - 1}] M5
 spread_pins {m_axis_*} south [expr {1.5 * $third + 1}] [expr {2 * $third - 1}] M5
-spread_pins {core_clk scan_clk rst_n scan_mode scan_en scan_in* scan_out*} north \
-  [expr {$third}] [expr {2 * $third}] M7
+# Pins on a west or east edge, two to each gap between horizontal straps,
+# filling the gaps nearest to a height first. A gap starts at
+# first_gap + k * pitch and is gap_width tall.
+proc gap_pins {names edge centre first_gap pitch gap_width layer} {
+  set die [[ord::get_db_block] getDieArea]
+  set x [microns [expr {$edge eq "west" ? [$die xMin] : [$die xMax]}]]
+  set y_max [microns [$die yMax]]
+  set width [expr {max(0.024, [microns [[[[ord::get_db] getTech] findLayer $layer] getWidth]])}]
+  set nearest [expr {int(round(($centre - $first_gap - $gap_width / 2) / $pitch))}]
+  set gaps {}
+  for {set step 0} {[llength $gaps] * 2 < [llength $names]} {incr step} {
+    foreach k [lsort -unique [list [expr {$nearest + $step}] [expr {$nearest - $step}]]] {
+      set mid [expr {$first_gap + $k * $pitch + $gap_width / 2}]
+      if {$mid - 1.0 > 1.0 && $mid + 1.0 < $y_max - 1.0} {
+        lappend gaps $mid
+      }
+    }
+    if {$step > 1000} {
+      error "no room for [llength $names] pins on the $edge edge"
+    }
+  }
+  set gaps [lsort -real $gaps]
+  set index 0
+  foreach name $names {
+    set mid [lindex $gaps [expr {$index / 2}]]
+    set y [snap [expr {$mid + ($index % 2 ? 0.8 : -0.8)}] 0.048]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list 0.192 $width] \
+      -force_to_die_boundary -placed_status
+    incr index
+  }
+}
+
+# Each lane's scan ports stand on the die edge beside the lane's own scan
+# pins, which face outward: placed north, the east lanes' chains crossed the
+# die and arrived 198.8 ps late in func mode, where each scan port has half the
+# cycle outside (runs record Top placement). They take M6 between the grid's
+# M6 straps, two pins to a gap. The chain partition's and the top's own scan
+# ports stay north.
+set m6_pitch 5.4
+set m6_offset 0.513
+set m6_pair 0.672
+set lane_scan_ports {}
+foreach lane $lanes {
+  set names {}
+  set pin_y 0.0
+  foreach iterm [$lane getITerms] {
+    if {![regexp {^scan_(in|out)\[[0-9]+\]$} [[$iterm getMTerm] getName]]} continue
+    set net [$iterm getNet]
+    set bterms [expr {$net eq "NULL" ? {} : [$net getBTerms]}]
+    if {[llength $bterms] != 1} {
+      error "[$lane getName]/[[$iterm getMTerm] getName] is not wired straight to a port"
+    }
+    lappend names [[lindex $bterms 0] getName]
+    lassign [$iterm getAvgXY] found ix iy
+    set pin_y [expr {$pin_y + [microns $iy]}]
+  }
+  if {[llength $names] != 16} {
+    error "[$lane getName]: expected 8 scan inputs and 8 scan outputs, found [llength $names]"
+  }
+  set pin_y [expr {$pin_y / 16}]
+  lassign [master_size $lane] lane_w lane_h
+  set centre_x [expr {[microns [lindex [$lane getLocation] 0]] + $lane_w / 2}]
+  set edge [expr {$centre_x < $die_width / 2 ? "west" : "east"}]
+  gap_pins [lsort -dictionary $names] $edge $pin_y \
+    [expr {$core_y0 + $m6_offset + $m6_pair}] $m6_pitch [expr {$m6_pitch - $m6_pair}] M6
+  lappend lane_scan_ports {*}$names
+}
+set north_scan {}
+foreach port [get_ports {scan_in* scan_out*}] {
+  if {[get_full_name $port] ni $lane_scan_ports} {
+    lappend north_scan [get_full_name $port]
+  }
+}
+# The clocks enter at the middle of the north edge, above the chain
+# partition's free end, where the clock mux and the tree's root stand
+# (clock tree stage).
+spread_pins {core_clk scan_clk} north [expr {$die_width / 2 - 1}] [expr {$die_width / 2 + 1}] M7
+spread_pins {rst_n scan_mode scan_en} north [expr {$third}] [expr {1.2 * $third}] M7
+spread_pins [lsearch -all -inline $north_scan scan_in*] north \
+  [expr {1.25 * $third}] [expr {1.6 * $third}] M7
+spread_pins [lsearch -all -inline $north_scan scan_out*] north \
+  [expr {1.65 * $third}] [expr {2 * $third}] M7
 
 # power grid
 # M7 straps cover the die and land on the partitions' M6 pins.
@@ -77,7 +158,7 @@ define_pdn_grid -name core -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
