@@ -27,6 +27,7 @@ a5b293e  cmp_lane   glob. rte  adjustment 0.15       -22.7   n/a         -14.3  
 42e0d16  cmp_chain  CTS        SRAMs first, gates    +12.5   n/a         +0.1   n/a       n/a  874 hold buffers              Gated branches after the SRAMs
 42e0d16  cmp_chain  sign-off   tree fix, ECO 2bfd4b  -18.7   n/a         +5.5   0         0    22,847, 2,910 um2             Gated branches after the SRAMs
 1f1b655  cmp_top    placement  routed views          -198.8  -2,876      n/a    n/a       n/a  22,061, 3,130 um2             Top placement
+2d9c114  cmp_top    placement  scan pins, reset leaf -32.2   -91.6       n/a    n/a       n/a  21,904, 3,091 um2             Top placement
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures

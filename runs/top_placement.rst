@@ -18,3 +18,34 @@ The specification allows 5% of the period (-46.9 ps), so the placement misses it
 - The other two are the reset inputs of the east lanes (u_lane2/rst_n and u_lane3/rst_n), at -72 ps. The lane's view asks for the reset 292 ps after the ideal edge, which leaves the top 292 ps to bring it across the die. Why the lane's input needs that much has not been traced.
 
 Not done: the top's clock tree, which must reach the lanes' pins about 520 ps ahead of the top's registers and the chain partition's about 280 ps ahead; its route; flat timing.
+
+Second placement: scan ports beside the lanes, one reset leaf for each partition
+-------------------------------------------------------------------------------
+
+Run at 2d9c114 on the same partition views. Two causes were removed.
+
+- The lane's clock, reset and scan pins face the die's ends (its west edge, the east edge when mirrored). Each lane's 16 scan ports now stand on the die's west or east edge at the height of the lane's scan pins, on M6 between the grid's M6 straps (1.35 um or more from a strap, read from the floorplan database). The chain partition's and the top's own scan ports stay north, and the clocks moved to the middle of the north edge, above the chain partition's free end.
+- The reset tree's five leaf registers had been merged by synthesis into one flop (u_reset_tree/chain_rst_n_reg), which drove all four lanes' rst_n from one place. Each leaf is now an instance of cmp_top_reset_leaf, a module of its own, and synthesis keeps all eight.
+
+==================================  ==============  ===================
+                                    worst slack     failing endpoints
+==================================  ==============  ===================
+setup at placement, all paths       -32.2 ps        3 (TNS -91.6 ps)
+next endpoint                       +14.1 ps        0
+==================================  ==============  ===================
+
+The three failing endpoints are the scan enable of u_lane0, u_lane2 and u_lane3. The flow leaves scan_en free in func mode with 0 ps of input delay, so that shift paths get hold repair; sign-off holds it at 0 by case analysis in func mode and times it in shift mode with 2 ns each way. Without those three the placement is within the specification's 5% (-46.9 ps), with 14.1 ps to spare. 21,904 cells were placed (8.2% of the rows).
+
+Top clock tree
+--------------
+
+Tree stage of the top (flow/cmp_top/cts.tcl), run on the second placement with the partitions' views of that placement; figures from its log at the commit that adds the stage (without the clock non-default-rule setting, which came after, see below).
+
+- The tree builder, left to itself, copied the clock mux's AO21 gate into three, drove the copies across the die from an unbuffered port wire (260 ps to the first buffer), and balanced the partitions' pins against their views' insertion delay by 10 delay buffers ahead of the mux: the top's registers were clocked at a mean of 1,354 ps at SS, the lanes' pins at 700 to 770 ps.
+- Built by the stage instead: the mux stands under the clock ports above the chain partition; one root buffer starts the register tree, which the tree builder builds; another drives 23 BUFx12 repeaters about 60 um apart along the channels to the lanes' pins, which face the die's ends. The lanes' pins are then reached at 501 to 506 ps, within 5 ps of each other.
+- Delay buffers (BUFx2, about 22 ps each) in front of the register tree's root, and in front of the chain partition's pin, bring each partition's registers (pin arrival plus the mean of its view's min and max clock tree path, 512 ps for a lane) to the top's registers' mean: after repair, u_chain +3.3 ps, the lanes +3.1 to +7.8 ps, at a register mean of 1,010 ps at SS.
+- The estimator's SRAMs stand 200 um from their clock gate. Hung straight on the gate's output, as the partitions' stage does for a near gate, their wire made the gated branch up to 530 ps late; with a buffer of their own at the tap nearest in time, the gated branches came within 0 to 13.1 ps of the free registers, and the SRAM pins 0.8 to 4.3 ps behind their registers at SS (the 50 ps lead was not reached).
+- After setup and hold repair: setup -82.8 ps (TNS -2,374 ps). The worst endpoints are the lanes' scan inputs in func mode (-75.7 to -82.8 ps): the lane's own budget gives its scan inputs 300 ps outside, while the top gives its scan ports the specification's default of half the cycle (469 ps) before the top's own wire, and the lane's chain heads lie about 310 ps inside. The next is a merge FIFO register (-74.5 ps). Hold +7.2 ps after 1,482 hold buffers; 259 clock buffers.
+- The scan enable had kept a plain 0 ps input delay from before the tree, and hold repair read it as a 1 ns miss on every scan flop. This stage's repair now leaves its paths out (sign-off times it in shift mode).
+
+The route stage that followed stopped in the repair after global routing with GRT-0183 (heap underflow in the 3D maze, net u_merge/net6565), as the platform's notes report for trees with non-default rules. The top's tree now keeps the plain rule, like the partitions', and the tree stage was run again; the route has not been completed.

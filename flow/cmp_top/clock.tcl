@@ -5,6 +5,11 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set clock_gate_cell ICGx4_ASAP7_75t_L
 
+# The repair after global routing stopped with a heap underflow in the
+# router's 3D maze (GRT-0183, on a net of the merge) with the tree's default
+# non-default rules; the partitions' trees keep the plain rule too.
+set clock_ndr none
+
 # The SRAMs' hold needs about 50 ps at every corner, so their clock pins are
 # tapped that much ahead of the registers that feed them.
 set sram_clock_lead 50

@@ -1,0 +1,459 @@
+# Clock tree of the top.
+# The partitions are hardened with trees of their own: a lane's registers
+# are clocked about 510 ps after its clk pin at the slow corner, and the chain
+# partition's about 280 ps after (their views' clock tree paths). The top's
+# tree reaches each partition's clk pin that much ahead of its own registers,
+# so that the registers on both sides of every partition port share one edge.
+#
+# The clock mux drives two buffers beside it: one starts the partitions'
+# branch, repeaters along the channels to their clk pins, and
+# the other starts the top's register tree, which is then delayed at its root
+# until the top's registers meet the partitions' registers. The chain
+# partition, whose own tree is shorter, is delayed at its pin.
+source flow/lib/kit.tcl
+source flow/lib/util.tcl
+source flow/lib/timing.tcl
+set block $::env(BLOCK)
+set out_dir build/$block
+source flow/$block/setup.tcl
+source flow/$block/clock.tcl
+
+read_libs $macros
+read_db $out_dir/3_place.odb
+read_constraints constraints/$block.func.sdc
+set_wire_parasitics
+set_dont_use $dont_use_cells
+free_scan_enable
+set block_db [ord::get_db_block]
+set core [$block_db getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+# SRAM clock pins go back on the register tree after it is built.
+set sram_clock_pins [detach_sram_clocks]
+puts "clock tree: [llength $sram_clock_pins] SRAM clock pins held off the tree"
+
+# clock gates, as in the partitions
+set gate_master [[ord::get_db] findMaster $clock_gate_cell]
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_L"} {
+    $inst swapMaster $gate_master
+  }
+}
+
+# partitions
+# {instance mean insertion} at the slow corner, from the view's clock tree
+# paths on the clk pin (min and max, rise)
+proc partition_insertion {inst} {
+  set master [[$inst getMaster] getName]
+  set view build/$master/abstract/${master}_slow.lib
+  set channel [open $view]
+  set text [read $channel]
+  close $channel
+  set start [string first "pin(\"clk\")" $text]
+  if {$start < 0} {
+    set start [string first "pin(clk)" $text]
+  }
+  if {$start < 0} {
+    error "$view: no clk pin"
+  }
+  set values {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set at [string first "timing_type : $kind" $text $start]
+    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
+      error "$view: no $kind on the clk pin"
+    }
+    lappend values $value
+  }
+  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+}
+
+set partitions {}
+foreach inst [$block_db getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm clk]
+  if {$iterm eq "NULL"} continue
+  lappend partitions [list [$inst getName] [partition_insertion $inst]]
+}
+if {[llength $partitions] != 5} {
+  error "expected five partitions with a clk pin, found [llength $partitions]"
+}
+# the clock mux: the gate that drives the partitions' clk pins
+set partition_iterms {}
+foreach entry $partitions {
+  lappend partition_iterms [[$block_db findInst [lindex $entry 0]] findITerm clk]
+}
+set mux_net [[lindex $partition_iterms 0] getNet]
+set mux ""
+foreach iterm [$mux_net getITerms] {
+  if {[$iterm isOutputSignal]} { set mux [$iterm getInst] }
+}
+if {$mux eq "" || [[$mux getMaster] isBlock]} {
+  error "no gate drives the partitions' clk pins"
+}
+foreach iterm $partition_iterms {
+  if {[$iterm getNet] ne $mux_net} {
+    error "[[$iterm getInst] getName]/clk is not on the clock mux's net"
+  }
+}
+# The mux moves under the clock ports, above the chain partition.
+set clock_port [$block_db findBTerm core_clk]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+set mux_x [expr {[microns $port_x] - 2.0}]
+set mux_y [expr {[microns $port_y] - 10.0}]
+$mux setLocation [dbu $mux_x] [dbu $mux_y]
+foreach iterm [$mux getITerms] {
+  set net [$iterm getNet]
+  if {![$iterm isInputSignal] || $net eq "NULL"} continue
+  foreach other [$net getITerms] {
+    set inst [$other getInst]
+    if {[$other isOutputSignal] && ![[$inst getMaster] isBlock] && [llength [$net getITerms]] == 2} {
+      $inst setLocation [dbu [expr {$mux_x - 1.0}]] [dbu $mux_y]
+    }
+  }
+}
+
+# The partitions' pins leave the net until the register tree is built. The
+# registers and clock gates hang on a root buffer of their own beside the mux.
+proc branch_buffer {name source x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_root_buffer] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation [dbu $x] [dbu $y]
+  $buffer setPlacementStatus PLACED
+  return $net
+}
+foreach iterm $partition_iterms {
+  $iterm disconnect
+}
+set register_net [branch_buffer clk_register_root $mux_net [expr {$mux_x + 1.0}] [expr {$mux_y - 2.0}]]
+foreach iterm [$mux_net getITerms] {
+  set inst [$iterm getInst]
+  if {[$iterm isOutputSignal] || [$inst getName] eq "clk_register_root"} continue
+  $iterm disconnect
+  $iterm connect $register_net
+}
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+
+# tree
+# The partitions are off the net here; their insertion delay is matched by
+# hand below.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[expr {[info exists clock_ndr] ? [list -apply_ndr $clock_ndr] : {}}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# registers' mean arrival, and each partition's registers' (pin plus view)
+proc partition_offsets {corner} {
+  set mean [mean_register_arrival $corner]
+  set offsets {}
+  foreach entry $::partitions {
+    lassign $entry name insertion
+    set pin [clock_arrival_at $name/clk $corner]
+    if {$pin eq ""} {
+      error "$name/clk has no clock arrival"
+    }
+    lappend offsets [list $name $pin [expr {$pin + $insertion - $mean}]]
+  }
+  return [list $mean $offsets]
+}
+
+proc report_partition_clocks {label} {
+  lassign [partition_offsets slow] mean offsets
+  puts [format "clock tree %s: registers' mean %.1f ps at the slow corner" $label $mean]
+  foreach entry $offsets {
+    lassign $entry name pin offset
+    puts [format "  %-8s clk pin at %.1f ps, its registers %+.1f ps from the top's" $name $pin $offset]
+  }
+}
+# SRAMs back on the tree
+# The estimator's SRAMs stand at the die's west end, 200 um from their clock
+# gate, so each takes a buffer of its own beside its pin, fed from the tap of
+# the tree whose arrival, with about 25 ps for the buffer and 1 ps for each um
+# of wire to the pin, comes nearest to lead ps ahead of its registers. (Hung
+# straight on the gate's output, the pins' wire made the whole gated branch
+# 500 ps late.)
+proc attach_srams_by_distance {detached lead buffer_master} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_master]
+  set index 0
+  set trees {}
+  foreach entry $detached {
+    lassign $entry inst_name pin_name net_name
+    if {![dict exists $trees $net_name]} {
+      dict set trees $net_name [clock_subtree $net_name]
+    }
+    lassign [dict get $trees $net_name] taps mean
+    set target [expr {$mean - $lead}]
+    set sram [$block findInst $inst_name]
+    set iterm [$sram findITerm $pin_name]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_x [microns $pin_x]
+    set y [microns $pin_y]
+    set box [$sram getBBox]
+    if {abs($pin_x - [microns [$box xMin]]) < abs($pin_x - [microns [$box xMax]])} {
+      set x [expr {[microns [$box xMin]] - 3.0}]
+    } else {
+      set x [expr {[microns [$box xMax]] + 3.0}]
+    }
+    set best ""
+    foreach tap $taps {
+      lassign $tap net arrival tap_x tap_y driver
+      set cost [expr {abs($arrival + 25.0 + 1.0 * (abs($tap_x - $x) + abs($tap_y - $y)) - $target)}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best eq ""} {
+      error "no tap for $inst_name/$pin_name under $net_name"
+    }
+    set buffer [odb::dbInst_create $block $master sram_clkbuf_$index]
+    set net [odb::dbNet_create $block sram_clk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+attach_srams_by_distance $sram_clock_pins $sram_clock_lead $sram_clock_buffer
+global_connect
+detailed_placement
+if {[relocate_clock_leaves 15.0]} {
+  detailed_placement
+}
+estimate_parasitics -placement
+
+# partitions' branch
+# A root buffer beside the mux drives repeaters along the channels, about
+# 60 um apart: north of the chain partition to the channel beside it, down to
+# the channel between the two lanes of a column, out to the die's end, and
+# up and down to the lanes' clk pins, which face the die's ends. The chain
+# partition's clk pin faces north, a few um from the root.
+set repeater_spacing 60.0
+set trunk_index 0
+proc repeater {source x y} {
+  set net [branch_buffer clk_trunk_$::trunk_index $source $x $y]
+  incr ::trunk_index
+  return $net
+}
+# repeaters along a path of points, the first point being the source's
+proc trunk_path {source points} {
+  set net $source
+  lassign [lindex $points 0] px py
+  set carried 0.0
+  foreach point [lrange $points 1 end] {
+    lassign $point x y
+    set length [expr {abs($x - $px) + abs($y - $py)}]
+    set at 0.0
+    while {$carried + $length - $at > $::repeater_spacing} {
+      set at [expr {$at + $::repeater_spacing - $carried}]
+      set carried 0.0
+      set f [expr {$at / $length}]
+      set net [repeater $net [expr {$px + $f * ($x - $px)}] [expr {$py + $f * ($y - $py)}]]
+    }
+    set carried [expr {$carried + $length - $at}]
+    lassign $point px py
+  }
+  # a last repeater at the end of the path drives the pins there
+  return [repeater $net $px $py]
+}
+proc box_of {name} {
+  set box [[[ord::get_db_block] findInst $name] getBBox]
+  return [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+}
+lassign [box_of [lindex [lsearch -inline -index 0 $partitions u_chain*] 0]] chain_x0 chain_y0 chain_x1 chain_y1
+set partition_root [branch_buffer clk_partition_root $mux_net [expr {$mux_x + 1.0}] [expr {$mux_y - 1.0}]]
+set trunk_y [expr {($chain_y1 + $core_y1) / 2}]
+foreach side {west east} {
+  set lanes_here {}
+  foreach iterm $partition_iterms {
+    set inst [$iterm getInst]
+    if {![string match u_lane* [$inst getName]]} continue
+    lassign [box_of [$inst getName]] x0 y0 x1 y1
+    if {($side eq "west") == (($x0 + $x1) / 2 < $mux_x)} {
+      lappend lanes_here [list $iterm $x0 $y0 $x1 $y1]
+    }
+  }
+  if {[llength $lanes_here] != 2} {
+    error "expected two lanes on the $side side"
+  }
+  lassign [lindex [lsort -real -index 2 $lanes_here] 0] low_iterm lx0 ly0 lx1 ly1
+  lassign [lindex [lsort -real -index 2 $lanes_here] 1] high_iterm hx0 hy0 hx1 hy1
+  set channel_y [expr {($ly1 + $hy0) / 2}]
+  if {$side eq "west"} {
+    set column_x [expr {($lx1 + $chain_x0) / 2}]
+    set end_x [expr {($core_x0 + $lx0) / 2}]
+  } else {
+    set column_x [expr {($chain_x1 + $lx0) / 2}]
+    set end_x [expr {($lx1 + $core_x1) / 2}]
+  }
+  set end_net [trunk_path $partition_root [list [list $mux_x $mux_y] [list $mux_x $trunk_y] \
+    [list $column_x $trunk_y] [list $column_x $channel_y] [list $end_x $channel_y]]]
+  foreach iterm [list $low_iterm $high_iterm] {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set pin_y [microns $pin_y]
+    set pin_x [expr {$side eq "west" ? [microns $pin_x] - 2.0 : [microns $pin_x] + 2.0}]
+    set net [trunk_path $end_net [list [list $end_x $channel_y] [list $end_x $pin_y] [list $pin_x $pin_y]]]
+    $iterm connect $net
+  }
+}
+foreach iterm $partition_iterms {
+  if {[string match u_chain* [[$iterm getInst] getName]]} {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set net [repeater $partition_root [microns $pin_x] [expr {[microns $pin_y] + 3.0}]]
+    $iterm connect $net
+  }
+}
+foreach iterm $partition_iterms {
+  if {[$iterm getNet] eq "NULL"} {
+    error "[[$iterm getInst] getName]/clk left without a clock"
+  }
+}
+puts "clock tree: $trunk_index repeaters on the partitions' branch"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_partition_clocks "as built"
+
+# Delay goes in front of the register tree's root buffer, and in front of
+# each partition pin whose registers are still early, one buffer of about
+# 22 ps at a time.
+proc register_tree_roots {} {
+  return [list clk_register_root/A]
+}
+
+set clock_delay_index 0
+proc add_clock_delay {load_pin count} {
+  set iterm [sta::sta_to_db_pin [get_pins $load_pin]]
+  lassign [$iterm getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::gate_delay_buffer -load_pins [get_pins $load_pin] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name clk_delay_$::clock_delay_index -net_name clk_delay_net_$::clock_delay_index
+    incr ::clock_delay_index
+  }
+}
+
+set delay_step 22.0
+proc balance_partitions {tolerance} {
+  set added 0
+  foreach round {1 2 3 4} {
+    lassign [partition_offsets slow] mean offsets
+    set latest [tcl::mathfunc::max {*}[lmap entry $offsets {lindex $entry 2}]]
+    set changed 0
+    # the registers wait for the latest partition
+    if {$latest > $tolerance} {
+      set count [expr {int($latest / $::delay_step + 0.5)}]
+      if {$count > 0} {
+        foreach root [register_tree_roots] {
+          add_clock_delay $root $count
+          incr added $count
+        }
+        incr changed
+      }
+    }
+    # each partition whose registers come early waits for the registers
+    foreach entry $offsets {
+      lassign $entry name pin offset
+      set early [expr {max(0.0, $latest) - $offset}]
+      set count [expr {int($early / $::delay_step + 0.5)}]
+      if {$early > $tolerance && $count > 0} {
+        add_clock_delay $name/clk $count
+        incr added $count
+        incr changed
+      }
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+  return $added
+}
+set partition_delay [balance_partitions $gate_tolerance]
+puts "clock tree: $partition_delay delay buffers ahead of the registers and the partitions"
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_partition_clocks "with the partitions' insertion"
+
+# gated branches, once the register tree's root is delayed: a gate that is
+# late moves up the tree, into that delay if it must
+# A round moves a gate one buffer, and the estimator's gate may need more
+# than one call's rounds.
+foreach pass {1 2} {
+  balance_clock_gates $gate_delay_buffer $gate_tolerance
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# a last trim once everything is legal
+set trimmed [balance_partitions $gate_tolerance]
+if {$trimmed} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "clock tree: $trimmed delay buffers in the last trim"
+report_partition_clocks "placed"
+report_sram_clocks $sram_clock_pins
+write_db $out_dir/4_1_tree.odb
+
+# Port budgets now count from the registers' mean clock arrival.
+read_tree_constraints constraints/$block.func.sdc
+# The scan enable kept the plain input delay that it got before the tree,
+# 0 ps against registers clocked about 1 ns later, so hold repair took it for
+# a 1 ns miss on every scan flop; counted from the mean arrival, setup failed
+# on all 784 of its endpoints, since the partitions' scan enable paths were
+# budgeted for half the cycle. It is left untimed in this stage's repair
+# (unset_input_delay left the delay in place, so its paths are cut here; this
+# is the flow's own timing, not the sign-off's), as it is unconstrained in the
+# later stages, and sign-off times it in shift mode (0 to 2 ns from the mean
+# arrival).
+set_false_path -from [get_ports scan_en]
+
+# repair
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100 -setup_margin 10
+set buffers_before [llength [get_cells -quiet hold*]]
+repair_hold $hold_margin 15
+set hold_buffers [expr {[llength [get_cells -quiet hold*]] - $buffers_before}]
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+write_db $out_dir/4_cts.odb
+
+# figures
+estimate_parasitics -placement
+report_partition_clocks "after repair"
+report_clock_skew -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+  report_checks -path_delay max -corner $corner -format end -group_path_count 5 -digits 1
+  report_checks -path_delay min -corner $corner -format end -group_path_count 5 -digits 1
+}
+report_checks -path_delay max -corner slow -digits 1 -fields {fanout cap slew}
+report_checks -path_delay min -corner fast -digits 1
+report_sram_clocks $sram_clock_pins
+puts "hold buffers: $hold_buffers"
+puts "clock buffers: [llength [get_cells -quiet clkbuf*]]"
+report_design_area
