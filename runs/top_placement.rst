@@ -49,3 +49,14 @@ Tree stage of the top (flow/cmp_top/cts.tcl), run on the second placement with t
 - The scan enable had kept a plain 0 ps input delay from before the tree, and hold repair read it as a 1 ns miss on every scan flop. This stage's repair now leaves its paths out (sign-off times it in shift mode).
 
 The route stage that followed stopped in the repair after global routing with GRT-0183 (heap underflow in the 3D maze, net u_merge/net6565), as the platform's notes report for trees with non-default rules. The top's tree now keeps the plain rule, like the partitions', and the tree stage was run again; the route has not been completed.
+
+Top global route
+----------------
+
+The tree stage was run again with the plain clock rule (commit 03f79e2, 8 threads) and the route stage followed. The global route converged with no overflow: 11.99% of the resources used (M4 the fullest at 17.6%, M7 at 4.2%), 459,213 um of wire over 25,694 nets, in 5 minutes. Before repair it read -45.5 ps of setup and -42.8 ps of hold on global-route parasitics. The repair then stopped again in the router's incremental update:
+
+::
+
+    [ERROR GRT-0183] Net u_merge/net6697: heap underflow during 3D maze routing.
+
+So the plain clock rule did not cure it, and the net is again one of the merge's, in the strip behind the output pins. The cause is not known; the top has no detailed route, GDS or sign-off run yet.
