@@ -12,8 +12,9 @@ STAMP := scripts/stamp
 
 KIT_SCRIPTS := flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
 FUNC_SDC := constraints/$(BLOCK).func.sdc
-# a level with a tree of its own design has its own tree stage
+# a level may have a tree stage and a route stage of its own
 CTS_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/cts.tcl) flow/lib/cts.tcl)
+ROUTE_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/route.tcl) flow/lib/route.tcl)
 
 # the top reads its partitions through their abstracts
 PARTITIONS := $(if $(filter cmp_top,$(BLOCK)),cmp_lane cmp_chain)
@@ -46,7 +47,7 @@ $(OUT)/4_cts.stamp: $(OUT)/3_place.stamp FORCE
 	@$(STAMP) $@ $< $(CTS_SCRIPT) flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
-	@$(STAMP) $@ $< flow/lib/route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+	@$(STAMP) $@ $< $(ROUTE_SCRIPT) flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/5_droute.stamp: $(OUT)/5_route.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/droute.tcl flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
@@ -84,7 +85,7 @@ $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_place.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/4_cts.log $(CTS_SCRIPT)
 
 $(OUT)/5_1_grt.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
-	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_route.log flow/lib/route.tcl
+	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_route.log $(ROUTE_SCRIPT)
 
 $(OUT)/5_2_route.odb: $(OUT)/5_droute.stamp | $(OUT)/5_1_grt.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_droute.log flow/lib/droute.tcl

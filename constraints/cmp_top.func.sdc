@@ -35,9 +35,14 @@ set_output_delay {*}$outside -max 375 $stream_outputs
 set_output_delay {*}$outside -min 0 $stream_outputs
 
 # scan ports
-# With scan_en low the chains carry no data, but their ports still get half
-# the cycle each way so that every endpoint is constrained.
-set_input_delay {*}$outside -max 469 [get_ports scan_in[*]]
+# With scan_en low the chains carry no data, but their ports are still
+# constrained. Each scan input goes straight to a partition's scan input,
+# whose own configuration counts 300 ps outside it; 200 ps here leave 100 ps
+# for the pin on the die edge, its buffer and the wire to the partition. At
+# 469 ps the top's placement missed setup by 83 ps on the lanes' scan inputs.
+# Each scan output comes from a partition's scan output, which its
+# configuration sends 600 ps ahead of the edge, so half the cycle remains.
+set_input_delay {*}$outside -max 200 [get_ports scan_in[*]]
 set_input_delay {*}$outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$outside -max 469 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]

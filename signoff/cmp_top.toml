@@ -47,7 +47,7 @@ lib = { slow = "build/cmp_chain/abstract/cmp_chain_slow.lib", typical = "build/c
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 0.469]
+input_ns = [0.0, 0.2]
 output_ns = [0.0, 0.469]
 
 [[timing.port]]

@@ -142,6 +142,24 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
+# Each lane's reset leaf stands beside the lane's rst_n pin at the die's end,
+# 180 um or more from the top's other registers. The tree builder hung two of
+# them on an upper level buffer 220 and 285 um away, which clocked them 250
+# ps late, and a buffer of their own on an early tap of the tree still read
+# 500 ps late with the flow's clock wire estimate. They are held off the tree
+# and later clocked from their lane's clk pin, beside them.
+set reset_leaves {}
+foreach inst [$block_db getInsts] {
+  if {![regexp {^u_reset_tree/g_lane\\?\[([0-9])\\?\]\.u_leaf/} [$inst getName] -> lane]} continue
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  lappend reset_leaves [list [$inst getName]/CLK u_lane$lane]
+  $iterm disconnect
+}
+if {[llength $reset_leaves] != 4} {
+  error "expected four lane reset leaves, found [llength $reset_leaves]"
+}
+
 # tree
 # The partitions are off the net here; their insertion delay is matched by
 # hand below.
@@ -399,6 +417,71 @@ foreach pass {1 2} {
   estimate_parasitics -placement
 }
 
+# lane reset leaves
+# Each leaf takes the nearest net of the partitions' branch and a string of
+# delay buffers that brings it to the top's registers' mean, where the lane's
+# own registers are. Hung on its lane's clk pin net instead, one leaf's wire
+# made that lane's pin 43 ps late.
+proc connect_reset_leaves {leaves} {
+  set block [ord::get_db_block]
+  set branch {}
+  foreach net [$block getNets] {
+    if {![string match clk_trunk_*_net [$net getName]]} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend branch [list $net $x $y]
+      }
+    }
+  }
+  foreach entry $leaves {
+    lassign $entry pin lane
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach tap $branch {
+      lassign $tap net tap_x tap_y
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    $iterm connect $best
+    puts [format "clock tree: %s on %s, %.1f um away" $pin [$best getName] [microns $best_distance]]
+  }
+}
+
+proc align_reset_leaves {leaves tolerance} {
+  set added 0
+  foreach round {1 2 3} {
+    set mean [mean_register_arrival slow]
+    set changed 0
+    foreach entry $leaves {
+      lassign $entry pin lane
+      set early [expr {$mean - [clock_arrival_at $pin slow]}]
+      set count [expr {int($early / $::delay_step + 0.5)}]
+      if {$early > $tolerance && $count > 0} {
+        add_clock_delay $pin $count
+        incr added $count
+        incr changed
+      }
+    }
+    if {!$changed} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  set mean [mean_register_arrival slow]
+  foreach entry $leaves {
+    lassign $entry pin lane
+    puts [format "clock tree: %s at %+.1f ps from the registers' mean" $pin [expr {[clock_arrival_at $pin slow] - $mean}]]
+  }
+  return $added
+}
+connect_reset_leaves $reset_leaves
+estimate_parasitics -placement
+puts "clock tree: [align_reset_leaves $reset_leaves $gate_tolerance] delay buffers ahead of the lanes' reset leaves"
+
 # a last trim once everything is legal
 set trimmed [balance_partitions $gate_tolerance]
 if {$trimmed} {
@@ -406,6 +489,8 @@ if {$trimmed} {
   estimate_parasitics -placement
 }
 puts "clock tree: $trimmed delay buffers in the last trim"
+puts "clock tree: [align_reset_leaves $reset_leaves $gate_tolerance] more delay buffers ahead of the lanes' reset leaves"
+
 report_partition_clocks "placed"
 report_sram_clocks $sram_clock_pins
 write_db $out_dir/4_1_tree.odb
