@@ -90,13 +90,27 @@ $(OUT)/5_1_grt.odb: $(OUT)/5_route.stamp | $(OUT)/4_cts.odb
 $(OUT)/5_2_route.odb: $(OUT)/5_droute.stamp | $(OUT)/5_1_grt.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_droute.log flow/lib/droute.tcl
 
+# The top has no ECO stage yet: its first round put 313 slew repeaters
+# halfway along nets that cross the partitions, and the detailed route that
+# followed ended with 7,181 violations and -501 ps of setup (runs record Top
+# placement). Its detailed route goes to fill as it is.
+NO_ECO := $(filter cmp_top,$(BLOCK))
+
 $(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
+ifeq ($(NO_ECO),)
 	BLOCK=$(BLOCK) STAGE=5_2_route $(OPENROAD) -log $(OUT)/5_2_extract.log flow/lib/extract.tcl
 	BLOCK=$(BLOCK) ECO_IN=5_2_route ECO_OUT=5_3_eco $(OPENROAD) -log $(OUT)/5_eco.log flow/lib/eco.tcl
+else
+	cp $(OUT)/5_2_route.odb $@
+endif
 
 # second ECO round, on the first round's extracted wires
 $(OUT)/5_4_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_3_eco.odb
+ifeq ($(NO_ECO),)
 	BLOCK=$(BLOCK) ECO_IN=5_3_eco ECO_OUT=5_4_eco $(OPENROAD) -log $(OUT)/5_eco2.log flow/lib/eco.tcl
+else
+	cp $(OUT)/5_3_eco.odb $@
+endif
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_4_eco.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl

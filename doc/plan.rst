@@ -188,7 +188,7 @@ Clock gates are explicit instances of cmp_clock_gate, which contains an ICGx*_AS
 Resets
 ------
 
-rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. All other registers have a synchronous reset or none.
+rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. A lane's leaf is placed beside the lane's rst_n pin at the die's end, far from the top's other registers, so the top's tree stage clocks it from the nearest repeater of the partitions' clock branch through a string of delay buffers that brings it to the top registers' mean arrival. All other registers have a synchronous reset or none.
 
 s_axis_tready and m_axis_tvalid are gated by the synchronizer's output, so they fall as soon as rst_n falls, before the tree has reset the port registers. They stay low until the estimator has cleared its RAMs after the release. A reset discards every block in flight and restores the default configuration. There is only one functional clock domain, so no part of the design is reset alone. The release timing is given in Interface, section Reset.
 
@@ -226,7 +226,11 @@ ports                             external delay  budget inside
 s_axis_* inputs, m_axis_tready    420 ps input    938 - 420 - 28 = 490 ps pin to register
 s_axis_tready, m_axis_* outputs   375 ps output   938 - 375 - 28 = 535 ps register to pin
 scan_in, scan_en, scan_out        2 ns in shift   timed with scan_clk
+scan_in in func                   200 ps input    100 ps to the partition's scan pin
+scan_out in func                  469 ps output   the partition's own 600 ps budget covers it
 ================================  ==============  ========================================
+
+In func mode scan_en is held low, but the scan ports are still constrained. Each top scan input drives a partition's scan input directly, and the partition's own constraints count 300 ps outside that pin, so the top port is given 200 ps and the die-edge pin, its buffer and the wire share the remaining 100 ps.
 
 All stream ports except m_axis_tready are registered next to their pins. m_axis_tready has about 440 ps to reach the load enables of the roughly 160 output registers (m_axis_tdata, tkeep, tuser, tlast and tvalid), because the enable multiplexer in front of each register takes the rest of the 490 ps. Every partition port is registered on both sides, so partition budgets are set per partition and the paths across each boundary are checked by flat timing at the top.
 

@@ -60,3 +60,27 @@ The tree stage was run again with the plain clock rule (commit 03f79e2, 8 thread
     [ERROR GRT-0183] Net u_merge/net6697: heap underflow during 3D maze routing.
 
 So the plain clock rule did not cure it, and the net is again one of the merge's, in the strip behind the output pins. The cause is not known; the top has no detailed route, GDS or sign-off run yet.
+
+Route stage of its own, reset leaves and scan budget
+----------------------------------------------------
+
+Run at the commit that adds flow/cmp_top/route.tcl, on the partitions' views of 84390dc, 8 threads from the floorplan on (4 in the tree stage runs before it).
+
+- The repair after global routing stopped twice in the router's incremental update (GRT-0183). With the resizer timing on placement parasitics, the same repair ran through. A repair with global-route parasitics reroutes each net that it changes before the new buffers are legalized, and at this level some of them stand over a partition, whose view blocks M1 to M6; this is a likely cause but was not proven. The top's route stage therefore repairs on placement parasitics and then routes the whole design once; the ECO stage repairs on the extracted wires.
+- Read in the route stage with the platform's clock wire estimate (51 ohm/um), the tree stage's database showed -487 ps, against +3.3 ps at the end of the tree stage, which estimates clock wires on M5. The route stage now uses the M5 estimate too.
+- Two of the lanes' reset leaves (u_reset_tree/g_lane[0] and [1]) hung on a level-four buffer of the register tree 285 and 221 um away, and were clocked 250 ps after the registers' mean. A buffer of their own on an early tap, as the SRAMs have, still read 500 ps late on the wire estimate above. Each lane leaf now takes the nearest repeater of the partitions' branch (2 to 4 um away) and a string of BUFx2 delay buffers (131 for the four leaves: 115, then 16 more after the last trim), and lands within 9 ps of the mean. The first try, on the lane's clk pin net itself, made u_lane3's pin 43 ps late.
+- The top's scan inputs had half the cycle outside in func mode (469 ps), while the lanes count 300 ps outside their own scan inputs, and the tree stage missed setup by 82.8 ps on them. The top now gives them 200 ps. The early sign-off run of the placement passed sdc, constrained and exceptions with it.
+- The first detailed route stopped in pin access: no access point for u_chain/clk and each lane's desc_mode[0] (DRT-0073). The partitions stood 30 nm (lanes) and 42 nm (chain) off the top's M5 tracks, on which their north and south pins lie. With the partitions moved onto the tracks (18 and 6 nm), a pin access run found a planar access point for all 11,549 macro pins, and the floorplan now places them there.
+
+==========================================  ===============  ===============
+stage (slow corner setup, worst hold)       setup            hold
+==========================================  ===============  ===============
+placement                                   +10.7 ps         n/a
+tree stage, after repair (2,540 hold buf.)  -8.1 ps          -55.4 ps
+global route, after repair                  -89.5 ps         -46.1 ps
+detailed route, extracted                   -79.1 ps         -112.1 ps
+==========================================  ===============  ===============
+
+The global route used 12.1% of the resources with no overflow (467,645 um of wire). The detailed route took 25 minutes on 8 threads and ended with no violation. The worst hold in the tree stage is at the parser's input registers (u_parser/tready_q_reg), whose clock arrives 177 ps after the registers' mean at FF: the input ports' hold budget counts from the mean, and the hold repair could not close it within its setup margin. The tree's spread at FF has not been traced.
+
+The ECO stage's first round did not serve the top. It put a repeater halfway along each of the 313 nets over 280 ps of slew, many of which cross a partition, and the incremental detailed route then stopped on a pin without access point (DRT-1231, u_estimator/hit_thr1[6]_reg/SI). The fall-back route of every net ended after 64 iterations with 7,181 violations, and the round's extracted wires read -501.0 ps of setup and -126.7 ps of hold. The top therefore goes from its detailed route to fill without an ECO stage, and its slack, slew and hold stay open until a top ECO that places repeaters in the channels exists.

@@ -1,5 +1,7 @@
 include = "signoff/cmp_top.limits.toml"
 design = "designs/cmp_top.json"
+# the top streams all five partitions' layouts, so its decks take longest
+patience = 3
 
 [files]
 synth = "build/cmp_top/synth/synth.v"

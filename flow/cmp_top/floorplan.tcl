@@ -44,6 +44,38 @@ put_macro $chain $chain_x $chain_y R0
 put_macro [lindex $lanes 2] $east_x $band_y MY
 put_macro [lindex $lanes 3] $east_x [expr {$band_y + $lane_height + $channel}] MY
 
+# The partitions' pins on their north and south edges are on M5 and must
+# stand on the top's M5 tracks. Off the tracks, the detailed router found no
+# access point for u_chain/clk and each lane's desc_mode[0].
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_x [$m5_grid getGridX]
+set m5_offset [lindex $m5_x 0]
+set m5_pitch [expr {[lindex $m5_x 1] - $m5_offset}]
+foreach inst [concat $lanes [list $chain]] {
+  set pin_x ""
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[[$box getTechLayer] getName] eq "M5"} {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+        }
+      }
+    }
+    if {$pin_x ne ""} break
+  }
+  if {$pin_x eq ""} {
+    error "[$inst getName] has no M5 pin"
+  }
+  set off [expr {($pin_x - $m5_offset) % $m5_pitch}]
+  set shift [expr {$off <= $m5_pitch / 2 ? -$off : $m5_pitch - $off}]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus FIRM
+  puts [format "%s moved %+d nm onto the M5 tracks" [$inst getName] $shift]
+}
+
 # estimator SRAMs
 # They stand at the west end just above the strip, pins to the east, one
 # stage from the parser.
