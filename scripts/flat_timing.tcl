@@ -36,7 +36,7 @@ foreach level {cmp_lane cmp_chain cmp_top} {
 link_design cmp_top
 
 # parasitics
-set spef_name $::env(FLAT_SPEF)
+set spef_name [expr {[info exists ::env(FLAT_SPEF)] ? $::env(FLAT_SPEF) : "$code.spef"}]
 foreach lane {0 1 2 3} {
   read_spef -path u_lane$lane [need $runs/cmp_lane/parasitics/$spef_name]
 }

@@ -62,3 +62,10 @@ output_ns = [0.0, 2.0]
 module = "cmp_lane_select"
 text = ["if (seq_free) begin"]
 reason = "the hold state is entered only from an extension that started with the sequence register free, and nothing loads that register before the hold state does, so seq_free is always 1 there"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+modes = ["func"]
+reason = "rst_n is asynchronous; it asserts both stages of the reset synchronizer at once, and its release reaches the logic only through the two stages on core_clk"
