@@ -27,11 +27,16 @@ a5b293e  cmp_lane   glob. rte  adjustment 0.15       -22.7   n/a         -14.3  
 42e0d16  cmp_chain  CTS        SRAMs first, gates    +12.5   n/a         +0.1   n/a       n/a  874 hold buffers              Gated branches after the SRAMs
 42e0d16  cmp_chain  sign-off   tree fix, ECO 2bfd4b  -18.7   n/a         +5.5   0         0    22,847, 2,910 um2             Gated branches after the SRAMs
 1f1b655  cmp_top    placement  routed views          -198.8  -2,876      n/a    n/a       n/a  22,061, 3,130 um2             Top placement
-2d9c114  cmp_top    placement  scan pins, reset leaf -32.2   -91.6       n/a    n/a       n/a  21,904, 3,091 um2             Top placement
+2d9c114  cmp_top    placement  scan pins, leaves     -32.2   -91.6       n/a    n/a       n/a  21,904, 3,091 um2             Top placement
 84390dc  cmp_lane   sign-off   two-round ECO stage   -8.8    n/a         +9.3   0         0    55,477 synth., 8,429 um2      runs/signoff.csv
 84390dc  cmp_chain  sign-off   two-round ECO stage   -9.1    n/a         +3.6   0         0    19,707 synth., 2,946 um2      runs/signoff.csv
 03f79e2  cmp_top    CTS        own tree stage        -82.8   -2,374      +7.2   n/a       n/a  1,482 hold buffers            Top placement (Top clock tree)
 03f79e2  cmp_top    glob. rte  plain clock rule      -45.5   n/a         -42.8  0         n/a  12% of resources used         Top placement (Top global route)
+e8d1b01  cmp_top    placement  M5 tracks, scan 200   +10.7   0           n/a    n/a       n/a  21,899 cells                  Top placement (Route stage)
+e8d1b01  cmp_top    CTS        reset leaves, branch  -8.1    n/a         -55.4  n/a       n/a  2,540 hold buffers            Top placement (Route stage)
+e8d1b01  cmp_top    glob. rte  repair on placement   -89.5   n/a         -46.1  0         n/a  12.1% of resources used       Top placement (Route stage)
+e8d1b01  cmp_top    det. rte   no ECO stage          -79.1   n/a         -112   0         0    25 min, 8 threads             Top placement (Route stage)
+392d78a  cmp_top    sign-off   first whole run       -79.1   n/a         -120   0         >0   108,889 um2 with macros       Top placement (Sign-off)
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures

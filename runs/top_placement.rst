@@ -20,7 +20,7 @@ The specification allows 5% of the period (-46.9 ps), so the placement misses it
 Not done: the top's clock tree, which must reach the lanes' pins about 520 ps ahead of the top's registers and the chain partition's about 280 ps ahead; its route; flat timing.
 
 Second placement: scan ports beside the lanes, one reset leaf for each partition
--------------------------------------------------------------------------------
+--------------------------------------------------------------------------------
 
 Run at 2d9c114 on the same partition views. Two causes were removed.
 
@@ -84,3 +84,40 @@ detailed route, extracted                   -79.1 ps         -112.1 ps
 The global route used 12.1% of the resources with no overflow (467,645 um of wire). The detailed route took 25 minutes on 8 threads and ended with no violation. The worst hold in the tree stage is at the parser's input registers (u_parser/tready_q_reg), whose clock arrives 177 ps after the registers' mean at FF: the input ports' hold budget counts from the mean, and the hold repair could not close it within its setup margin. The tree's spread at FF has not been traced.
 
 The ECO stage's first round did not serve the top. It put a repeater halfway along each of the 313 nets over 280 ps of slew, many of which cross a partition, and the incremental detailed route then stopped on a pin without access point (DRT-1231, u_estimator/hit_thr1[6]_reg/SI). The fall-back route of every net ended after 64 iterations with 7,181 violations, and the round's extracted wires read -501.0 ps of setup and -126.7 ps of hold. The top therefore goes from its detailed route to fill without an ECO stage, and its slack, slew and hold stay open until a top ECO that places repeaters in the channels exists.
+
+First whole sign-off run of the top
+-----------------------------------
+
+``signoff run signoff/cmp_top.toml --record`` at 392d78a, on the detailed route of e8d1b01 (no ECO stage) and the partitions' views and streams of 84390dc. A first start was killed by the kernel's out-of-memory handler while another level's trial build ran beside it; the second ran alone. Its drc check had not ended when this record was written, so the run has no verdict here and no row in runs/signoff.csv.
+
+===========================  ==========================================================================
+check                        result
+===========================  ==========================================================================
+lock, design, bench          pass (16 bench items)
+coverage, gatesim, equiv     pass
+size, structure, crossings   pass (crossings after the reset synchronizer's entry was added)
+placement, grid, macros      pass
+routing, power, corners      pass
+parasitics, sdc, exceptions  pass
+lvs                          pass (7 items, 2,409 s into the run)
+slack                        setup -79.1 ps at SS (108 endpoints), hold -120.0 ps at FF (734 endpoints)
+electrical                   174 slew pins at SS, worst 0.5436 ns (register tree leaf buffers)
+clocks                       port skew 107 ps at SS, clock slew 62.6 ps at TT on 6 pins
+ir                           4.47% on VDD, 9.08% on VSS (limit 1.5%)
+rtl                          165 of 4,036 registers' next states differ
+mutants                      24 of 30
+drc                          over 139,000 violations in the windows read, mostly via rules
+===========================  ==========================================================================
+
+::
+
+    OPEN  slack        34 of 45 items passed, 1050 s
+            fail setup/func/SS: -0.079137 ns (at least 0), u_dispatch/lane_in_data[74]_reg/QN to u_lane3/in_data[74]; 108 of 9888 endpoints miss
+            fail hold/func/FF: -0.12003 ns (at least 0), u_lane3/out_data[15] to u_merge/g_queue[3].u_fifo/entries[2][49]_reg/D; 734 of 9887 endpoints miss
+    FAIL  rtl          4 of 6 items passed, 1345 s
+    OPEN  ir           0 of 2 items passed, 1639 s
+    PASS  lvs          7 of 7 items passed, 2409 s
+
+The DRC windows read so far hold mostly V4.M5.AUX.2 (about 36,000), V5.M6.AUX.2 (46,000), V6.M7.AUX.2 (21,000) and V2.M3.AUX.2 (14,000), inside the partitions' layouts as well as in the top's own area. The partitions' own runs are clean. A likely cause is that the partitions now stand 18 nm (lanes) and 6 nm (chain) off the placement grid, which put their pins on the top's M5 tracks; this has not been traced.
+
+Flat timing (scripts/flat_timing.tcl, on this run's netlist and parasitics and the partitions' runs at 84390dc), func mode: setup -90.5 ps and hold -190.6 ps at SS, setup +113.4 ps and hold -195.9 ps at FF; shift mode, setup +5,547 ps and hold -158.8 ps at SS, setup +5,687 ps and hold -153.8 ps at FF. 1,695 drivers were left without parasitics, which has not been traced. The scan shift simulation (scripts/scan_shift.py) on the three final netlists passed on all 48 chains.
