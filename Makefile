@@ -55,7 +55,7 @@ $(OUT)/5_droute.stamp: $(OUT)/5_route.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/droute.tcl flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
 
 $(OUT)/5_eco.stamp: $(OUT)/5_droute.stamp FORCE
-	@$(STAMP) $@ $< flow/lib/extract.tcl $(ECO_SCRIPT) flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+	@$(STAMP) $@ $< flow/lib/extract.tcl $(ECO_SCRIPT) flow/lib/eco_route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
 $(OUT)/6_final.stamp: $(OUT)/5_eco.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl

@@ -500,231 +500,10 @@ proc destroy_wires {nets} {
   }
 }
 
-# nets of the instances within reach of a pin, as DRT-1231 needs them cleared
-proc nets_near {inst reach} {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $reach}]
-  set y0 [expr {[$box yMin] - $reach}]
-  set x1 [expr {[$box xMax] + $reach}]
-  set y1 [expr {[$box yMax] + $reach}]
-  set nets [dict create]
-  foreach other [[ord::get_db_block] getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-# Held wires
-# The detailed router would route every net of the block again, however
-# small the change. Every net that the patch leaves alone is therefore made a
-# special net for the route: near the nets to be routed (their guides,
-# widened by a margin) with its wire's shapes as special wires, so that the
-# router sees it as fixed metal, and elsewhere with no shapes at all. Its own
-# wire and route guides are set aside meanwhile and put back afterwards, so
-# that it leaves the ECO exactly as it was signed off. A wire that crosses a
-# new cell's pins on M1 or M2 is not held but routed again.
-proc wire_shapes {wire} {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  set shapes {}
-  $paths begin $wire
-  while {[$paths getNextPath $path]} {
-    while {[$paths getNextShape $path_shape]} {
-      set shape [odb::dbWirePathShape_shape_get $path_shape]
-      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend shapes [list via [[$via getBottomLayer] getName] $box $via [$shape getViaXY]]
-      } else {
-        lappend shapes [list rect [[$shape getTechLayer] getName] $box [$shape getTechLayer]]
-      }
-    }
-  }
-  return $shapes
-}
-
-proc overlaps {box areas} {
-  lassign $box x0 y0 x1 y1
-  foreach area $areas {
-    lassign $area a0 b0 a1 b1
-    if {$x0 < $a1 && $a0 < $x1 && $y0 < $b1 && $b0 < $y1} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc mark_bins {bins_name box step} {
-  upvar $bins_name bins
-  lassign $box x0 y0 x1 y1
-  for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
-    for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-      dict set bins $i,$j 1
-    }
-  }
-}
-
-proc in_bins {bins box step} {
-  lassign $box x0 y0 x1 y1
-  for {set i [expr {$x0 / $step}]} {$i <= $x1 / $step} {incr i} {
-    for {set j [expr {$y0 / $step}]} {$j <= $y1 / $step} {incr j} {
-      if {[dict exists $bins $i,$j]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc hold_wires {routed keep_out} {
-  set block [ord::get_db_block]
-  set pin_layers {M1 V1 M2}
-  set step [dbu 2.0]
-
-  # wires crossing new cells
-  set candidates {}
-  set crossing {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [dict exists $routed [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set shapes [wire_shapes $wire]
-    set crosses 0
-    foreach shape $shapes {
-      if {[lindex $shape 1] in $pin_layers && [overlaps [lindex $shape 2] $keep_out]} {
-        set crosses 1
-        break
-      }
-    }
-    if {$crosses} {
-      lappend crossing $net
-    } else {
-      lappend candidates [list $net $wire $shapes]
-    }
-  }
-  destroy_wires $crossing
-
-  # area of the route
-  set bins [dict create]
-  foreach net [concat [dict values $routed] $crossing] {
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      mark_bins bins [list [expr {[$box xMin] - $step}] [expr {[$box yMin] - $step}] \
-        [expr {[$box xMax] + $step}] [expr {[$box yMax] + $step}]] $step
-    }
-  }
-
-  set held [dict create]
-  set shown 0
-  foreach candidate $candidates {
-    lassign $candidate net wire shapes
-    set near 0
-    foreach shape $shapes {
-      if {[in_bins $bins [lindex $shape 2] $step]} {
-        set near 1
-        break
-      }
-    }
-    set special_wire ""
-    if {$near} {
-      set special_wire [odb::dbSWire_create $net ROUTED]
-      foreach shape $shapes {
-        lassign $shape kind layer box object point
-        if {$kind eq "via"} {
-          odb::dbSBox_create $special_wire $object {*}$point NONE
-        } else {
-          odb::dbSBox_create $special_wire $object {*}$box NONE
-        }
-      }
-      incr shown
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      set box [$guide getBox]
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
-        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      odb::dbGuide_destroy $guide
-    }
-    $wire detach
-    $net setSpecial
-    dict set held [$net getName] [list $net $wire $special_wire $guides]
-  }
-  puts "eco: [dict size $held] wires held, $shown of them near the route, [llength $crossing] crossing new cells routed again"
-  return $held
-}
-
-proc release_wire {entry} {
-  lassign $entry net wire special_wire guides
-  if {$special_wire ne ""} {
-    odb::dbSWire_destroy $special_wire
-  }
-  $net clearSpecial
-  $wire attach $net
-  set box [odb::Rect]
-  foreach guide $guides {
-    lassign $guide layer via_layer x0 y0 x1 y1 congested jumper connected
-    $box init $x0 $y0 $x1 $y1
-    set copy [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $copy setIsJumper $jumper
-    $copy setIsConnectedToTerm $connected
-  }
-}
-
-# An incremental detailed route can stop on a pin without an access point
-# (DRT-1231), often on a net that the patch never touched. The wires of every
-# net near that pin are then taken up and the route runs again.
-proc route_patch {nets new_insts drc_report {iterations 64}} {
+# The kept wires stay as signed off. Only the patch's nets, and kept wires
+# that the router would stop on, are routed.
+proc route_patch {drc_report {iterations 64}} {
+  clear_wires_cut_on_pins
   global_route -end_incremental
-  set routed [dict create]
-  foreach net $nets {
-    dict set routed [$net getName] $net
-  }
-  set keep_out {}
-  set margin [dbu 0.3]
-  foreach inst $new_insts {
-    set box [$inst getBBox]
-    lappend keep_out [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set held [hold_wires $routed $keep_out]
-
-  for {set attempt 1} {$attempt <= 4} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]} {
-      break
-    }
-    if {$attempt == 4 || ![regexp {Pin (\S+)/([A-Za-z0-9_]+) does not have access point} $message -> inst_name pin]} {
-      error "detailed route: $message"
-    }
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "detailed route: $message"
-    }
-    set near {}
-    foreach net [nets_near $inst [dbu [expr {2.0 * $attempt}]]] {
-      lappend near $net
-    }
-    foreach name [dict keys $held] {
-      if {[lindex [dict get $held $name] 0] in $near} {
-        release_wire [dict get $held $name]
-        dict unset held $name
-      }
-    }
-    puts "eco: detailed route stopped on $inst_name/$pin, taking up the wires of [llength $near] nets near it"
-    destroy_wires $near
-  }
-
-  foreach entry [dict values $held] {
-    release_wire $entry
-  }
+  detailed_route_incremental $drc_report $iterations
 }

@@ -1,5 +1,6 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
+source flow/lib/eco_route.tcl
 source eco/patch.tcl
 set block cmp_top
 source flow/$block/setup.tcl
@@ -75,10 +76,7 @@ foreach net [stitch_scan $flops] {
 set nets [patch_nets $new_insts $touched]
 puts "eco: [llength $nets] nets to route again"
 destroy_wires $nets
-# The router's last iterations rarely clear what the first ones leave
-# between new wires and held ones, so ECO_ROUTE_ITERATIONS can cut them short.
-set iterations [expr {[info exists ::env(ECO_ROUTE_ITERATIONS)] ? $::env(ECO_ROUTE_ITERATIONS) : 64}]
-route_patch $nets $new_insts $out_dir/6_final_drc.rpt $iterations
+route_patch $out_dir/6_final_drc.rpt
 
 # fill and views
 filler_placement $fill_cells

@@ -7,6 +7,7 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/timing.tcl
+source flow/lib/eco_route.tcl
 set block $::env(BLOCK)
 set out_dir build/$block
 source flow/$block/setup.tcl
@@ -90,56 +91,13 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+clear_wires_cut_on_pins
+
 # The rebuilt top's first round left its incremental route congested
 # (GRT-0116) after 867 nets were taken up, though the route stage had no
 # overflow. The detailed router is left to clear the few edges over.
 global_route -end_incremental -allow_congestion
-
-# The first run of this stage stopped in detailed routing with DRT-1231 on
-# a merge register's scan enable pin, which had access points at the start.
-# When a pin loses them, the wires of every net on that cell and on the cells
-# within 2 um of it are taken up, their guides made again, and the route
-# restarted, up to four times.
-proc nets_near {inst_name distance} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "no instance $inst_name"
-  }
-  set box [$inst getBBox]
-  set margin [dbu $distance]
-  set nets [dict create]
-  foreach other [$block getInsts] {
-    set other_box [$other getBBox]
-    if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin} continue
-    if {[$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} continue
-    if {[[$other getMaster] isBlock]} continue
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set nets [$net getName] $net
-      }
-    }
-  }
-  return [dict values $nets]
-}
-set attempt 1
-while {[catch {detailed_route -output_drc $out_dir/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  if {$attempt >= 4 || ![regexp {Pin (\S+)/(\S+) does not have access point} $message -> inst_name pin_name]} {
-    error $message
-  }
-  set nets [nets_near $inst_name 2.0]
-  puts "eco: $inst_name/$pin_name lost its access points, [llength $nets] nets near it routed again: [lmap net $nets {$net getName}]"
-  global_route -start_incremental
-  foreach net $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  global_route -end_incremental -allow_congestion
-  incr attempt
-}
+detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64
 global_connect
 write_db $out_dir/$out_stage.odb
 

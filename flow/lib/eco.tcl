@@ -6,6 +6,7 @@
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/timing.tcl
+source flow/lib/eco_route.tcl
 set block $::env(BLOCK)
 set out_dir build/$block
 source flow/$block/setup.tcl
@@ -196,16 +197,9 @@ proc destroy_wires {nets} {
 }
 
 destroy_wires [dict values $touched]
+clear_wires_cut_on_pins
 global_route -end_incremental
-# A detailed route can stop on a pin that it finds no access to (DRT-1231).
-# The whole design is then routed again from new guides, which costs a full
-# detailed route.
-if {[catch {detailed_route -output_drc $out_dir/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  puts "eco: incremental detailed route stopped ($message), routing every net again"
-  destroy_wires [$block_db getNets]
-  global_route -guide_file $out_dir/$out_stage.guide -congestion_iterations 100 -resistance_aware
-  detailed_route -output_drc $out_dir/${out_stage}_drc.rpt -droute_end_iter 64 -verbose 1
-}
+detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64
 global_connect
 write_db $out_dir/$out_stage.odb
 

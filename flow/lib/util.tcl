@@ -33,8 +33,19 @@ proc read_libs {macros} {
   }
 }
 
+# A level may set layer_rc (layer to resistance and capacitance per um, in
+# the platform's units) and signal_rc from its own extraction, in place of
+# the platform's values.
 proc set_wire_parasitics {} {
   source $::platform_dir/setRC.tcl
+  if {[info exists ::layer_rc]} {
+    dict for {layer rc} $::layer_rc {
+      set_layer_rc -layer $layer -resistance [lindex $rc 0] -capacitance [lindex $rc 1]
+    }
+  }
+  if {[info exists ::signal_rc]} {
+    set_wire_rc -signal -resistance [lindex $::signal_rc 0] -capacitance [lindex $::signal_rc 1]
+  }
 }
 
 proc snap {value grid} {
