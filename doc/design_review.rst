@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no part in writing it, and each row below is a fault that they showed with a concrete case. The plan and Interface have been corrected for all of them. The last column names the test or run and its result at commit 9a4fbec, or says that it has not been run.
+The plan was reviewed twice against the requirements by reviewers who had no part in writing it, and each row below is a fault that they showed with a concrete case. The plan and Interface have been corrected for all of them. The last column names the test or run that checks each fix, with its commit where the result has changed since the plan was corrected at 9a4fbec.
 
 .. list-table::
    :header-rows: 1
@@ -54,7 +54,7 @@ The plan was reviewed twice against the requirements by reviewers who had no par
    * - B1. The outlines did not follow from the starting utilizations. At 150 x 85 um a lane holds about 2,800 um2 of cells in 8,750 um2 of free core, which is 32% against 46%, and the chain partition came to about 33% against 44%. The height came from the banks and the width from the 2:1 rule alone.
      - serious
      - The partitions are sized from their utilizations (lane about 120 x 84 um, chain partition about 105 x 180 um). The die is about 414 x 207 um, and the remaining 45 um of width is top-level area at the ends of the partition band, where the estimator and its SRAMs stand.
-     - The floorplan check on the placed partitions (lane 46.1%, chain 43.6%), runs record "Placement". The partitions pass, but the lane's cells are about three times the planning figure, so the top's outline is 3.9:1 against 2:1. Open.
+     - The floorplan check on the placed partitions (lane 46.1%, chain 43.6%), runs record "Placement". The partitions pass. The lane's cells came to about three times the planning figure, so the lanes now stand in two columns of two beside the chain partition, and the top's outline is 541.73 x 271.62 um, 1.99:1 (floorplan of f328664, doc/integration.rst). Closed.
    * - B2. The chain banks give about 4.3 reads a cycle, not 5.5. With one request register per port the crossbar is an input-queued switch with head-of-line blocking (0.62 of 8), less the writes, while four lanes at depth 2 need about 5.6. The budget also counted chain steps although depth 1 makes no chain read.
      - serious
      - Each port has a four-entry queue, and about 4.5 reads a cycle are budgeted. Depth is counted as zlib counts its chain length.
@@ -66,7 +66,7 @@ The plan was reviewed twice against the requirements by reviewers who had no par
    * - B4. About five hold buffers on each of some 5,100 SRAM inputs, for a 55 ps hold at every corner, would add about 26,000 cells.
      - minor
      - SRAM clock pins are tapped about 50 ps ahead of the registers that feed them.
-     - Hold at FF and the hold-buffer count in the first clock-tree run of each partition. Not run yet: no clock tree has been built.
+     - The tree stages of the rebuild at 6060d1f and ae96a38 added 3,521 hold buffers in the lane and 857 in the chain partition, and both partitions' whole runs met hold (+10.4 ps and +4.9 ps), runs record "Rebuild for the RTL comparison". The SRAM clock pins are hung on the register tree after it is built, at a tap about 50 ps ahead of the leaves. How many of those hold buffers stand on SRAM inputs was not counted.
    * - R1. Two chain replies can reach one lane port in one cycle. A port's queue holds reads for two free banks, both are granted at once, one reply is lost and the lane hangs.
      - serious
      - Each port offers at most one queued read a cycle, the oldest whose bank has no write pending, ahead of bank arbitration. The starvation rule of the first ECO keeps this rule.
@@ -82,4 +82,4 @@ The plan was reviewed twice against the requirements by reviewers who had no par
    * - R4. The top's IR-drop analysis could carry none of the partitions' current.
      - serious
      - The partitions' power is drawn at their M6 supply pins at the top, because the sign-off takes each hardened block's power from its own run unless told otherwise, and the M7 straps are sized for it.
-     - The top's sign-off ir check. Not run yet: the top has no power grid analysis or routed database.
+     - The top's sign-off ir check at f328664 read 3.70% on VDD and 3.87% on VSS against 1.8%, with the drop at the middle of the west lanes' M6 pins. The floorplan now adds M7 straps over each column of partitions, and the same database with those straps read 0.50% and 0.55% (plan, Power). No whole run has these straps yet. Open.

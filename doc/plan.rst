@@ -188,7 +188,7 @@ Clock gates are explicit instances of cmp_clock_gate, which contains an ICGx*_AS
 Resets
 ------
 
-rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. Inside a lane, rst_n enters one register at the pin and a leaf register for each unit (cmp_lane_reset_tree), so a lane's units leave reset two edges after the chain partition and the top's units; no input reaches a lane in those two edges. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. A lane's leaf is placed beside the lane's rst_n pin at the die's end, far from the top's other registers, so the top's tree stage clocks it from the nearest repeater of the partitions' clock branch through a string of delay buffers that brings it to the top registers' mean arrival. All other registers have a synchronous reset or none.
+rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. Inside a lane, rst_n enters one register at the pin and a leaf register for each unit (cmp_lane_reset_tree), so a lane's units leave reset two edges after the chain partition and the top's units; no input reaches a lane in those two edges. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. A lane's leaf is placed beside the lane's rst_n pin on its chain edge, and the top's tree stage clocks it like any other register of the top. All other registers have a synchronous reset or none.
 
 s_axis_tready and m_axis_tvalid are gated by the synchronizer's output, so they fall as soon as rst_n falls, before the tree has reset the port registers. They stay low until the estimator has cleared its RAMs after the release. A reset discards every block in flight and restores the default configuration. There is only one functional clock domain, so no part of the design is reset alone. The release timing is given in Interface, section Reset.
 
@@ -240,6 +240,40 @@ SRAM clocks
 ~~~~~~~~~~~
 
 SRAM clock pins are tapped about 50 ps ahead of the registers that feed them. The macros' 55 ps hold, with the 10% derate and 8 ps of uncertainty, then needs only about 19 ps from the launching register, which its clock-to-output delay is expected to cover. No hold buffers are planned on the SRAM inputs, and the hold check at FF of the first clock-tree run confirms this. Setup into the SRAMs loses the same 50 ps, which leaves 938 - 50 - 55 - 28 = 805 ps from the launching register to the macro pin. The early tap also brings the read data forward, to about 264 - 50 = 214 ps after the core_clk edge with the derate.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Every path across a partition boundary is timed between the top's tree and a partition's tree, and the part of the two that is not shared gets 5% of on-chip variation on each side of the check. In the whole run of f328664 the lanes' clk pins stood on their outer edges at the die's ends, 437 to 451 ps after core_clk at SS, the top's registers had to be delayed to a mean of 1,005 ps to meet the partitions' registers, and each boundary path carried about 900 ps of clock that was not shared. A lane's clk, rst_n and scan_en pins therefore stand on its chain edge, just below the chain ports (37 to 40 um above its south edge), so that all five partitions' clock pins lie within about 20 um of the middle column, under the clock ports. Above the chain ports the output FIFO leaves only 1.1 um of M4 to the edge. The scan_in and scan_out pins stay on the outer edge beside the top's scan ports.
+
+Inside the lane, the insertion of the routed lane at 696bcc4 breaks down as below (mean over its 8,066 registers, late arrival, SS).
+
+=====================================  =========  =========
+stage                                  SS (ps)    FF (ps)
+=====================================  =========  =========
+port driver and root wire              50         27
+tree above the clock gates             116        63
+clock gates                            29         16
+gate balancing buffers of the flow     27         14
+delay buffers of the tree builder      163        94
+tree below the gates and leaves        122        67
+wire                                   31         32
+=====================================  =========  =========
+
+The tree builder splits every net that drives both clock gates and registers, and pads the registers' side with delay buffers to the depth of the gated side. The deepest branch is the walk entries under two gate levels, 14 cells from the pin, so 1,770 ungated registers sit behind ten delay buffers (269 ps). Moving the pin to the chain edge changes only the root wire, by an estimated 6 to 12 ps at SS. The budgets below hold the partitions to what their trees give today and put the saving at the top, where the partitions' pins now lie beside the clock ports. The chain partition's tree is shorter than the lane's, so the top delays the chain partition's pin by the difference, and the registers of all levels meet at one mean.
+
+=============================================  ==========  ==========
+budget (mean, midway between early and late)   SS (ps)     FF (ps)
+=============================================  ==========  ==========
+lane, clk pin to registers                     520         300
+chain partition, clk pin to registers          300         180
+top, core_clk to each lane's clk pin           250         150
+top, core_clk to the chain partition's pin     470         270
+top, core_clk to the top's registers           770         450
+SRAM clock pins ahead of their registers       30 to 70    20 to 70
+=============================================  ==========  ==========
+
+The routed lane at 696bcc4 read 506 ps at SS and 294 ps at FF (midway figure), with its SRAMs 33 ps ahead at SS and 20 ps at FF against the planned lead of 50 ps.
 
 Top clock tree
 ~~~~~~~~~~~~~~
@@ -323,7 +357,7 @@ east   scan_in[31:16], scan_out[31:16] (u_lane2 and u_lane3, 32 pins)
 west   scan_in[15:0], scan_out[15:0] (u_lane0 and u_lane1, 32 pins)
 =====  ========================================
 
-A lane's clock, reset and scan pins are on its west edge, which is the die's east side for a mirrored lane. Each lane's scan ports therefore stand on the nearer die edge at the height of the lane's own scan pins, on M6 between the grid's M6 straps, two to a gap. Placed on the north edge, the east lanes' chains crossed the die, and in func mode, where every scan port keeps the default budget of half the cycle outside, they arrived 198.8 ps late at placement (runs record Top placement).
+A lane's scan pins are on its outer edge, the west edge, which is the die's east side for a mirrored lane, and its clock, reset and scan enable on its chain edge (Clock insertion). Each lane's scan ports therefore stand on the nearer die edge at the height of the lane's own scan pins, on M6 between the grid's M6 straps, two to a gap. Placed on the north edge, the east lanes' chains crossed the die, and in func mode, where every scan port keeps the default budget of half the cycle outside, they arrived 198.8 ps late at placement (runs record Top placement).
 
 Within each stream the pins follow the fabric's bit order, recorded here at RTL freeze. Each stream's pins stand at an even pitch from west to east in the order below, with the bits of a bus in ascending order, so that byte 0 of tdata is the westernmost.
 

@@ -15,7 +15,8 @@ proc result {name ok detail} {
 # targets
 set targets {
   cmp_lane  {utilization 46.0 chains 8 top_layer M6
-             sides {in_* south desc_* south out_* south chain_* east}}
+             sides {in_* south desc_* south out_* south chain_* east
+                    clk east rst_n east scan_en east scan_in* west scan_out* west}}
   cmp_chain {utilization 44.0 chains 8 top_layer M6
              sides {lane0_* west lane1_* west lane2_* east lane3_* east}}
   cmp_top   {utilization {} chains 48 top_layer M7

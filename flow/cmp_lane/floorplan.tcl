@@ -94,11 +94,15 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # pins
 # Stream inputs on the west half of the south edge, outputs on the east half,
 # chain ports on the east edge in the span that the chain partition mirrors.
+# The clock, reset and scan enable stand just below the chain ports, so that
+# every partition's clock pin lies beside the middle column of the top. Above
+# them the output FIFO leaves 1.1 um of M4 to the edge.
 set width [expr {$die_width}]
 spread_pins {in_* desc_*} south [expr {0.04 * $width}] [expr {0.48 * $width}] M5
 spread_pins {out_*} south [expr {0.52 * $width}] [expr {0.96 * $width}] M5
 spread_pins {chain_*} east {*}$chain_pin_span M4
-spread_pins {clk rst_n scan_en scan_in* scan_out*} west [expr {$die_height / 2 - 6}] [expr {$die_height / 2 + 6}] M4
+spread_pins {clk rst_n scan_en} east {*}$control_pin_span M4
+spread_pins {scan_in* scan_out*} west [expr {$die_height / 2 - 6}] [expr {$die_height / 2 + 6}] M4
 
 # power grid
 partition_grid {fakeregfile_128x64 fakeregfile_64x64}

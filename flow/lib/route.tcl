@@ -35,8 +35,11 @@ report_worst_slack -min -digits 1
 # route shows, so slew and load are repaired with a margin. Setup gets one
 # too: the lane, repaired here to a margin of 5 ps, read -65.1 ps on its
 # extracted detailed route (runs record Lane route).
+if {![info exists route_setup_margin]} {
+  set route_setup_margin 25
+}
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin 25
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 repair_hold $hold_margin 15
 set_placement_padding -global -left 0 -right 0
 detailed_placement
