@@ -61,4 +61,20 @@ The run without clearing was also the failing input for the failure report, whic
     eco route: u_history/narrow_data[47]_reg/SE (SDFHx1_ASAP7_75t_L at 67.608 45.36) on net net8341 has no access point
     eco route:   beside it g_compare\[1\].u_compare/d_equal\[0\]_reg (SDFHx1_ASAP7_75t_L at 68.904 47.52)
 
-That run listed every cell within 2 um (111 cells); the reach is now 0.5 um. The selection of wires uses each pin's bounding box rather than its shapes, so it takes up a few more wires than needed. It was not run on the top's database, which had no routed database from before its ECO on disk.
+That run listed every cell within 2 um (111 cells); the reach is now 0.5 um. The selection of wires uses each pin's bounding box rather than its shapes, so it takes up a few more wires than needed. The top's ECO stage was then run once more with the new routine, by hand, on the top's routed database of the rebuild at 696bcc4 (built on that commit's partition views), as its first round at 3 threads (flow/cmp_top/eco.tcl, ECO_IN=5_2_route):
+
+==============================  =====================
+figure                          top, first ECO round
+==============================  =====================
+as routed, extracted            -108.9 ps / -55.2 ps
+after the repairs (estimate)    -1.2 ps / +9.2 ps
+cells added, resized or moved   429 (867 nets)
+kept wires taken up             161
+violations, first iteration     3,691
+violations at the end           0
+after the ECO, extracted        -10.5 ps / -4.7 ps
+wall time, 3 threads            21 min
+peak memory                     9.2 GB
+==============================  =====================
+
+Setup and hold are at SS on the stage's own extraction. That database stands on partition views that are being replaced, so these figures show the routine at work and are not the top's result.

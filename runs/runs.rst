@@ -47,6 +47,7 @@ f328664  cmp_top    sign-off   rebuilt, no ECO       -144.3  -7,506      -84.0  
 696bcc4  cmp_lane   sign-off   reset fan-out         -115.4  n/a         +1.8   0         0    55,608 synth., 8,467 um2      runs/signoff.csv
 696bcc4  cmp_top    ECO        stopped on DRT-1231   -108.9  n/a         -55.2  0         n/a  as routed, before the ECO    Incremental route after an ECO
 218d224  cmp_lane   probe      incr. route, no edit  n/a     n/a         n/a    0         0    389 wires cleared, 8.6 min   Incremental route after an ECO
+902b367  cmp_top    ECO        new route routine     -10.5   n/a         -4.7   0         0    696bcc4 top, round 1, 21 min  Incremental route after an ECO
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures
