@@ -42,12 +42,12 @@ ae96a38  cmp_lane   sign-off   arrays to flops, ECO  -17.2   -71.9       +10.4  
 f328664  cmp_top    CTS        port register leaves  -42.2   n/a         -52.8  n/a       n/a  2,576 hold buffers            Rebuild for the RTL comparison
 f328664  cmp_top    glob. rte  M5 at 2.7 um          -30.3   n/a         -67.1  0         n/a  12.47% of resources used      Rebuild for the RTL comparison
 f328664  cmp_top    sign-off   rebuilt, no ECO       -144.3  -7,506      -84.0  0         0    3,618 um2 of cells            Rebuild for the RTL comparison
-696bcc4  cmp_lane   det. rte   reset fan-out         -72.9   n/a         -10.0  0         0    frozen outline 184.25 um     Incremental route after an ECO
-696bcc4  cmp_lane   ECO        DRT-1231, full rerte  -193.9  n/a         -4.0   0         0    second round -115.4 ps       Incremental route after an ECO
+696bcc4  cmp_lane   det. rte   reset fan-out         -72.9   n/a         -10.0  0         0    frozen outline 184.25 um      Incremental route after an ECO
+696bcc4  cmp_lane   ECO        DRT-1231, full rerte  -193.9  n/a         -4.0   0         0    second round -115.4 ps        Incremental route after an ECO
 696bcc4  cmp_lane   sign-off   reset fan-out         -115.4  n/a         +1.8   0         0    55,608 synth., 8,467 um2      runs/signoff.csv
-696bcc4  cmp_top    ECO        stopped on DRT-1231   -108.9  n/a         -55.2  0         n/a  as routed, before the ECO    Incremental route after an ECO
-218d224  cmp_lane   probe      incr. route, no edit  n/a     n/a         n/a    0         0    389 wires cleared, 8.6 min   Incremental route after an ECO
-902b367  cmp_top    ECO        new route routine     -10.5   n/a         -4.7   0         0    696bcc4 top, round 1, 21 min  Incremental route after an ECO
+696bcc4  cmp_top    ECO        stopped on DRT-1231   -108.9  n/a         -55.2  0         n/a  as routed, before the ECO     Incremental route after an ECO
+218d224  cmp_lane   probe      incr. route, no edit  n/a     n/a         n/a    0         0    389 wires cleared, 8.6 min    Incremental route after an ECO
+902b367  cmp_top    ECO        new route routine     -10.5   n/a         -4.7   0         0    696bcc4 top, first round      Incremental route after an ECO
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures
