@@ -142,12 +142,10 @@ set_placement_padding -global -left 1 -right 1
 detailed_placement
 estimate_parasitics -placement
 
-# Each lane's reset leaf stands beside the lane's rst_n pin at the die's end,
-# 180 um or more from the top's other registers. The tree builder hung two of
-# them on an upper level buffer 220 and 285 um away, which clocked them 250
-# ps late, and a buffer of their own on an early tap of the tree still read
-# 500 ps late with the flow's clock wire estimate. They are held off the tree
-# and later clocked from their lane's clk pin, beside them.
+# Each lane's reset leaf stands beside the lane's rst_n pin. When those pins
+# stood at the die's ends, the tree builder hung two leaves on an upper level
+# buffer 220 and 285 um away, which clocked them 250 ps late. They are held
+# off the tree and later clocked from the partitions' branch beside them.
 set reset_leaves {}
 foreach inst [$block_db getInsts] {
   if {![regexp {^u_reset_tree/g_lane\\?\[([0-9])\\?\]\.u_leaf/} [$inst getName] -> lane]} continue
@@ -257,10 +255,9 @@ estimate_parasitics -placement
 
 # partitions' branch
 # A root buffer beside the mux drives repeaters along the channels, about
-# 60 um apart: north of the chain partition to the channel beside it, down to
-# the channel between the two lanes of a column, out to the die's end, and
-# up and down to the lanes' clk pins, which face the die's ends. The chain
-# partition's clk pin faces north, a few um from the root.
+# 60 um apart: north of the chain partition to the channel beside it, and
+# down that channel to each lane's clk pin, which faces the chain partition.
+# The chain partition's clk pin faces north, a few um from the root.
 set repeater_spacing 60.0
 set trunk_index 0
 proc repeater {source x y {prefix clk_trunk}} {
@@ -309,23 +306,16 @@ foreach side {west east} {
   if {[llength $lanes_here] != 2} {
     error "expected two lanes on the $side side"
   }
-  lassign [lindex [lsort -real -index 2 $lanes_here] 0] low_iterm lx0 ly0 lx1 ly1
-  lassign [lindex [lsort -real -index 2 $lanes_here] 1] high_iterm hx0 hy0 hx1 hy1
-  set channel_y [expr {($ly1 + $hy0) / 2}]
   if {$side eq "west"} {
-    set column_x [expr {($lx1 + $chain_x0) / 2}]
-    set end_x [expr {($core_x0 + $lx0) / 2}]
+    set column_x [expr {([lindex [lindex $lanes_here 0] 3] + $chain_x0) / 2}]
   } else {
-    set column_x [expr {($chain_x1 + $lx0) / 2}]
-    set end_x [expr {($lx1 + $core_x1) / 2}]
+    set column_x [expr {($chain_x1 + [lindex [lindex $lanes_here 0] 1]) / 2}]
   }
-  set end_net [trunk_path $partition_root [list [list $mux_x $mux_y] [list $mux_x $trunk_y] \
-    [list $column_x $trunk_y] [list $column_x $channel_y] [list $end_x $channel_y]]]
-  foreach iterm [list $low_iterm $high_iterm] {
+  set column_net [trunk_path $partition_root [list [list $mux_x $mux_y] [list $mux_x $trunk_y] [list $column_x $trunk_y]]]
+  foreach entry $lanes_here {
+    set iterm [lindex $entry 0]
     lassign [$iterm getAvgXY] found pin_x pin_y
-    set pin_y [microns $pin_y]
-    set pin_x [expr {$side eq "west" ? [microns $pin_x] - 2.0 : [microns $pin_x] + 2.0}]
-    set net [trunk_path $end_net [list [list $end_x $channel_y] [list $end_x $pin_y] [list $pin_x $pin_y]]]
+    set net [trunk_path $column_net [list [list $column_x $trunk_y] [list $column_x [microns $pin_y]]]]
     $iterm connect $net
   }
 }
