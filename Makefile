@@ -22,15 +22,15 @@ ECO_SCRIPT := $(firstword $(wildcard flow/$(BLOCK)/eco.tcl) flow/lib/eco.tcl)
 PARTITIONS := $(if $(filter cmp_top,$(BLOCK)),cmp_lane cmp_chain)
 PART_STREAMS := $(foreach part,$(PARTITIONS),build/$(part)/6_final.gds)
 ABSTRACTS := $(foreach part,$(PARTITIONS),build/$(part)/abstract/$(part).lef \
-  build/$(part)/abstract/$(part)_slow.lib build/$(part)/abstract/$(part)_fast.lib)
+  build/$(part)/abstract/$(part)_slow.lib build/$(part)/abstract/$(part)_fast.lib \
+  build/$(part)/abstract/$(part)_slow.insertion)
 
-.PHONY: synth floorplan place global cts route gds abstract check signoff clean FORCE
+.PHONY: synth floorplan place cts route gds abstract check signoff clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(OUT)/synth/synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
-global: $(OUT)/3_global.odb
 cts: $(OUT)/4_cts.odb
 route: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -84,10 +84,6 @@ $(OUT)/2_floorplan.odb: $(OUT)/2_floorplan.stamp | $(OUT)/synth/synth.v
 $(OUT)/3_place.odb: $(OUT)/3_place.stamp | $(OUT)/2_floorplan.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/3_place.log $(PLACE_SCRIPT)
 
-# CI's placement ends with the scan chains and the placement checks, before
-# any repair
-$(OUT)/3_global.odb: $(OUT)/3_place.stamp | $(OUT)/2_floorplan.odb
-	BLOCK=$(BLOCK) PLACE_STOP=global $(OPENROAD) -log $(OUT)/3_global.log $(PLACE_SCRIPT)
 
 $(OUT)/4_cts.odb: $(OUT)/4_cts.stamp | $(OUT)/3_place.odb
 	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/4_cts.log $(CTS_SCRIPT)

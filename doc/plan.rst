@@ -273,7 +273,7 @@ top, core_clk to the top's registers           770         450
 SRAM clock pins ahead of their registers       30 to 70    20 to 70
 =============================================  ==========  ==========
 
-The routed lane at 696bcc4 read 506 ps at SS and 294 ps at FF (midway figure), with its SRAMs 33 ps ahead at SS and 20 ps at FF against the planned lead of 50 ps.
+The routed lane at 696bcc4 read 506 ps at SS and 294 ps at FF (midway figure), with its SRAMs 33 ps ahead at SS and 20 ps at FF against the planned lead of 50 ps. These figures, like the partitions' own runs, count the constraints' BUFx4 driving cell at the clk pin (36.8 ps at SS). The views are written without it, since the top drives the pin with its own cells, and each view comes with the registers' mean insertion at its corner, to which the top's tree is balanced (456 ps at SS for the same lane).
 
 Top clock tree
 ~~~~~~~~~~~~~~

@@ -44,30 +44,22 @@ foreach inst [$block_db getInsts] {
 }
 
 # partitions
-# {instance mean insertion} at the slow corner, from the view's clock tree
-# paths on the clk pin (min and max, rise)
+# {instance mean insertion} at the slow corner: the mean clock arrival at the
+# partition's registers that its view was written with. The midpoint of the
+# view's shortest and longest clock path read 37 ps low for the chain.
 proc partition_insertion {inst} {
   set master [[$inst getMaster] getName]
-  set view build/$master/abstract/${master}_slow.lib
-  set channel [open $view]
-  set text [read $channel]
+  set file build/$master/abstract/${master}_slow.insertion
+  if {![file exists $file]} {
+    error "$file is missing"
+  }
+  set channel [open $file]
+  set value [string trim [read $channel]]
   close $channel
-  set start [string first "pin(\"clk\")" $text]
-  if {$start < 0} {
-    set start [string first "pin(clk)" $text]
+  if {![string is double -strict $value]} {
+    error "$file: no insertion in ps"
   }
-  if {$start < 0} {
-    error "$view: no clk pin"
-  }
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $kind" $text $start]
-    if {$at < 0 || ![regexp -start $at {cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text -> value]} {
-      error "$view: no $kind on the clk pin"
-    }
-    lappend values $value
-  }
-  return [expr {([lindex $values 0] + [lindex $values 1]) / 2.0}]
+  return $value
 }
 
 set partitions {}
