@@ -1,0 +1,30 @@
+Top clock, flat against hierarchical
+====================================
+
+Flat timing (scripts/flat_timing.tcl) put the dispatcher's registers about 286 ps after the lanes' registers at SS, while the top's tree stage reported every partition's registers within about 8 ps of the top's. The sign-off runs that flat timing read were copied aside and timed again: the top at f328664, the lane at 696bcc4 and the chain partition at 6060d1f, in func mode at SS, with the midway arrival (halfway between early and late) unless noted.
+
+Which figure is wrong
+---------------------
+
+The 8 ps came from build/cmp_top/4_cts.log of the top's unfinished rebuild at 696bcc4, a different netlist from the one flat timing read, balanced on a newer lane view and on placement estimates. The f328664 top had been signed off with the ae96a38 lane view (by the view's sha256 in its report.json), and on that view the top-level sign-off itself puts the top's registers 62 to 76 ps after the lanes' registers. Flat timing agrees with the top's own run to 0.1 ps on the top's registers (mean 1,005.4 ps, 903.4 to 1,162.2 ps), to 5 ps at the lanes' clk pins and to 9 ps inside the lanes, and no partition clock net is unannotated (the 1,495 clock drivers without a load are the tree builder's dummy loads). The 286 ps is a late arrival against an early one: the worst flat path, u_dispatch/lane_in_data[74]_reg to u_lane1/in_data_q[74]_reg at -411.4 ps, has 1,132.0 ps late at its source and 858.1 ps early at its target.
+
+==========================================================  ========
+dispatcher after lane3's registers, flat (1,053.4 - 915.8)  137.6 ps
+==========================================================  ========
+dispatcher after the mean of the top's registers            +48.0
+top's mean after lane3's registers as the top predicted     +76.0
+top's tree to the pin, top-level SPEF against flat          +4.9
+lane insertion, view midpoint against flat                  +8.7
+==========================================================  ========
+
+Causes in the flow
+------------------
+
+- The top's tree stage took each partition's insertion as the midpoint of its view's shortest and longest clock path. That is 4 ps low for the lane and 37 ps low for the chain partition, whose earliest register clock pins are not sinks of its tree (242.6 ps against a mean of 279.6 ps).
+- The views counted the constraints' BUFx4 driving cell at clk, which the top replaces with its own driver: set_drive 0 leaves a driving cell in place. On the lane at 696bcc4 the cell takes 36.8 ps at SS at the pin.
+- The tree balances the mean of all the top's registers, and the dispatcher, which launches into the lanes, stands 48 ps after that mean.
+
+Fix
+---
+
+The views are now written from a copy of the constraints without set_driving_cell, and each view is written with the registers' mean clock insertion at its corner, which the top's tree stage reads in place of the midpoint (d71f299). On the lane of 696bcc4 that mean reads 456.2 ps at SS without the driving cell, against 505.8 ps with it. The dispatcher's lead over the top's mean is not yet treated; the next whole run of the top will show what remains. Nothing was run at FF, TT or in shift mode for this record.
