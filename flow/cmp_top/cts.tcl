@@ -430,7 +430,10 @@ foreach pass {1 2} {
 # input registers in the strip hang on a wire of about 190 um and arrive
 # about 110 ps after the registers' mean, while the merge's output registers
 # arrive 40 ps before it (a trial at 867a7e4). Sign-off counts port skew from
-# the mean of all registers, so an early leaf is delayed to that mean, and a
+# the mean of all registers, and the partitions' registers are balanced to
+# that mean too, so the registers at the partitions' data pins are treated
+# like those at the ports (the dispatcher's stood 48 ps after the mean in the
+# run of f328664). An early leaf is delayed to that mean, and a
 # late one takes its clock from the latest tap of the register tree within
 # 150 um whose arrival, with about 1 ps for each um of wire, is early enough,
 # and is then delayed to the mean like the early ones. A move that leaves the
@@ -441,8 +444,35 @@ proc is_register {inst} {
   return [expr {[string match {*DFF*} $master] || [string match {SDF*} $master]}]
 }
 
-# registers a few gates from the stream and scan ports, forward from the
-# inputs and back from the outputs
+# registers a few gates from a net, forward from a driver or back from a load
+proc registers_near {net forward} {
+  set registers {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry net depth
+    foreach iterm [$net getITerms] {
+      if {$forward != [$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[is_register $inst]} {
+        lappend registers [$inst getName]
+        continue
+      }
+      if {$depth >= 6} continue
+      foreach other [$inst getITerms] {
+        if {$forward ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
+        if {[$other getNet] ne "NULL"} {
+          lappend queue [list [$other getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# registers at the stream and scan ports, and at the partitions' data pins,
+# whose other side is clocked at the registers' mean
 proc port_registers {} {
   set block [ord::get_db_block]
   set registers {}
@@ -451,27 +481,16 @@ proc port_registers {} {
     if {[lsearch -exact {core_clk scan_clk scan_en scan_mode rst_n VDD VSS} $name] >= 0} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set queue [list [list $net 0]]
-    while {[llength $queue]} {
-      set queue [lassign $queue entry]
-      lassign $entry net depth
-      foreach iterm [$net getITerms] {
-        if {$input != [$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock]} continue
-        if {[is_register $inst]} {
-          lappend registers [$inst getName]
-          continue
-        }
-        if {$depth >= 6} continue
-        foreach other [$inst getITerms] {
-          if {$input ? ![$other isOutputSignal] : ![$other isInputSignal]} continue
-          if {[$other getNet] ne "NULL"} {
-            lappend queue [list [$other getNet] [expr {$depth + 1}]]
-          }
-        }
-      }
+    lappend registers {*}[registers_near $net [expr {[$bterm getIoType] eq "INPUT"}]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+      if {[[$iterm getMTerm] getName] in {clk rst_n scan_en} || [string match scan_* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      lappend registers {*}[registers_near $net [$iterm isOutputSignal]]
     }
   }
   return [lsort -unique $registers]
