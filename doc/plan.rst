@@ -448,7 +448,7 @@ project scripts   scan shift simulation through every chain, four-state simulati
                   floorplan and scan targets, and the targets the sign-off does not measure
 ================  ===============================================================================  ==============================
 
-The testbench compares every output beat with the reference model's tokens, which are generated into tests/cases/ with their generator, and decodes each LZ4 block against its input. The partitions are tested in place by the top's bench. Its runs are listed below, at most twelve in all and 40 seconds together.
+The testbench compares every output beat with the reference model's tokens, which are generated into tests/cases/ with their generator, and decodes each LZ4 block against its input. The lanes are tested in place by the top's bench, and the chain partition by a bench of its own (below). Its runs are listed below, at most twelve in all and 40 seconds together.
 
 ============  ========================================
 run           stimulus and checks
@@ -463,4 +463,6 @@ first         a short case offered from the first cycle after the power-on reset
 ============  ========================================
 
 Each run and its figures are recorded in runs/. The figures in this plan stay planning figures until those records replace them, and the Design review table gives the run that covers each review finding.
+
+At its own sign-off the chain partition is tested by a testbench of its own at its ports (tests/cmp_chain_tb.sv) instead of the top's bench. The top's bench sees the partition only through whole blocks and catches 24 of the 30 mutants that the sign-off draws in it, below the bar of 26. The partition's bench checks every credit pulse and every reply in every cycle against a model of the queues, the bank arbitration with its budget credits and the banks, as specified in Interface, section Partition cmp_chain, and it catches all 30. Its workload run drives the ports at the rates measured at u_chain in the top's workload run, so that the partition's power and IR drop rest on the same traffic. In the top's run each read port carries 0.27 to 0.41 reads a cycle, about half of them back to back, and each write port one chain word every 4 cycles or more (about 0.15 a cycle), with most blocks at depth 4 or 2. Three further runs add resets in mid-traffic, hot banks and every budget value. The top's bench still tests the partition in place at the top level.
 

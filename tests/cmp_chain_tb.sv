@@ -113,6 +113,8 @@ module cmp_chain_tb;
   );
 
   // run settings
+  string test_name = "random";
+  bit workload = 1'b0;
   int unsigned seed = 1;
   longint run_cycles = 30000;
   int error_limit = 10;
@@ -544,6 +546,8 @@ module cmp_chain_tb;
     reset_next = 1'b0;
     if (cycle < RESET_CYCLES)
       reset_next = 1'b1;
+    else if (workload)
+      reset_next = 1'b0;
     else if (reset_left > 0) begin
       reset_left--;
       reset_next = 1'b1;
@@ -560,6 +564,11 @@ module cmp_chain_tb;
         short_resets++;
     end
     rst_n <= !reset_next;
+
+    if (workload) begin
+      drive_workload(reset_next);
+      return;
+    end
 
     // In the first cycle after a reset every lane writes one bank and every port reads
     // another, so both round robins are seen to start from their reset state. The banks
@@ -620,6 +629,130 @@ module cmp_chain_tb;
     end
   endtask
 
+  // The workload run drives the ports as the lanes do in the top's workload run, and its
+  // spacings, distances and shares were measured there. Each lane writes its block's 512
+  // chain words in order, one every 4 cycles or more. At depth 2 and above its two ports
+  // follow candidates, mostly a few words behind the last word written.
+  int depth [4];
+  int block_word [4];
+  int block_gap [4];
+  int write_wait [4];
+  bit read_before [8];
+
+  function automatic int write_spacing();
+    if (chance(57))
+      return 4;
+    if (chance(65))
+      return 5 + int'(random_next() % 4);
+    return 9 + int'(random_next() % 12);
+  endfunction
+
+  function automatic int read_distance(input int written);
+    int draw;
+    int distance;
+    draw = int'(random_next() % 1000);
+    if (draw < 220)
+      distance = int'(random_next() % 8);
+    else if (draw < 730)
+      distance = 8 + int'(random_next() % 24);
+    else if (draw < 930)
+      distance = 32 + int'(random_next() % 96);
+    else if (draw < 984)
+      distance = 128 + int'(random_next() % 128);
+    else
+      distance = 256 + int'(random_next() % 256);
+    if (distance >= written)
+      distance = int'(random_next() % written);
+    return distance;
+  endfunction
+
+  // Entries repeat one distance along a run of matching positions, as in the corpus.
+  int run_distance [4];
+
+  function automatic logic [127:0] chain_word(input int l, input int word);
+    logic [127:0] data;
+    int position;
+    for (int s = 0; s < 8; s++) begin
+      position = 8 * word + s;
+      if (chance(5))
+        run_distance[l] = 1 + int'(random_next() % 256);
+      if (position == 0 || chance(41))
+        data[16 * s +: 16] = 16'hFFFF;
+      else if (run_distance[l] <= position && chance(60))
+        data[16 * s +: 16] = {4'(position / run_distance[l]), 12'(position - run_distance[l])};
+      else
+        data[16 * s +: 16] = {4'(random_next()), 12'(position - 1 - int'(random_next() % ((position < 256) ? position : 256)))};
+    end
+    return data;
+  endfunction
+
+  task automatic start_block(input int l);
+    int draw;
+    draw = int'(random_next() % 100);
+    depth[l] = (draw < 65) ? 4 : (draw < 97) ? 2 : 1;
+    block_word[l] = 0;
+    write_wait[l] = write_spacing();
+  endtask
+
+  task automatic drive_workload(input bit reset_next);
+    int p;
+    int word;
+    bit want;
+
+    for (int l = 0; l < 4; l++) begin
+      wr_valid[l] <= 1'b0;
+      rd_valid[2 * l] <= 1'b0;
+      rd_valid[2 * l + 1] <= 1'b0;
+
+      // idle or bypassing between blocks
+      if (reset_next || block_gap[l] > 0) begin
+        if (!reset_next)
+          block_gap[l]--;
+        budget[l] <= '0;
+        read_before[2 * l] = 1'b0;
+        read_before[2 * l + 1] = 1'b0;
+        continue;
+      end
+      if (depth[l] == 0)
+        start_block(l);
+      budget[l] <= 4'(depth[l]);
+
+      // chain steps
+      for (int k = 0; k < 2; k++) begin
+        p = 2 * l + k;
+        want = depth[l] > 1 && block_word[l] > 0 && chance(read_before[p] ? 55 : 33);
+        read_before[p] = 1'b0;
+        if (want && read_credits[p] > 0) begin
+          if (k == 0 || !read_before[2 * l] || chance(50))
+            word = block_word[l] - 1 - read_distance(block_word[l]);
+          rd_valid[p] <= 1'b1;
+          rd_ptr[p] <= {9'(word), 3'(random_next() % 8)};
+          rd_tag[p] <= 5'(random_next() % 32);
+          read_credits[p]--;
+          read_before[p] = 1'b1;
+        end
+      end
+
+      // chain words in order
+      if (write_wait[l] > 0)
+        write_wait[l]--;
+      if (write_wait[l] == 0 && write_credits[l] > 0) begin
+        wr_valid[l] <= 1'b1;
+        wr_addr[l] <= 9'(block_word[l]);
+        wr_data[l] <= chain_word(l, block_word[l]);
+        write_credits[l]--;
+        block_word[l]++;
+        write_wait[l] = write_spacing();
+      end
+
+      // most blocks follow at once, some after a bypass block
+      if (block_word[l] == 512) begin
+        depth[l] = 0;
+        block_gap[l] = chance(60) ? 1 : 300 + int'(random_next() % 200);
+      end
+    end
+  endtask
+
   // every edge: check, step the model, then drive the next cycle
   always @(posedge clk) begin
     if (!finished) begin
@@ -646,7 +779,7 @@ module cmp_chain_tb;
     if (finished)
       return;
     finished = 1'b1;
-    $display("run seed=%0d: %0d cycles, %0d resets (%0d of one cycle)", seed, cycle, resets, short_resets);
+    $display("run test=%s seed=%0d: %0d cycles, %0d resets (%0d of one cycle)", test_name, seed, cycle, resets, short_resets);
     $display("  reads: %0d granted, %0d contended bank cycles, %0d won by a funded lane, %0d entries compared", reads_granted, reads_contended, funded_wins, entries_checked);
     $display("  writes: %0d granted, %0d of them while the previous one was written, %0d refused", writes_granted, writes_from_tail, writes_refused);
     if (error_count > 0) begin
@@ -659,7 +792,13 @@ module cmp_chain_tb;
   endtask
 
   initial begin
+    void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    workload = test_name == "workload";
+    if (workload)
+      run_cycles = 42000;
+    else if (test_name != "random")
+      fail($sformatf("unknown test %s", test_name));
     void'($value$plusargs("cycles=%d", run_cycles));
     void'($value$plusargs("error_limit=%d", error_limit));
     rng_state = 32'h9E37_79B9 ^ seed;
@@ -669,6 +808,11 @@ module cmp_chain_tb;
       budget_left[l] = 0;
       credit[l] = 0;
       budget_seen[l] = '0;
+      depth[l] = 0;
+      run_distance[l] = 1;
+      block_gap[l] = 0;
+      if (workload)
+        block_gap[l] = 300 + int'(random_next() % 2000);
     end
     for (int b = 0; b < 8; b++)
       for (int r = 0; r < 256; r++)
