@@ -1,32 +1,30 @@
 name,figure,value
-cmp_chain,bench_bytes_per_cycle,6.317
-cmp_chain,bench_cycles,41501
-cmp_chain,cell_area_um2,2949.4
+cmp_chain,cell_area_um2,2949.64
 cmp_chain,core_area_um2,18752.9
 cmp_chain,die_area_um2,19379
 cmp_chain,excepted_endpoints,0
 cmp_chain,exceptions,2
-cmp_chain,hold_slack_ns,0.004855
+cmp_chain,hold_slack_ns,0.005269
 cmp_chain,period_ns,0.938
-cmp_chain,power_mw,53.2355
-cmp_chain,setup_slack_ns,0.007052
+cmp_chain,power_mw,55.0496
+cmp_chain,setup_slack_ns,0.007221
 cmp_chain,synth_cells,19707
 cmp_chain,timed_endpoints,12152
-cmp_chain,wire_length_um,327260
+cmp_chain,wire_length_um,327272
 cmp_lane,bench_bytes_per_cycle,6.317
 cmp_lane,bench_cycles,41501
-cmp_lane,cell_area_um2,8467.26
+cmp_lane,cell_area_um2,8563.2
 cmp_lane,core_area_um2,20599.6
 cmp_lane,die_area_um2,21242
 cmp_lane,excepted_endpoints,0
 cmp_lane,exceptions,2
-cmp_lane,hold_slack_ns,0.001817
+cmp_lane,hold_slack_ns,-0.003461
 cmp_lane,period_ns,0.938
-cmp_lane,power_mw,109.426
-cmp_lane,setup_slack_ns,-0.115398
+cmp_lane,power_mw,109.752
+cmp_lane,setup_slack_ns,0.006406
 cmp_lane,synth_cells,55608
 cmp_lane,timed_endpoints,35242
-cmp_lane,wire_length_um,647984
+cmp_lane,wire_length_um,660313
 cmp_top,bench_bytes_per_cycle,6.317
 cmp_top,bench_cycles,41501
 cmp_top,cell_area_um2,3618.01

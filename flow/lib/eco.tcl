@@ -127,6 +127,34 @@ puts "eco: $repeaters repeaters inserted"
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_hold $hold_margin 2
 
+# The resizer leaves a few hold endpoints when it cannot repair them within
+# its margin (RSZ-0064), most of them SRAM inputs. The lane's second round
+# left u_head/g_bank[1].u_head.u_macro/wmask_in[0] at -6.2 ps, and the
+# sign-off read -3.5 ps there at FF. Each such endpoint with setup to spare
+# gets a hold buffer of its own in front of it.
+proc in_ps {value} {
+  return [expr {abs($value) < 1e-6 ? $value * 1e12 : $value}]
+}
+# Paths are read before any buffer goes in, since an edit drops them.
+set residual {}
+foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
+  if {[in_ps [get_property $path slack]] < $hold_margin} {
+    lappend residual [get_full_name [get_property $path endpoint]]
+  }
+}
+set residual_buffers 0
+unset_dont_use [get_lib_cells */HB2xp67_ASAP7_75t_L]
+foreach name [lsort -unique $residual] {
+  set pin [get_pins $name]
+  set setup [get_property $pin slack_max]
+  if {$setup eq "" || $setup eq "INF" || [in_ps $setup] < 50.0} continue
+  insert_buffer -buffer_cell HB2xp67_ASAP7_75t_L -load_pins $pin \
+    -buffer_name eco_hold_$residual_buffers -net_name eco_hold_net_$residual_buffers
+  incr residual_buffers
+}
+set_dont_use [get_lib_cells */HB2xp67_ASAP7_75t_L]
+puts "eco: $residual_buffers hold buffers in front of endpoints that the repair left"
+
 # The repairs time a new net without its wire, so a hold buffer put in front
 # of a spread net looks harmless: one in the lane drove six buffers at 615 ps
 # of slew and took setup to -279 ps. A new hold buffer whose loads spread
