@@ -81,3 +81,37 @@ Clock
 The lane's registers are clocked 506 ps after its clk pin at SS and 294 ps at FF (mean midway between early and late, 8,066 registers), and its SRAMs 33 ps and 20 ps ahead of them against a planned lead of 50 ps. The plan's section Clock insertion gives the breakdown and the budgets. 30% of the insertion is the tree builder's delay buffers: it pads the register side of every net that drives clock gates and registers to the depth of the gated side, and the deepest branch, the walk entries under two gate levels, is 14 cells deep. The worst register, u_head/h4_entry1[11] at 586 ps, takes 46.5 ps of wire on one 75-um hop from its leaf's driver.
 
 The lanes' clk pins stood on their outer edges at the die's ends, about 250 um from the clock ports. The rebuild puts clk, rst_n and scan_en on the chain edge below the chain ports (37 to 40 um above the south edge), which by an Elmore estimate on the root wire adds 6 to 12 ps inside the lane and removes most of the top's trunk to the lanes.
+
+Rebuild
+-------
+
+The lane was built again from synthesis with the fitted layer values, the route stage's 55 ps of setup margin, its clock, reset and scan enable pins on the chain edge, and the incremental route of runs record "Incremental route after an ECO" (``make BLOCK=cmp_lane gds abstract THREADS=8`` at 44a5d20), and its whole run was made at bcd30a0.
+
+============================================  ================  ================
+stage (setup at SS / hold, ps)                696bcc4           44a5d20
+============================================  ================  ================
+placement, after repair                       +22.7             +15.5
+tree, after repair                            +5.0              +3.7 / -23.1
+global route, before its repair               -57.5             -18.1 / -59.9
+global route, end of repair                   +25.0             +55.0
+global route again after the repair           -7.4              +4.0 / -0.4
+detailed route, extracted                     -72.9 / -10.0     -20.7 / -21.9
+ECO round 1                                   -193.9 / -4.0     -36.1 / -7.4
+ECO round 2                                   -115.4 / +0.8     +3.9 / -6.4
+whole run                                     -115.4 / +1.8     +6.4 / -3.5
+============================================  ================  ================
+
+The extracted route now reads 24.7 ps below the global route's estimate, against 65.5 ps before, and the lane entered its ECO stage 20.7 ps short. Its first ECO round made setup worse (305 hold buffers went in on estimates without wires, 357 kept wires were cleared and routed again); the second round, on the first round's extraction, met setup. The whole run passes every check but hold: three of u_head's second SRAM's write-mask inputs miss by up to 3.5 ps at FF, where the second round's hold repair had stopped at -6.2 ps (RSZ-0064, "Unable to repair all hold checks within margin"). The ECO stage now gives each endpoint that the repair leaves below its margin, and that has 50 ps of setup to spare, a hold buffer (HB2xp67) of its own; on the second round's database that would take 18 endpoints, 16 of them that SRAM's write-mask pins. The global route's full reroute after the repair still loses 51 ps against the repair's own estimate.
+
+==============================  ===========
+whole run at bcd30a0            cmp_lane
+==============================  ===========
+checks passed                   27
+setup at SS                     +6.4 ps
+hold at FF                      -3.5 ps, 3 endpoints
+slew, capacitance               pass
+power                           109.75 mW
+cells (synthesized)             55,608
+cell area                       8,563 um2
+die area                        21,242 um2 (goal 21,243)
+==============================  ===========

@@ -48,6 +48,12 @@ f328664  cmp_top    sign-off   rebuilt, no ECO       -144.3  -7,506      -84.0  
 696bcc4  cmp_top    ECO        stopped on DRT-1231   -108.9  n/a         -55.2  0         n/a  as routed, before the ECO     Incremental route after an ECO
 218d224  cmp_lane   probe      incr. route, no edit  n/a     n/a         n/a    0         0    389 wires cleared, 8.6 min    Incremental route after an ECO
 902b367  cmp_top    ECO        new route routine     -10.5   n/a         -4.7   0         0    696bcc4 top, first round      Incremental route after an ECO
+44a5d20  cmp_lane   placement  fitted RC, pins       +15.5   0           n/a    n/a       n/a  55,995 placed, 54.7% rows     Lane closure
+44a5d20  cmp_lane   glob. rte  margin 55             +4.0    n/a         -0.4   0         n/a  repair reached +55.0          Lane closure
+44a5d20  cmp_lane   det. rte   new RC, margin        -20.7   n/a         -21.9  0         0    24.7 ps below the estimate    Lane closure
+44a5d20  cmp_lane   ECO        two rounds            +3.9    n/a         -6.4   0         0    hold repair stopped (RSZ-64)  Lane closure
+bcd30a0  cmp_lane   sign-off   rebuilt lane          +6.4    n/a         -3.5   0         0    55,608 synth., 8,563 um2      runs/signoff.csv
+bcd30a0  cmp_chain  sign-off   own bench, rebuilt    +7.2    n/a         +5.3   0         0    die area 0.04 um2 over goal   runs/signoff.csv
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures
