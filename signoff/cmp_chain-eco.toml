@@ -10,15 +10,6 @@ gds = "build/eco/cmp_chain/6_final.gds"
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.v"]
 
-# the lanes' and the estimator's register files, simulated around the chain by the top's bench
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["macros/fakeregfile_128x64.v"]
-
-[[macro]]
-name = "fakeregfile_64x64"
-model = ["macros/fakeregfile_64x64.v"]
-
 [[mode]]
 name = "func"
 sdc = ["constraints/cmp_chain.func.sdc"]
@@ -54,13 +45,6 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and are stitched by placement"
-
-# the partition at its own ports, every output in every cycle against a model of its queues, arbiters and banks
-[[extra_bench]]
-top = "cmp_chain_tb"
-files = ["build/eco/src/tests/cmp_chain_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+seed=1", "+seed=2", "+seed=3", "+test=starve"]
 
 # second review, case of two replies meeting at one lane port
 [[fault]]

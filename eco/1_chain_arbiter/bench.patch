@@ -1,14 +1,6 @@
 --- a/tests/cmp_chain_tb.sv
 +++ b/tests/cmp_chain_tb.sv
-@@ -113,6 +113,7 @@
-   );
- 
-   // run settings
-+  string test_name = "random";
-   int unsigned seed = 1;
-   longint run_cycles = 30000;
-   int error_limit = 10;
-@@ -183,10 +184,11 @@
+@@ -185,10 +185,11 @@
    logic [3:0]   write_after [8];
    logic [7:0]   read_after [8];
  
@@ -21,7 +13,7 @@
  
    // return registers
    bit           out_valid [8];
-@@ -202,16 +204,32 @@
+@@ -204,16 +205,32 @@
    longint writes_from_tail = 0;
    longint writes_refused = 0;
    longint entries_checked = 0;
@@ -60,7 +52,7 @@
      if (read_after[bank][challenger] != read_after[bank][holder])
        return read_after[bank][challenger];
      return challenger < holder;
-@@ -229,6 +247,8 @@
+@@ -231,6 +248,8 @@
      bit pending [8];
      int hits;
      int granted_count;
@@ -69,7 +61,7 @@
      int free_entry;
      bit busy_before;
      bit tail_before;
-@@ -285,7 +305,9 @@
+@@ -287,7 +306,9 @@
          end
        if (hits > 1) begin
          reads_contended++;
@@ -80,7 +72,7 @@
            funded_wins++;
        end
        if (read_winner[b] >= 0 && write_winner[b] >= 0)
-@@ -447,6 +469,35 @@
+@@ -449,6 +470,35 @@
        port_granted[p] = !reset && read_granted[p];
      end
  
@@ -116,7 +108,7 @@
      // budget credits, reloaded every 16 cycles and spent one a granted read
      for (int l = 0; l < 4; l++) begin
        granted_count = int'(read_granted[2 * l]) + int'(read_granted[2 * l + 1]);
-@@ -620,6 +671,143 @@
+@@ -753,6 +803,143 @@
      end
    endtask
  
@@ -260,7 +252,7 @@
    // every edge: check, step the model, then drive the next cycle
    always @(posedge clk) begin
      if (!finished) begin
-@@ -630,13 +818,24 @@
+@@ -763,13 +950,24 @@
          checking = 1'b1;
          lanes_reset();
        end
@@ -288,13 +280,11 @@
        else
          drive_inputs();
      end
-@@ -646,8 +845,12 @@
-     if (finished)
+@@ -780,7 +978,11 @@
        return;
      finished = 1'b1;
--    $display("run seed=%0d: %0d cycles, %0d resets (%0d of one cycle)", seed, cycle, resets, short_resets);
+     $display("run test=%s seed=%0d: %0d cycles, %0d resets (%0d of one cycle)", test_name, seed, cycle, resets, short_resets);
 -    $display("  reads: %0d granted, %0d contended bank cycles, %0d won by a funded lane, %0d entries compared", reads_granted, reads_contended, funded_wins, entries_checked);
-+    $display("run %s seed=%0d: %0d cycles, %0d resets (%0d of one cycle)", test_name, seed, cycle, resets, short_resets);
 +    $display("  reads: %0d granted, %0d contended bank cycles, %0d won by a starved lane, %0d by a funded lane, %0d entries compared",
 +             reads_granted, reads_contended, starved_wins, funded_wins, entries_checked);
 +    $display("  %0d cycles with more than one lane starved", starved_meets);
@@ -303,23 +293,19 @@
      $display("  writes: %0d granted, %0d of them while the previous one was written, %0d refused", writes_granted, writes_from_tail, writes_refused);
      if (error_count > 0) begin
        $display("  %0d errors", error_count);
-@@ -659,9 +862,12 @@
-   endtask
- 
-   initial begin
-+    void'($value$plusargs("test=%s", test_name));
-     void'($value$plusargs("seed=%d", seed));
+@@ -797,7 +999,7 @@
+     workload = test_name == "workload";
+     if (workload)
+       run_cycles = 42000;
+-    else if (test_name != "random")
++    else if (test_name != "random" && test_name != "starve")
+       fail($sformatf("unknown test %s", test_name));
      void'($value$plusargs("cycles=%d", run_cycles));
      void'($value$plusargs("error_limit=%d", error_limit));
-+    if (test_name != "random" && test_name != "starve")
-+      fail($sformatf("unknown test %s", test_name));
-     rng_state = 32'h9E37_79B9 ^ seed;
-     lanes_reset();
-     for (int l = 0; l < 4; l++) begin
-@@ -669,6 +875,15 @@
-       budget_left[l] = 0;
-       credit[l] = 0;
-       budget_seen[l] = '0;
+@@ -813,6 +1015,15 @@
+       block_gap[l] = 0;
+       if (workload)
+         block_gap[l] = 300 + int'(random_next() % 2000);
 +      refused[l] = 0;
 +      lane_grants[l] = 0;
 +      refusal_run[l] = 0;
