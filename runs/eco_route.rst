@@ -78,3 +78,8 @@ peak memory                     9.2 GB
 ==============================  =====================
 
 Setup and hold are at SS on the stage's own extraction. That database stands on partition views that are being replaced, so these figures show the routine at work and are not the top's result.
+
+First ECO revision
+------------------
+
+``make eco-cmp_chain THREADS=4`` applied the first ECO to the chain partition's routed database of 44a5d20 and routed it with the same procedures: 123 cells added, 2 hold buffers removed, none of 28,313 instances moved (scripts/eco_limits.py passes), and the detailed route ended with 0 violations after 46 min 20 s, at 10.5 GB of peak memory (/usr/bin/time -v around the make). A first attempt was killed by the kernel at 9.7 GB while a lane sign-off held about 10 GB. Its whole run (``signoff run signoff/cmp_chain-eco.toml``, without --record) passes 28 checks, among them the bench, gatesim, equivalence, the frozen table, DRC and LVS, and misses setup at SS by 143.8 ps on 212 of 5,904 endpoints. The worst path holds no new cell: the patch's request and grant ports are joined to the crossbar's offer and grant nets where those are critical, and read_grant[45] went from 0.04 to 15.3 fF. The patch's bench runs, applied to the base RTL, fail in all five runs.
