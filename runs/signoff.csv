@@ -13,18 +13,18 @@ cmp_chain,timed_endpoints,12152
 cmp_chain,wire_length_um,327272
 cmp_lane,bench_bytes_per_cycle,6.317
 cmp_lane,bench_cycles,41501
-cmp_lane,cell_area_um2,8563.2
+cmp_lane,cell_area_um2,8564.36
 cmp_lane,core_area_um2,20599.6
 cmp_lane,die_area_um2,21242
 cmp_lane,excepted_endpoints,0
 cmp_lane,exceptions,2
-cmp_lane,hold_slack_ns,-0.003461
+cmp_lane,hold_slack_ns,0.009514
 cmp_lane,period_ns,0.938
-cmp_lane,power_mw,109.752
+cmp_lane,power_mw,109.754
 cmp_lane,setup_slack_ns,0.006406
 cmp_lane,synth_cells,55608
 cmp_lane,timed_endpoints,35242
-cmp_lane,wire_length_um,660313
+cmp_lane,wire_length_um,660361
 cmp_top,bench_bytes_per_cycle,6.317
 cmp_top,bench_cycles,41501
 cmp_top,cell_area_um2,3618.01
