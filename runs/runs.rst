@@ -53,6 +53,7 @@ f328664  cmp_top    sign-off   rebuilt, no ECO       -144.3  -7,506      -84.0  
 44a5d20  cmp_lane   det. rte   new RC, margin        -20.7   n/a         -21.9  0         0    24.7 ps below the estimate    Lane closure
 44a5d20  cmp_lane   ECO        two rounds            +3.9    n/a         -6.4   0         0    hold repair stopped (RSZ-64)  Lane closure
 bcd30a0  cmp_lane   sign-off   rebuilt lane          +6.4    n/a         -3.5   0         0    55,608 synth., 8,563 um2      runs/signoff.csv
+4e38bb9  cmp_lane   sign-off   residual hold bufs    +6.4    n/a         +9.5   0         0    SIGNOFF PASS, 29 checks       runs/signoff.csv
 bcd30a0  cmp_chain  sign-off   own bench, rebuilt    +7.2    n/a         +5.3   0         0    die area 0.04 um2 over goal   runs/signoff.csv
 bcd30a0  ECO 1      sign-off   patch, incr. route    -143.8  -12,130     +4.9   0         0    123 cells added, none moved   Incremental route after an ECO
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
