@@ -115,3 +115,5 @@ cells (synthesized)             55,608
 cell area                       8,563 um2
 die area                        21,242 um2 (goal 21,243)
 ==============================  ===========
+
+With that hold buffer in the ECO stage, ``make BLOCK=cmp_lane gds abstract`` ran both ECO rounds again. The first round came out as before (-36.1 / -7.4 ps); the second put 16 hold buffers in front of the endpoints that its repair left (RSZ-0064 again) and ended at +3.4 / +6.8 ps on its own extraction. The whole run at 4e38bb9 reads SIGNOFF PASS with 29 checks: setup +6.4 ps at SS, hold +9.5 ps, 109.75 mW, IR 0.74% and 0.75%, port skew 28.3 ps. The lane's mean register insertion without the driving cell, as its views now give it, is 474.1 ps at SS, 358.6 ps at TT and 292.4 ps at FF.
