@@ -28,3 +28,21 @@ Fix
 ---
 
 The views are now written from a copy of the constraints without set_driving_cell, and each view is written with the registers' mean clock insertion at its corner, which the top's tree stage reads in place of the midpoint (d71f299). On the lane of 696bcc4 that mean reads 456.2 ps at SS without the driving cell, against 505.8 ps with it. The dispatcher's lead over the top's mean is not yet treated; the next whole run of the top will show what remains. Nothing was run at FF, TT or in shift mode for this record.
+
+Tree stage on the new views
+---------------------------
+
+The top's floorplan, placement and tree stages were run by hand at 277954a on the lane's and the chain partition's new views (lane clock pins on the chain edge, views without the driving cell, with their mean insertion of 474.1 ps and 243.5 ps at SS), in a scratch folder and not through make. The figures come from that run's tree-stage log.
+
+=========================================  ===================  ===================
+SS, midway                                 as built             after repair
+=========================================  ===================  ===================
+top's registers, mean                      539.2 ps             959.3 ps
+lanes' clk pins                            195.0 to 297.6 ps    446.3 to 459.9 ps
+chain partition's clk pin                  116.3 ps             681.6 ps
+lanes' registers against the top's         +130.0 to +232.5     -38.9 to -25.3
+chain partition's registers against them   -179.4               -34.2
+port and boundary registers                n/a                  -19.9 to +5.1
+=========================================  ===================  ===================
+
+With the pins beside the middle column the lanes' pins are reached at 195 to 298 ps instead of 437 to 451 ps, but the top's own register tree takes 539 ps as built, so the partitions are delayed to it. Bringing 3,158 port and boundary registers to the mean then took 825 delay buffers and raised the mean itself, by 96 ps to 959 ps, and the last trim left the partitions' registers 25 to 39 ps before the top's. The top's register tree, not the partitions' pins, now sets the clock's insertion, against the plan's budget of 770 ps at SS. The delay added to early leaves moves the mean that it aims at, and the trim needs to aim at the partitions' registers once the boundary registers are placed. Setup and hold after the stage's repair read +5.0 and +3.7 ps on placement estimates. The run went no further than the tree stage.
