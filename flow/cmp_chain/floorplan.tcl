@@ -7,6 +7,7 @@ set halo_area [expr {$bank_count * 2.0 * ($bank_width + $bank_height) * $macro_h
 set core_height [expr {$die_height - 2.0 * $core_margin}]
 set core_width [expr {($planned_area / $target_utilization + $macro_area + $halo_area) / $core_height}]
 set die_width [snap [expr {$core_width + 2.0 * $core_margin}] 0.216]
+set die_width [expr {min($die_width, [snap_down [expr {$die_area_max / $die_height}] 0.216])}]
 puts [format "outline: %.2f x %.2f um for %.0f um2 of cells at %.0f%%, %.0f um2 of banks, %.0f um2 of halos" \
   $die_width $die_height $planned_area [expr {100 * $target_utilization}] $macro_area $halo_area]
 

@@ -11,6 +11,10 @@ set abc_flavours {LVT}
 # floorplan
 set target_utilization 0.44
 set die_height 190.08
+# The outline stays within the partition's die-area goal in its sign-off
+# limits (at most 19,379 um2): rounded to the nearest site, the width from
+# the utilization target gave 472 sites, 19,379.04 um2.
+set die_area_max 19379
 set core_margin 1.08
 set macro_halo 1.08
 set bank_channel_share 0.5
