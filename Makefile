@@ -103,8 +103,15 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
 $(OUT)/5_4_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_3_eco.odb
 	BLOCK=$(BLOCK) ECO_IN=5_3_eco ECO_OUT=5_4_eco $(OPENROAD) -log $(OUT)/5_eco2.log $(ECO_SCRIPT)
 
-$(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/5_4_eco.odb
-	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl
+# A third round for the chain partition, whose second round left 4.4 ps of
+# setup and 0.6 ps of hold to mend (whole run at 688956b).
+FINAL_ECO := $(if $(filter cmp_chain,$(BLOCK)),5_5_eco,5_4_eco)
+
+$(OUT)/5_5_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_4_eco.odb
+	BLOCK=$(BLOCK) ECO_IN=5_4_eco ECO_OUT=5_5_eco $(OPENROAD) -log $(OUT)/5_eco3.log $(ECO_SCRIPT)
+
+$(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/$(FINAL_ECO).odb
+	BLOCK=$(BLOCK) ECO_STAGE=$(FINAL_ECO) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl
 
 $(OUT)/6_final.gds: $(OUT)/6_gds.stamp | $(OUT)/6_final.odb
 	flow/lib/gds.sh $(BLOCK) > $(OUT)/6_gds.log 2>&1 || { tail -n 20 $(OUT)/6_gds.log; exit 1; }

@@ -171,6 +171,38 @@ proc nearest_copy {net point} {
   return $best
 }
 
+# Copies of a net of the same polarity behind its repeaters, each as {net
+# slack arrival distance}: the setup slack and the latest arrival in ps at
+# the copy's driver, and that driver's distance to point. A copy whose driver
+# times no path has a slack of 1e6.
+proc timed_copies {net point} {
+  set copies {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry candidate inverted
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        if {$inverted} continue
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+          set slack 1e6
+        }
+        set arrival [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+        lappend copies [list $candidate $slack $arrival [distance [inst_center $inst] $point]]
+      } elseif {[is_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue [list $next [expr {$inverted ^ [is_inverter $inst]}]]
+        }
+      }
+    }
+  }
+  return $copies
+}
+
 proc net_center {net} {
   set x 0
   set y 0

@@ -56,6 +56,8 @@ bcd30a0  cmp_lane   sign-off   rebuilt lane          +6.4    n/a         -3.5   
 4e38bb9  cmp_lane   sign-off   residual hold bufs    +6.4    n/a         +9.5   0         0    SIGNOFF PASS, 29 checks       runs/signoff.csv
 bcd30a0  cmp_chain  sign-off   own bench, rebuilt    +7.2    n/a         +5.3   0         0    die area 0.04 um2 over goal   runs/signoff.csv
 bcd30a0  ECO 1      sign-off   patch, incr. route    -143.8  -12,130     +4.9   0         0    123 cells added, none moved   Incremental route after an ECO
+bcd30a0  ECO 1      ECO        timed-copy taps       -118.1  -8,662      +3.2   0         0    150 cells added, none moved   ECO 1 taps on the crossbar
+688956b  cmp_chain  sign-off   one site narrower     -4.4    n/a         -0.6   0         0    19,337.98 um2, goal met       Chain partition one site narrower
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures

@@ -52,6 +52,12 @@ patch = "tests/faults/two_grants_one_port.patch"
 build = "make -f eco/eco.mk eco-src"
 fails = "bench"
 
+# the revision's bench on the base arbiter
+[[fault]]
+name = "base_arbiter"
+build = "make -f eco/eco.mk eco-src && patch -d build/eco/src -p1 -R --batch --fuzz=0 --no-backup-if-mismatch < eco/1_chain_arbiter/rtl.patch"
+fails = "bench:run/test=starve"
+
 # the frozen design's routed database, which the ECO script changes
 [frozen]
 start = "build/cmp_chain/6_final.odb"

@@ -5,7 +5,8 @@ set out_dir build/$block
 source flow/$block/setup.tcl
 
 read_lefs $macros
-read_db $out_dir/5_4_eco.odb
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_4_eco"}]
+read_db $out_dir/$eco_stage.odb
 
 # fill
 # Each threshold flavour has its own implant layer and so its own fillers.
