@@ -135,10 +135,31 @@ repair_hold $hold_margin 2
 proc in_ps {value} {
   return [expr {abs($value) < 1e-6 ? $value * 1e12 : $value}]
 }
+#
+# The input budgets count from the register that the constraints chose with
+# both corners loaded and before the wires were read, while sign-off chooses
+# the one nearest the registers' mean at each corner alone. Where the chosen
+# one is clocked after the mean, inputs arrive later here than in sign-off:
+# the chain partition read +10.0 ps of hold here and -0.7 ps in sign-off at
+# FF (lane0_rd1_ptr[1]). Paths from inputs keep the difference as margin.
+lassign [::clock_arrival::measure core_clk] clock_name clock_pins clock_means
+set input_offset 0.0
+foreach key [array names ::clock_arrival::chosen "$clock_name,*"] {
+  set times [::clock_arrival::at_vertex [lindex [$::clock_arrival::chosen($key) vertices] 0] rise 1]
+  dict for {corner time} [dict get $times $clock_name] {
+    set input_offset [expr {max($input_offset, ($time - [dict get $clock_means $corner]) * 1e12)}]
+  }
+}
+puts [format "eco: input budgets up to %.1f ps after the registers' mean" $input_offset]
+
 # Paths are read before any buffer goes in, since an edit drops them.
 set residual {}
-foreach path [find_timing_paths -path_delay min -slack_max $hold_margin -sort_by_slack -group_path_count 100 -endpoint_path_count 1] {
-  if {[in_ps [get_property $path slack]] < $hold_margin} {
+foreach path [find_timing_paths -path_delay min -slack_max [expr {$hold_margin + $input_offset}] -sort_by_slack -group_path_count 2000 -endpoint_path_count 1] {
+  set margin $hold_margin
+  if {[llength [get_ports -quiet [get_full_name [get_property $path startpoint]]]]} {
+    set margin [expr {$hold_margin + $input_offset}]
+  }
+  if {[in_ps [get_property $path slack]] < $margin} {
     lappend residual [get_full_name [get_property $path endpoint]]
   }
 }
