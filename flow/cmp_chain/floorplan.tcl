@@ -47,6 +47,38 @@ puts [format "banks: channels %.1f um, end strips %.1f um, band %.1f um" \
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The core grid's M5 stripes stop 0.5 um short of the upper banks' halo, so
+# the VSS rail of the row just below that halo has no via to them, and a
+# clock gate in that row read 1.35% of static drop (whole run at 2baf67c,
+# 0.59% elsewhere). That row is kept free of cells under each bank and its
+# halo, beside the taps that stand there.
+set block_db [ord::get_db_block]
+set row_height [[[lindex [$block_db getRows] 0] getSite] getHeight]
+foreach bank $banks {
+  set box [$bank getBBox]
+  if {[microns [$box yMin]] < $die_height / 2} continue
+  set top [expr {[$box yMin] - [dbu $macro_halo]}]
+  set bottom [expr {$top - $row_height}]
+  set from [expr {[$box xMin] - [dbu $macro_halo]}]
+  set to [expr {[$box xMax] + [dbu $macro_halo]}]
+  set taps {}
+  foreach inst [$block_db getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell yMin] != $bottom || [$cell xMax] <= $from || [$cell xMin] >= $to} continue
+    lappend taps [list [$cell xMin] [$cell xMax]]
+  }
+  foreach tap [lsort -integer -index 0 $taps] {
+    lassign $tap left right
+    if {$left > $from} {
+      odb::dbBlockage_create $block_db $from $bottom $left $top
+    }
+    set from [expr {max($from, $right)}]
+  }
+  if {$to > $from} {
+    odb::dbBlockage_create $block_db $from $bottom $to $top
+  }
+}
+
 # pins
 # Lane L's ports face that lane: lanes 0 and 1 on the west edge and lanes 2
 # and 3 on the east, in the lane's own order and span, lanes 1 and 3 one lane
