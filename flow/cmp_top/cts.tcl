@@ -31,6 +31,21 @@ set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 
+# Each register's clock gate before the tree, to prove after it that no
+# register has left or joined a gated branch. A leaf of the estimator's gated
+# branch that was moved up the register tree took 187 registers off their
+# gate (run at 2baf67c), which the RTL comparison caught.
+proc register_gates {} {
+  set gates [dict create]
+  dict for {gate pins} [clock_gate_groups] {
+    foreach pin $pins {
+      dict set gates $pin $gate
+    }
+  }
+  return $gates
+}
+set gates_before [register_gates]
+
 # SRAM clock pins go back on the register tree after it is built.
 set sram_clock_pins [detach_sram_clocks]
 puts "clock tree: [llength $sram_clock_pins] SRAM clock pins held off the tree"
@@ -584,6 +599,7 @@ proc align_port_registers {tolerance} {
         incr changed
         continue
       }
+      if {[dict get $::gates_before [lindex $pins 0]] ne ""} continue
       set source [retap_clock_leaf $leaf $offset $taps]
       if {$source ne ""} {
         lappend moves [list $leaf $pins $source $offset]
@@ -711,6 +727,15 @@ puts "clock tree: [align_port_registers $gate_tolerance] more delay buffers ahea
 
 report_partition_clocks "placed"
 report_sram_clocks $sram_clock_pins
+set moved {}
+dict for {pin gate} [register_gates] {
+  if {![dict exists $gates_before $pin] || [dict get $gates_before $pin] ne $gate} {
+    lappend moved $pin
+  }
+}
+if {[llength $moved]} {
+  error "[llength $moved] registers changed clock gate in the tree stage: [lrange $moved 0 4]"
+}
 write_db $out_dir/4_1_tree.odb
 
 # Port budgets now count from the registers' mean clock arrival.
