@@ -24,4 +24,22 @@ The whole run at 688956b failed slack alone:
     fail hold/func/FF: -0.000645 ns (at least 0), lane0_rd1_ptr[1] to u_lane0_rd1/ptr_q[1]_reg/D;
         2 of 5880 endpoints miss
 
-The goals check passed. The partition now takes a third ECO round on the second round's extracted wires; the lane keeps two.
+The goals check passed. The partition then took a third ECO round on the second round's extracted wires (the lane keeps two), which read setup +2.6 ps and hold +10.0 ps after its own extraction. Its whole run passed setup and still failed hold at FF by 0.7 ps on the same two endpoints.
+
+Input hold
+----------
+
+The ECO stage and sign-off disagree on these paths by 10.7 ps. Both count the input budget from a register's clock pin that the constraints choose (at_mean_arrival), but the ECO stage has both corners loaded and has not yet read the wires when it reads the constraints, so it chooses the register nearest the mean at both corners at once (u_lane3_rd1/blocked_q[0]_reg), which is clocked 12.1 ps after the registers' mean at FF. Sign-off times one corner a session with the wires read and chooses a register within a few ps of the mean. The flow's inputs therefore arrive later than sign-off's, and its hold repair, which stops at 10 ps of margin, left the two endpoints at -0.7 ps in sign-off.
+
+The ECO stage's last hold step now measures that offset and keeps it as extra margin on paths from inputs. On the chain partition's third-round database it reads 12.1 ps and finds 79 endpoints under that margin, among them both failing ones (each gets a hold buffer where it has 50 ps of setup to spare). The lane and the chain partition run their ECO rounds again with it.
+
+The whole run with that margin (ECO rounds at -14.3 / +8.5, +1.5 / +10.0 and +4.0 / +10.0 ps) read setup +4.0 ps and hold +6.7 ps, and failed on static drop alone:
+
+::
+
+    fail ir: VSS 1.3463% (limit 1.2%)
+
+Static drop
+-----------
+
+The worst VSS instance was a clock gate of g_bank[4] in the row just below the upper banks' halo. The core grid's M5 stripes stop 0.5 um short of that halo (at y = 103.163 um), so the VSS rail of that row (y = 103.68 um) has no via to them and takes its current along M1 from the nearest stripe. Everywhere else the drop was at most 4.1 mV (0.59%). The floorplan now blocks that row under each upper bank and its halo, split around the tap cells that stand there (a first version over the taps stopped the detailed placer with DPL-0004).

@@ -46,3 +46,27 @@ port and boundary registers                n/a                  -19.9 to +5.1
 =========================================  ===================  ===================
 
 With the pins beside the middle column the lanes' pins are reached at 195 to 298 ps instead of 437 to 451 ps, but the top's own register tree takes 539 ps as built, so the partitions are delayed to it. Bringing 3,158 port and boundary registers to the mean then took 825 delay buffers and raised the mean itself, by 96 ps to 959 ps, and the last trim left the partitions' registers 25 to 39 ps before the top's. The top's register tree, not the partitions' pins, now sets the clock's insertion, against the plan's budget of 770 ps at SS. The delay added to early leaves moves the mean that it aims at, and the trim needs to aim at the partitions' registers once the boundary registers are placed. Setup and hold after the stage's repair read +5.0 and +3.7 ps on placement estimates. The run went no further than the tree stage.
+
+Register tree in zones (trial)
+------------------------------
+
+The top's register tree as built at 277954a ran from 431 to 744 ps at SS. A register-by-register dump of that tree stage (4,043 registers) showed the cause: the tree builder spreads one H-tree over all the top's registers, its upper buffers fall on the chain partition and the lanes, and legalization puts them all in the channel west of the chain partition (x = 217.7 um). A leaf at (315.8, 48.1) then hangs on a level-4 buffer at (217.7, 199.0), 250 um of wire away:
+
+::
+
+    clkbuf_leaf_4_...    (210.0,  60.2)  in 394.1 ps   west of the chain partition
+    clkbuf_leaf_84_...   (315.8,  48.1)  in 638.6 ps   east of it, from clkbuf_4_12_0 at (217.7, 199.0)
+
+Registers west of x = 240 um arrived at about 450 ps and those east of x = 300 um at about 690 ps. Bringing the 3,158 port and boundary registers (2,791 of them in the merge) to the mean then took 825 delay buffers and moved the mean itself.
+
+A trial of the tree stage, run by hand on the placed top of that run in a scratch folder and not committed, cut the free area into zones (south of the chain partition, north of it, and the two channels beside it), gave each zone's registers a tree of their own below a buffer at their centre, fed those buffers along the channels, and balanced the zones at their buffers. It also delayed the register tree's root first, measuring each delay buffer's real step (about 30 ps where 22 ps was assumed), and only then the partitions that were still early.
+
+=============================================  ===================  ===================
+SS, registers' mean                            one tree (277954a)   zones (trial)
+=============================================  ===================  ===================
+as built                                       539.2 ps             511.6 ps
+zones' registers, after balancing              n/a                  508.5 to 530.2 ps
+with the partitions' insertion                 863.6 ps             784.3 ps
+=============================================  ===================  ===================
+
+The trial then failed in the port registers' alignment: after 180 leaves were moved up the tree (137 moves undone), 20 registers of one leaf of the east channel had no clock arrival at all and the port registers read up to 924.6 ps after the mean. The cause was not found. The trial went no further, and the top was rebuilt with the committed single tree.
