@@ -493,10 +493,23 @@ proc port_registers {} {
   set registers {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[lsearch -exact {core_clk scan_clk scan_en scan_mode rst_n VDD VSS} $name] >= 0} continue
+    if {[lsearch -exact {core_clk scan_clk scan_en scan_mode VDD VSS} $name] >= 0} continue
     set net [$bterm getNet]
     if {$net eq "NULL"} continue
-    lappend registers {*}[registers_near $net [expr {[$bterm getIoType] eq "INPUT"}]]
+    set near [registers_near $net [expr {[$bterm getIoType] eq "INPUT"}]]
+    lappend registers {*}$near
+    if {$name ne "rst_n"} continue
+
+    # The synchronizer's set and reset pins have arcs to its outputs, so the
+    # register after it is on a path from rst_n too (u_reset_tree/release_q,
+    # 157 ps before the mean at SS in the run on the new views).
+    foreach register $near {
+      foreach iterm [[$block findInst $register] getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend registers {*}[registers_near [$iterm getNet] 1]
+        }
+      }
+    }
   }
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue

@@ -123,8 +123,12 @@ puts "eco: $repeaters repeaters inserted"
 
 # Setup and hold on the extracted wires, where the repairs can see them. A
 # net that the ECO creates or changes has no extracted wire; the resizer then
-# warns (EST-0027) and times it without one.
-repair_timing -setup -setup_margin 5 -repair_tns 100
+# warns (EST-0027) and times it without one. The chain partition's rounds
+# then read 7.1, 14.9 and 10.2 ps below the repair's own figure once routed
+# and extracted (rebuild at a94a9a1), and its last round missed by 5.1 ps, so
+# it repairs to 15 ps. The lane's second round read 1.6 ps below and keeps 5.
+set setup_margin [expr {$block eq "cmp_chain" ? 15 : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin 2
 
 # The resizer leaves a few hold endpoints when it cannot repair them within
