@@ -43,3 +43,26 @@ Static drop
 -----------
 
 The worst VSS instance was a clock gate of g_bank[4] in the row just below the upper banks' halo. The core grid's M5 stripes stop 0.5 um short of that halo (at y = 103.163 um), so the VSS rail of that row (y = 103.68 um) has no via to them and takes its current along M1 from the nearest stripe. Everywhere else the drop was at most 4.1 mV (0.59%). The floorplan now blocks that row under each upper bank and its halo, split around the tap cells that stand there (a first version over the taps stopped the detailed placer with DPL-0004).
+
+Rebuild with the blocked row
+----------------------------
+
+The partition was built again from synthesis at a94a9a1 (``make BLOCK=cmp_chain gds abstract THREADS=8``, 1 h 40 min). Its whole run passed the ir check and every other check but slack:
+
+::
+
+    fail setup/func/SS: -0.0051 ns (at least 0), u_lane2_rd0/valid_q[3]_reg/QN to
+        g_bank[2].u_bank/read_slot_q[0]_reg/D; 2 of 5880 endpoints miss, by 0.00808 ns in all
+    fail pending/*: nothing fails under the pending row cmp_chain:goals: remove the row
+
+Each ECO round repairs setup to 5 ps on the extracted wires, but a net that the round resizes or buffers has no extracted wire in that repair. Once routed and extracted, each round read below the repair's own figure:
+
+========  =================  ===================  =====
+round     repair's figure    routed, extracted    gap
+========  =================  ===================  =====
+1         +5.0 ps            -2.1 ps              7.1
+2         +5.0 ps            -9.9 ps              14.9
+3         +5.1 ps            -5.1 ps              10.2
+========  =================  ===================  =====
+
+The lane's second round, which adds no hold buffers in bulk, read 1.6 ps below (+5.0 against +3.4 ps). The chain partition now repairs to 15 ps in every round and the lane keeps 5 ps. The pending row for the goal was removed.
