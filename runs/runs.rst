@@ -60,6 +60,7 @@ bcd30a0  ECO 1      ECO        timed-copy taps       -118.1  -8,662      +3.2   
 688956b  cmp_chain  sign-off   one site narrower     -4.4    n/a         -0.6   0         0    19,337.98 um2, goal met       Chain partition one site narrower
 2baf67c  cmp_chain  sign-off   third ECO round       met     n/a         -0.7   0         0    2 endpoints at FF             Chain partition one site narrower
 4976270  cmp_chain  sign-off   input hold margin     +4.0    n/a         +6.7   0         0    IR 1.35% on VSS (limit 1.2)   Chain partition one site narrower
+a94a9a1  cmp_chain  sign-off   row under banks held  -5.1    n/a         +10.4  0         0    IR passes, 2 endpoints miss   Chain partition one site narrower
 2baf67c  cmp_top    CTS        new views             +10.6   n/a         +5.6   n/a       n/a  mean 915.4 ps, parts +-10 ps  Top rebuilt on the new views
 2baf67c  cmp_top    glob. rte  new views             -23.1   n/a         -34.5  0         n/a  before the ECO stage          Top rebuilt on the new views
 2baf67c  cmp_top    ECO        two rounds            -8.3    n/a         +8.5   0         0    6 endpoints fail              Top rebuilt on the new views
