@@ -107,3 +107,5 @@ What remains
 Registering the ahead term fixed the order at every bank, which is now one gate from flops and closer to the base in both runs, but it moved the grant dependence into the next-count logic. With read_granted as the grant source, that logic would need about two fast gates even at the base's arrival, and the synthesized patch gives three to four. No tap choice or sizing mends this. The logic needs to be restructured so that each register's input is at most one gate after the grants, or the grants need to come from the arbiter's own copies, which arrive more than 100 ps before read_granted in the base. That has not been tried. Every tapped net, buffered or not, is also routed again and comes out longer. Tapping fewer nets, or keeping their wires and adding only the branch, should be tried before more taps are added.
 
 These also stay open: the [frozen] except list of the revision's sign-off configuration must name the rebuilt base's removed cells and the flops first_q[0..3] and none_starved_q; two scan hold paths between new flops fail by 2 to 3 ps at FF, because the ECO script repairs no hold; and clknet_leaf_25_clk_regs, which took refused_q[6], still has a slew of 102 ps at SS in the second run. Neither run was made on the base that was built at 03:30.
+
+The registered form was committed and then reverted in the next commit, so the revision builds again with the combinational ahead term and its better figure (-118.1 ps on bcd30a0). The registered form stays in the history for the next attempt.

@@ -35,9 +35,8 @@ set_global_routing_layer_adjustment M2 0.4
 global_route -start_incremental
 
 # crossbar taps
-# request[l][q][b] is the crossbar's bank_read_offer[8b + 2l + q], and
-# granted[p] is read_granted[p], the OR of one port's grants that its read
-# queue registers. These nets lie on the banks' critical paths, and the
+# request[l][q][b] is the crossbar's bank_read_offer[8b + 2l + q]; grant keeps
+# the arbiter's order. These nets lie on the banks' critical paths, and the
 # grants come late for the refusal counts, so each signal is read from the
 # earliest copy in its repeater tree that keeps tap_margin of setup slack
 # after about 0.5 ps for each um of new wire to the arbiter. A signal without
@@ -45,39 +44,34 @@ global_route -start_incremental
 # slack first, within the 150 cells that the ECO may add.
 set cells [read_patch $patch_netlist]
 set arbiter_center [inst_center [find_inst "u_arbiter/funded_q\[0\]_reg"]]
-set taps {}
+set tap_margin 15.0
+set choices {}
 for {set lane 0} {$lane < 4} {incr lane} {
   for {set port 0} {$port < 2} {incr port} {
     for {set bank 0} {$bank < 8} {incr bank} {
       set index [expr {$lane * 16 + $port * 8 + $bank}]
-      lappend taps "request\[$index\]" "bank_read_offer\[[expr {$bank * 8 + 2 * $lane + $port}]\]"
+      foreach {port_name net_name} [list "request\[$index\]" "bank_read_offer\[[expr {$bank * 8 + 2 * $lane + $port}]\]" \
+          "grant\[$index\]" "read_grant\[$index\]"] {
+        set source [find_net $net_name]
+        set earliest ""
+        set roomiest ""
+        foreach copy [timed_copies $source $arbiter_center] {
+          lassign $copy net slack arrival span
+          set wire [expr {0.5 * [microns $span]}]
+          set headroom [expr {$slack - $wire}]
+          if {$roomiest eq "" || $headroom > $most_headroom} {
+            set roomiest [list $net $headroom]
+            set most_headroom $headroom
+          }
+          if {$headroom >= $tap_margin && ($earliest eq "" || $arrival + $wire < $earliest_arrival)} {
+            set earliest [list $net $headroom]
+            set earliest_arrival [expr {$arrival + $wire}]
+          }
+        }
+        lappend choices [list $port_name $source $earliest $roomiest $most_headroom]
+      }
     }
   }
-}
-for {set port 0} {$port < 8} {incr port} {
-  lappend taps "granted\[$port\]" "read_granted\[$port\]"
-}
-
-set tap_margin 15.0
-set choices {}
-foreach {port_name net_name} $taps {
-  set source [find_net $net_name]
-  set earliest ""
-  set roomiest ""
-  foreach copy [timed_copies $source $arbiter_center] {
-    lassign $copy net slack arrival span
-    set wire [expr {0.5 * [microns $span]}]
-    set headroom [expr {$slack - $wire}]
-    if {$roomiest eq "" || $headroom > $most_headroom} {
-      set roomiest [list $net $headroom]
-      set most_headroom $headroom
-    }
-    if {$headroom >= $tap_margin && ($earliest eq "" || $arrival + $wire < $earliest_arrival)} {
-      set earliest [list $net $headroom]
-      set earliest_arrival [expr {$arrival + $wire}]
-    }
-  }
-  lappend choices [list $port_name $source $earliest $roomiest $most_headroom]
 }
 
 # The bank order below adds up to four inverters.
@@ -210,10 +204,6 @@ puts "eco: reset from [[dict get $ports rst_n] getName]"
 lappend new_insts {*}[create_patch $cells $ports u_arbiter/]
 puts "eco: [expr {[llength $new_insts] + [llength $tap_buffers]}] cells added"
 
-# none_starved_q drives the order gate of every lane, so it takes a
-# stronger flop than the patch's netlist gives.
-[find_inst "u_arbiter/none_starved_q_reg"] swapMaster [[ord::get_db] findMaster SDFHx3_ASAP7_75t_L]
-
 # placement, clock and scan
 place_patch $new_insts
 set flops {}
@@ -225,53 +215,9 @@ foreach inst $new_insts {
 foreach net [attach_clock $flops [clock_leaves [find_inst "u_arbiter/funded_q\[0\]_reg"]]] {
   lappend touched [$net getName]
 }
-set stitched [stitch_scan $flops]
-
-# scan enable
-# stitch_scan puts every new flop on the enable net of one chain neighbour,
-# which then drives the bank clock gates too slowly (32 to 49 pins, 391 ps
-# at SS). Each new flop takes instead the enable of the nearest existing scan
-# flop whose net has taken fewer than enable_limit of them.
-set enable_limit 2
-set scan_points {}
-foreach inst [$block_db getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]] || $inst in $flops} continue
-  set net [[$inst findITerm SE] getNet]
-  if {$net ne "NULL"} {
-    lappend scan_points [list [inst_center $inst] $net]
-  }
+foreach net [stitch_scan $flops] {
+  lappend touched [$net getName]
 }
-set enable_loads [dict create]
-foreach flop $flops {
-  set point [inst_center $flop]
-  set best ""
-  set best_distance 1e18
-  foreach entry $scan_points {
-    lassign $entry center net
-    if {[dict exists $enable_loads [$net getName]] && [dict get $enable_loads [$net getName]] >= $enable_limit} continue
-    set span [distance $center $point]
-    if {$span < $best_distance} {
-      set best $net
-      set best_distance $span
-    }
-  }
-  set pin [$flop findITerm SE]
-  $pin disconnect
-  $pin connect $best
-  dict incr enable_loads [$best getName]
-}
-puts "eco: new flops on [dict size $enable_loads] scan enable nets"
-
-# The neighbour's enable net is left as it was routed.
-foreach net $stitched {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getInst] in $flops} {
-      lappend touched [$net getName]
-      break
-    }
-  }
-}
-lappend touched {*}[dict keys $enable_loads]
 
 # routing
 set nets [patch_nets $new_insts $touched]
