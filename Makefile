@@ -103,12 +103,10 @@ $(OUT)/5_3_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_2_route.odb
 $(OUT)/5_4_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_3_eco.odb
 	BLOCK=$(BLOCK) ECO_IN=5_3_eco ECO_OUT=5_4_eco $(OPENROAD) -log $(OUT)/5_eco2.log $(ECO_SCRIPT)
 
-# A third round for the chain partition, whose second round left 4.4 ps of
-# setup and 0.6 ps of hold to mend (whole run at 688956b).
-FINAL_ECO := $(if $(filter cmp_chain,$(BLOCK)),5_5_eco,5_4_eco)
-
-$(OUT)/5_5_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_4_eco.odb
-	BLOCK=$(BLOCK) ECO_IN=5_4_eco ECO_OUT=5_5_eco $(OPENROAD) -log $(OUT)/5_eco3.log $(ECO_SCRIPT)
+# Every level takes two rounds. With its repair to 15 ps the chain partition's
+# second round ends within 0.1 ps, and a third round stopped in the resizer
+# (RSZ-0074, no global route to one pin of a net that it rebuffered).
+FINAL_ECO := 5_4_eco
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/$(FINAL_ECO).odb
 	BLOCK=$(BLOCK) ECO_STAGE=$(FINAL_ECO) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl
