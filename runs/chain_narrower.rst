@@ -66,3 +66,24 @@ round     repair's figure    routed, extracted    gap
 ========  =================  ===================  =====
 
 The lane's second round, which adds no hold buffers in bulk, read 1.6 ps below (+5.0 against +3.4 ps). The chain partition now repairs to 15 ps in every round and the lane keeps 5 ps. The pending row for the goal was removed.
+
+Repair to 15 ps
+---------------
+
+With the repair to 15 ps (ca7fa5c) the ECO rounds read -12.6 ps after the first and -0.01 ps after the second; the third stopped in the resizer:
+
+::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_23_/Y' and net
+        'write_pending_next\[4\]' at grid (66975, 88635): found route to 1 pins, expected 2
+
+The partition now takes two rounds, like the lane (b2f6bab). Its whole run with --record failed on two checks:
+
+::
+
+    fail setup/func/SS: -1e-05 ns (at least 0), u_lane1_wr/busy_q_reg/QN to u_lane0_rd0/blocked_q[1]_reg/D;
+        1 of 5880 endpoints miss
+    fail rules/Metal_Spacing/M2: g_bank[3].u_bank/ram_wdata[49] and inst:g_bank[2].u_bank/u_ram.u_macro
+        at 68.675 75.645 um
+
+Hold read +10.2 ps and every other check passed, IR among them. The spacing violation is the one that the second round's incremental detailed route reported in its own file (5_4_eco_drc.rpt); the ECO stage did not fail on it. The lane, built again from synthesis in the same session with its margin of 5 ps, reproduced its whole run of 4e38bb9 figure for figure (SIGNOFF PASS, setup +6.4 ps, hold +9.5 ps).

@@ -61,6 +61,8 @@ bcd30a0  ECO 1      ECO        timed-copy taps       -118.1  -8,662      +3.2   
 2baf67c  cmp_chain  sign-off   third ECO round       met     n/a         -0.7   0         0    2 endpoints at FF             Chain partition one site narrower
 4976270  cmp_chain  sign-off   input hold margin     +4.0    n/a         +6.7   0         0    IR 1.35% on VSS (limit 1.2)   Chain partition one site narrower
 a94a9a1  cmp_chain  sign-off   row under banks held  -5.1    n/a         +10.4  0         0    IR passes, 2 endpoints miss   Chain partition one site narrower
+ca7fa5c  cmp_lane   sign-off   rebuilt from synth.   +6.4    n/a         +9.5   0         0    SIGNOFF PASS, same as 4e38bb9 runs/signoff.csv
+b2f6bab  cmp_chain  sign-off   ECO repair to 15 ps   -0.01   n/a         +10.2  0         1    1 endpoint, 1 M2 spacing      Chain partition one site narrower
 2baf67c  cmp_top    CTS        new views             +10.6   n/a         +5.6   n/a       n/a  mean 915.4 ps, parts +-10 ps  Top rebuilt on the new views
 2baf67c  cmp_top    glob. rte  new views             -23.1   n/a         -34.5  0         n/a  before the ECO stage          Top rebuilt on the new views
 2baf67c  cmp_top    ECO        two rounds            -8.3    n/a         +8.5   0         0    6 endpoints fail              Top rebuilt on the new views
