@@ -81,11 +81,55 @@ proc clear_wires_cut_on_pins {} {
 # An incremental detailed route that cannot finish fails the stage. A pin
 # without access is named with its net and the cells around it, from the
 # router's own message.
+# nets that a detailed-route report names, each once
+proc report_violation_nets {drc_report} {
+  set block [ord::get_db_block]
+  set channel [open $drc_report]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "$drc_report names net $name, which the design does not have"
+    }
+    dict set nets $name $net
+  }
+  if {[regexp -all {violation type} $text] && ![dict size $nets]} {
+    error "$drc_report has violations that name no net"
+  }
+  return [dict values $nets]
+}
+
 proc detailed_route_incremental {drc_report iterations} {
   utl::teeStringBegin
   set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1} message]
   set output [utl::teeStringEnd]
   if {!$failed} {
+    # The router can end with a violation in its own report and no error:
+    # the chain partition's second round left one M2 spacing violation
+    # against an SRAM (b2f6bab), which routing that net alone again cleared.
+    # Nets that the report names are routed again twice at most, and the
+    # stage fails on any that remain.
+    foreach attempt {1 2} {
+      set nets [report_violation_nets $drc_report]
+      if {![llength $nets]} {
+        return
+      }
+      puts "eco route: [llength $nets] nets with violations routed again: [lmap net $nets {$net getName}]"
+      global_route -start_incremental
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      global_route -end_incremental
+      detailed_route -output_drc $drc_report -droute_end_iter $iterations -verbose 1
+    }
+    set nets [report_violation_nets $drc_report]
+    if {[llength $nets]} {
+      error "incremental detailed route left violations on [lmap net $nets {$net getName}] (see $drc_report)"
+    }
     return
   }
   if {[regexp {Pin (\S+) does not have access point} $output -> pin]} {
