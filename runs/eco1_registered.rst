@@ -109,3 +109,5 @@ Registering the ahead term fixed the order at every bank, which is now one gate 
 These also stay open: the [frozen] except list of the revision's sign-off configuration must name the rebuilt base's removed cells and the flops first_q[0..3] and none_starved_q; two scan hold paths between new flops fail by 2 to 3 ps at FF, because the ECO script repairs no hold; and clknet_leaf_25_clk_regs, which took refused_q[6], still has a slew of 102 ps at SS in the second run. Neither run was made on the base that was built at 03:30.
 
 The registered form was committed and then reverted in the next commit, so the revision builds again with the combinational ahead term and its better figure (-118.1 ps on bcd30a0). The registered form stays in the history for the next attempt.
+
+The combinational form was routed again on the chain partition of b2f6bab (``make eco-cmp_chain THREADS=4``): 150 cells added, 3 removed, none moved, eco_limits PASS, 44 min and 10.8 GB at peak. Its script read setup -183.7 ps and hold -11.9 ps against the base's -9.0 ps and +10.0 ps. Its sign-off was not run.

@@ -39,3 +39,63 @@ The RTL comparison
 The estimator's registers behind u_estimator/u_clock_gate.u_icg were 807 before the tree stage. A dump of each register's clock gate on the placed and the clocked databases showed 187 of them on ungated taps after it. The tree stage's alignment of port registers moves a leaf buffer up the register tree to a tap that arrives earlier, and for a leaf behind the clock gate that tap was an ungated one. The registers then took every clock edge and no longer held their value while the gate was closed, which the comparison saw as 18 differing registers.
 
 The tree stage now leaves the leaves of gated branches where they are and fails before it writes its database if any register has left or joined a clock gate. The fix was not yet tried in a whole run of the top.
+
+Rebuild on the final partition views
+====================================
+
+The top was built again at b2f6bab from its floorplan to GDS (``make BLOCK=cmp_top gds abstract THREADS=8``, 65 minutes while the machine was shared) on the lane's and the chain partition's views of the same commit, with the tree stage that keeps gated leaves on their gate. Its whole run (``signoff run signoff/cmp_top.toml --record``, 8 jobs) is the first in which setup, hold, the RTL comparison, equivalence, LVS and IR all pass.
+
+==========================================  ==================  ==================
+SS setup / FF hold, worst                   setup               hold
+==========================================  ==================  ==================
+after the tree stage (registers' mean       +11.9 ps            +6.5 ps
+907.1 ps, partitions -3.7 to +13.4 ps)
+global route, no overflow                   -43.2 ps            -21.9 ps
+detailed route, extracted                   -96.4 ps            -30.8 ps
+ECO round 1                                 +1.3 ps             +9.0 ps
+ECO round 2                                 +2.1 ps             +9.0 ps
+sign-off                                    met                 met
+==========================================  ==================  ==================
+
+Detailed route and both ECO rounds ended without violations. The static drop read 0.50% on VDD and 0.96% on VSS against 1.8%, with the M7 straps over the partition columns, so the pending rows for slack and IR were removed. The tree stage's check found no register that had changed clock gate, and the RTL comparison passed.
+
+What still fails
+----------------
+
+::
+
+    fail slew/func/SS: 227 pins over; worst stream_near_315089/A 0.9372 ns (at most 0.32)
+    fail port_skew/func/SS/core_clk: 0.11878 ns (at most 0.0469), u_reset_tree/release_q_reg/CLK
+        at 0.7624, mean 0.8812; 2 of 362 port registers over
+    fail port_skew/func/FF/core_clk: 0.074506 ns (at most 0.0469),
+        u_estimator/clear_addr[0][1]_reg/CLK at 0.589, mean 0.5145; 2 of 362 port registers over
+    fail slew/func/TT: 70.4 ps (at most 60), u_estimator/e2_count[1]_reg/CLK; 3 of 4047 pins over
+
+Stream nets. The slew misses are the in_data bits that the dispatcher sends to both lanes of a column. Each is driven by a repair buffer (BUFx16f) in the strip beside the lower lane's pin, and its net runs on to the buffer beside the upper lane's pin in the channel above the lower lane. A probe of the routed database (5_2_route.odb with its extraction, not committed) read net6069 (lane_in_data[108]) as:
+
+::
+
+    wire6070/Y          BUFx16f   (110.4, 26.6)   driver, in the strip
+    u_lane0/in_data[108]          (101.2, 28.2)
+    stream_near_315089/A BUFx4f   (101.3, 153.2)  in the channel between u_lane0 and u_lane1
+    sum of R 9,848 ohm, total C 64.4 fF; wire on M1 to M5 only, through x = 19.3 um
+
+The route leaves the strip westward, climbs the channel at the die's west edge past u_lane0 (x from 23.6 um) and comes back east along the channel between the lanes, about 300 um, where a straight M7 wire over u_lane0 would be 125 um at about 12.5 ohm and 0.147 fF per um. The lane's abstract obstructs M1 to M6 only, yet the global route used 4.68% of M7 against 8.9 to 18.0% of M2 to M6, and the layout picture shows these nets as a frame round each lower lane. The next step is to make these nets take M7 over the lower lane (a per-net layer range or region adjustments that close the detour), then size the driver for the measured wire. That was not tried.
+
+Port skew. u_reset_tree/release_q is clocked straight from a level-4 buffer of the register tree (clkbuf_4_14_0, 104 um away), not from a leaf, so the alignment of port registers, which works on leaf buffers, never saw it. u_estimator/clear_addr[0][1] sits on a leaf behind the estimator's clock gate, which the tree stage no longer moves up the tree; gated leaves need a tap under the same gate.
+
+Clock slew. Three estimator registers read 70.4 ps at TT against 60 ps. They were not read further.
+
+Flat timing
+-----------
+
+scripts/flat_timing.tcl read the three levels' sign-off netlists and extractions of b2f6bab with every boundary net annotated:
+
+::
+
+    FLAT func slow setup -30.6 ps hold 7.6 ps tns -2009.0 ps
+    FLAT func fast setup 135.4 ps hold -8.3 ps tns 0.0 ps
+    FLAT shift slow setup 7444.1 ps hold 7.2 ps tns 0.0 ps
+    FLAT shift fast setup 7688.6 ps hold 1.2 ps tns 0.0 ps
+
+The earlier runs read func SS -414.5 / -149.5 ps and shift hold -134.8 ps. The tree stage now puts every partition's registers within 14 ps of the top's mean on the views. The clock arrivals of the flat run itself were not read, so whether flat and hierarchical arrival now agree register by register is not yet shown. The setup misses are the upper lanes' in_data_q registers (u_lane3/in_data_q[48] at -30.6 ps), at the end of the stream nets that run round the lower lanes; the lane's own sign-off holds its inputs to its port budget, which these nets exceed once their real wire is counted. The hold miss is scan_out[45] in functional mode at FF (-8.3 ps).

@@ -2,38 +2,38 @@
 
 Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, built in ASAP7 for a core clock of 1.066 GHz (938 ps). It takes 4 KiB blocks on a 128-bit AXI4-Stream input, classifies each block with a pre-estimator (byte histogram with an n log n sum, and a hash-hit count), and returns either the raw block or an LZ4 block on a 128-bit AXI4-Stream output, every beat tagged with its block. The design has three levels: cmp_top (parser, estimator, dispatcher, merge, 2 SRAMs) with four cmp_lane partitions (hash, head table, 32-entry walk table, two compare units, selector, LZ4 encoder, 11 SRAMs each) and one cmp_chain partition (eight chain banks of 256 x 128 with budget arbitration).
 
-![cmp_top after detailed routing and fill at f328664, with the four lanes and the chain partition as their abstracts: the layout of its whole sign-off run](runs/cmp_top_route.png)
+![cmp_top after detailed routing and fill at b2f6bab, with the four lanes and the chain partition as their abstracts: the layout of its whole sign-off run](runs/cmp_top_route.png)
 
 ## Targets and results
 
-Figures name their run. The partitions were rebuilt from synthesis at 44a5d20 (lane: clock pins on the chain edge, layer RC fitted to its own extraction, the incremental route after an ECO of runs record "Incremental route after an ECO") and had whole sign-off runs with --record: the lane at 4e38bb9, after its ECO stage was run again with a hold buffer at each endpoint that the hold repair leaves, and the chain partition at bcd30a0 (runs/signoff.csv). The lane is signed off (SIGNOFF PASS). The top's figures are still those of its whole run at f328664, since it has not been rebuilt on the new views. **The design is not signed off.** This table was written in the commit after 4e38bb9.
+Every level was built again from synthesis in one session (`make BLOCK=... gds abstract THREADS=8`) with the flow files as committed at b2f6bab, and had its whole sign-off run with --record on that build (runs/signoff.csv). The lane is signed off (SIGNOFF PASS, figure for figure as at 4e38bb9). The chain partition misses setup by 0.01 ps on one endpoint and has one routing violation. The top passes setup, hold, IR, LVS and the RTL comparison for the first time, and fails on the slew of its stream nets, port skew and clock slew. **The design is not signed off.** This table was written in the commit after b2f6bab.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| workload throughput (bench) | at least 6.0 bytes a cycle | 6.317 bytes a cycle (W = 8) | `signoff run signoff/cmp_lane.toml` at 4e38bb9 |
+| workload throughput (bench) | at least 6.0 bytes a cycle | 6.317 bytes a cycle (W = 8) | `signoff run signoff/cmp_lane.toml` at b2f6bab |
 | workload throughput (cycle model) | at least 6.3 bytes a cycle | 6.98 bytes a cycle at W = 8 | runs/cycle_model.rst |
-| die outline | 2:1 | 541.73 x 271.62 um (1.99:1, 0.147 mm2) | build/cmp_top/2_floorplan.log at f328664 |
-| chain partition, whole run | SIGNOFF PASS | FAIL on its die-area goal alone: 19,379.04 um2 against at most 19,379; the other 28 checks pass (setup +7.2 ps, hold +5.3 ps, IR 0.93%, 55.05 mW, mutants 30 of 30 with its own bench) | `signoff run signoff/cmp_chain.toml` at bcd30a0 |
-| lane, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +6.4 ps, hold +9.5 ps, IR 0.75%, port skew 28.3 ps, 109.75 mW, 21,242 um2 against 21,243 | `signoff run signoff/cmp_lane.toml --record` at 4e38bb9 |
-| top setup at SS / hold | no negative slack | -144.3 ps on 155 endpoints / -84.0 ps at FF on 1,484 endpoints: open (no ECO stage then) | `signoff run signoff/cmp_top.toml` at f328664 |
-| top slew, load | at most 0.32 ns, 92.16 fF | 148 pins over at SS (worst 0.6212 ns), 12 outputs over (worst 104.1 fF): open | same |
-| top port skew, clock slew | at most 46.9 ps, 60 ps | 155 ps at SS, 65.6 ps at TT on 14 pins: open | same |
-| top IR drop | at most 1.8% | 3.70% VDD, 3.87% VSS, at u_lane1's supply pins: open | same |
+| die outline | 2:1 | 541.73 x 271.62 um (1.99:1, 0.147 mm2) | build/cmp_top/2_floorplan.log |
+| lane, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +6.4 ps, hold +9.5 ps, IR 0.75%, 109.75 mW, 21,242 um2 against 21,243 | `signoff run signoff/cmp_lane.toml --record` at b2f6bab |
+| chain partition, whole run | SIGNOFF PASS | FAIL: setup -0.01 ps on 1 of 5,880 endpoints, one M2 spacing violation; the other 27 checks pass (hold +10.2 ps, IR passes, 55.14 mW, 19,338 um2 against at most 19,379, mutants 30 of 30 with its own bench) | `signoff run signoff/cmp_chain.toml --record` at b2f6bab |
+| top setup at SS / hold | no negative slack | met at every corner in both modes | `signoff run signoff/cmp_top.toml --record` at b2f6bab |
+| top slew, load | at most 0.32 ns, 92.16 fF | 227 pins over at SS (worst 0.9372 ns, the stream nets round the lower lanes): open | same |
+| top port skew, clock slew | at most 46.9 ps, 60 ps | 118.8 ps at SS on 2 of 362 port registers, 70.4 ps at TT on 3 pins: open | same |
+| top IR drop | at most 1.8% | 0.50% VDD, 0.96% VSS | same |
 | top RTL comparison, equiv, gatesim, crossings, LVS, routing | pass | pass | same |
-| top DRC | clean | passes on the 308 of 1,540 windows that the deck ran on; 162,804 markers in 17 rules that stock blocks also break are not judged | same |
-| mutants (top / chain / lane) | 26 of 30 | 26 / 30 (own bench) / 26 | top: `signoff run --only mutants` in CI; partitions: their whole runs above |
-| coverage | 90% lines and branches | passes at every level (lane 99.6% / 98.3%, chain 100%) | the runs above and CI |
-| scan shift | every chain flushes | all 48 chains pass on the final netlists of f328664 | `scripts/scan_shift.py` |
-| flat timing | no negative slack | func SS -414.5 / -149.5 ps on the runs before the rebuild; not run on the new partitions | `scripts/flat_timing.tcl` |
+| mutants (top / chain / lane) | 26 of 30 | pass at every level (chain with its own bench) | the whole runs above |
+| coverage | 90% lines and branches | passes at every level | the runs above and CI |
+| scan shift | every chain flushes | all 48 chains pass on the final netlists of f328664; not run on b2f6bab | `scripts/scan_shift.py` |
+| flat timing | no negative slack | func SS setup -30.6 ps (u_lane3/in_data_q), hold +7.6 ps; func FF setup +135.4 ps, hold -8.3 ps (scan_out[45]) | `scripts/flat_timing.tcl` on the b2f6bab sign-off runs |
+| first ECO revision | SIGNOFF PASS | setup -183.7 ps as its script reads it on the b2f6bab base (150 cells, none moved, limits pass); not signed off | `make eco-cmp_chain` |
 
 ## Status
 
-Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out was changed after the freeze with its reason in doc/plan.rst "RTL freeze"), testbench with coverage in CI, the scan shift check on final netlists, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level (DRT-1231 found at its cause and removed: runs record "Incremental route after an ECO"), the lane partition's sign-off (SIGNOFF PASS at 4e38bb9), and the chain partition's mutants at the release bar with its own bench.
+Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out was changed after the freeze with its reason in doc/plan.rst "RTL freeze"), testbench with coverage in CI, a flow from synthesis to GDS at every level that reproduces its results from a clean build, the incremental route after an ECO at every level, the lane partition's sign-off (SIGNOFF PASS at b2f6bab), the chain partition's die-area goal and static drop, and the top's setup, hold, IR drop and RTL comparison.
 
 Open, each in signoff/pending:
-- The chain partition's die-area goal of 19,379 um2 lies 0.04 um2 below its frozen outline; one site less in width would meet it at its next rebuild.
-- The top has not been rebuilt on the new partition views. Its flow now has the partitions' branch down the channel to the lanes' new clock pins, partition insertion read from the views' own figures, boundary registers at the registers' mean, M7 straps over each partition column and an ECO stage that reached -10.5 / -4.7 ps on the 696bcc4 top (runs records "Top clock, flat against hierarchical" and "Incremental route after an ECO").
-- The first ECO revision is routed (123 cells, none moved) and misses setup by 143.8 ps where its ports load the crossbar's critical nets; the second is not rebuilt. Flat timing, port budgets and the hand-off views are open.
+- The chain partition misses setup by 0.01 ps on one endpoint, and its last incremental route left one M2 spacing violation. The ECO stage now routes again the nets that the router reports, which has not yet run in a build.
+- The top's stream nets to the upper lanes run round the lower lanes on M1 to M5 instead of over them on M7 (227 slew misses, flat setup -30.6 ps); port skew on two registers that the tree stage's alignment does not reach; clock slew on three estimator registers.
+- The first ECO revision misses setup by 118 to 184 ps through its ahead logic; the second is not rebuilt. The hand-off views are not written.
 
 ## Layout of the repository
 
