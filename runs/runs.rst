@@ -63,6 +63,12 @@ bcd30a0  ECO 1      ECO        timed-copy taps       -118.1  -8,662      +3.2   
 a94a9a1  cmp_chain  sign-off   row under banks held  -5.1    n/a         +10.4  0         0    IR passes, 2 endpoints miss   Chain partition one site narrower
 ca7fa5c  cmp_lane   sign-off   rebuilt from synth.   +6.4    n/a         +9.5   0         0    SIGNOFF PASS, same as 4e38bb9 runs/signoff.csv
 b2f6bab  cmp_chain  sign-off   ECO repair to 15 ps   -0.01   n/a         +10.2  0         1    1 endpoint, 1 M2 spacing      Chain partition one site narrower
+b2f6bab  cmp_top    CTS        gated leaves kept     +11.9   n/a         +6.5   n/a       n/a  mean 907.1 ps, 2,039 hold    Top rebuilt on the new views
+b2f6bab  cmp_top    glob. rte  final views           -43.2   n/a         -21.9  0         n/a  M7 4.68% used                 Top rebuilt on the new views
+b2f6bab  cmp_top    ECO        two rounds            +2.1    n/a         +9.0   0         0    from -96.4 / -30.8 extracted  Top rebuilt on the new views
+b2f6bab  cmp_top    sign-off   final views           met     n/a         met    0         n/a  IR 0.96%, slew and skew fail  Top rebuilt on the new views
+b2f6bab  flat       func SS    all levels            -30.6   -2,009      +7.6   n/a       n/a  FF: +135.4 / -8.3 ps          Top rebuilt on the new views
+b2f6bab  ECO 1      ECO        b2f6bab base          -183.7  n/a         -11.9  0         0    150 cells added, none moved   ECO 1 with the ahead term registered
 2baf67c  cmp_top    CTS        new views             +10.6   n/a         +5.6   n/a       n/a  mean 915.4 ps, parts +-10 ps  Top rebuilt on the new views
 2baf67c  cmp_top    glob. rte  new views             -23.1   n/a         -34.5  0         n/a  before the ECO stage          Top rebuilt on the new views
 2baf67c  cmp_top    ECO        two rounds            -8.3    n/a         +8.5   0         0    6 endpoints fail              Top rebuilt on the new views
