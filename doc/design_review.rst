@@ -82,4 +82,4 @@ The plan was reviewed twice against the requirements by reviewers who had no par
    * - R4. The top's IR-drop analysis could carry none of the partitions' current.
      - serious
      - The partitions' power is drawn at their M6 supply pins at the top, because the sign-off takes each hardened block's power from its own run unless told otherwise, and the M7 straps are sized for it.
-     - The top's sign-off ir check at f328664 read 3.70% on VDD and 3.87% on VSS against 1.8%, with the drop at the middle of the west lanes' M6 pins. The floorplan now adds M7 straps over each column of partitions, and the same database with those straps read 0.50% and 0.55% (plan, Power). No whole run has these straps yet. Open.
+     - The top's sign-off ir check at f328664 read 3.70% on VDD and 3.87% on VSS against 1.8%, with the drop at the middle of the west lanes' M6 pins. The floorplan now adds M7 straps over each column of partitions, and the top's whole run at b2f6bab, the first with those straps, read 0.50% on VDD and 0.96% on VSS (runs record "Top rebuilt on the new views"). Passes.
