@@ -22,7 +22,7 @@ Every level was built again from synthesis in one session (`make BLOCK=... gds a
 | top RTL comparison, equiv, gatesim, crossings, LVS, routing | pass | pass | same |
 | mutants (top / chain / lane) | 26 of 30 | pass at every level (chain with its own bench) | the whole runs above |
 | coverage | 90% lines and branches | passes at every level | the runs above and CI |
-| scan shift | every chain flushes | all 48 chains pass on the final netlists of f328664; not run on b2f6bab | `scripts/scan_shift.py` |
+| scan shift | every chain flushes | all 48 chains pass on the final netlists of b2f6bab (SCAN SHIFT PASS, 240 s) | `scripts/scan_shift.py` |
 | flat timing | no negative slack | func SS setup -30.6 ps (u_lane3/in_data_q), hold +7.6 ps; func FF setup +135.4 ps, hold -8.3 ps (scan_out[45]) | `scripts/flat_timing.tcl` on the b2f6bab sign-off runs |
 | first ECO revision | SIGNOFF PASS | setup -183.7 ps as its script reads it on the b2f6bab base (150 cells, none moved, limits pass); not signed off | `make eco-cmp_chain` |
 
