@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-Every level was built again from synthesis in one session (`make BLOCK=... gds abstract THREADS=8`) with the flow files as committed at b2f6bab, and had its whole sign-off run with --record on that build (runs/signoff.csv). The lane is signed off (SIGNOFF PASS, figure for figure as at 4e38bb9). The chain partition misses setup by 0.01 ps on one endpoint and has one routing violation. The top passes setup, hold, IR, LVS and the RTL comparison for the first time, and fails on the slew of its stream nets, port skew and clock slew. **The design is not signed off.** This table was written in the commit after b2f6bab.
+Every level was built again from synthesis in one session (`make BLOCK=... gds abstract THREADS=8`) with the flow files as committed at b2f6bab, and had its whole sign-off run with --record on that build (runs/signoff.csv). The lane is signed off (SIGNOFF PASS, figure for figure as at 4e38bb9). The chain partition misses setup by 0.01 ps on one endpoint and has one routing violation. The top passes setup, hold, IR, DRC, LVS and the RTL comparison for the first time, and fails on the slew of its stream nets, port skew and clock slew. Its run ended SIGNOFF FAIL because it still read the pending rows for slack and IR, which its own results then made obsolete (removed in the same commit as these figures); against the current rows it leaves clocks, electrical and levels open. **The design is not signed off.** This table was written in the commit after b2f6bab.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -15,11 +15,13 @@ Every level was built again from synthesis in one session (`make BLOCK=... gds a
 | die outline | 2:1 | 541.73 x 271.62 um (1.99:1, 0.147 mm2) | build/cmp_top/2_floorplan.log |
 | lane, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +6.4 ps, hold +9.5 ps, IR 0.75%, 109.75 mW, 21,242 um2 against 21,243 | `signoff run signoff/cmp_lane.toml --record` at b2f6bab |
 | chain partition, whole run | SIGNOFF PASS | FAIL: setup -0.01 ps on 1 of 5,880 endpoints, one M2 spacing violation; the other 27 checks pass (hold +10.2 ps, IR passes, 55.14 mW, 19,338 um2 against at most 19,379, mutants 30 of 30 with its own bench) | `signoff run signoff/cmp_chain.toml --record` at b2f6bab |
-| top setup at SS / hold | no negative slack | met at every corner in both modes | `signoff run signoff/cmp_top.toml --record` at b2f6bab |
+| top setup at SS / hold | no negative slack | met at every corner in both modes: setup +2.1 ps, hold +0.02 ps at worst | `signoff run signoff/cmp_top.toml --record` at b2f6bab |
 | top slew, load | at most 0.32 ns, 92.16 fF | 227 pins over at SS (worst 0.9372 ns, the stream nets round the lower lanes): open | same |
 | top port skew, clock slew | at most 46.9 ps, 60 ps | 118.8 ps at SS on 2 of 362 port registers, 70.4 ps at TT on 3 pins: open | same |
 | top IR drop | at most 1.8% | 0.50% VDD, 0.96% VSS | same |
 | top RTL comparison, equiv, gatesim, crossings, LVS, routing | pass | pass | same |
+| top DRC | clean | passes on the 308 windows that the deck ran on; markers in rules that stock blocks also break are not judged | same |
+| top power | reported | 514.24 mW at the bench's activity | same |
 | mutants (top / chain / lane) | 26 of 30 | pass at every level (chain with its own bench) | the whole runs above |
 | coverage | 90% lines and branches | passes at every level | the runs above and CI |
 | scan shift | every chain flushes | all 48 chains pass on the final netlists of b2f6bab (SCAN SHIFT PASS, 240 s) | `scripts/scan_shift.py` |
