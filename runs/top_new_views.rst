@@ -54,7 +54,7 @@ global route, no overflow                   -43.2 ps            -21.9 ps
 detailed route, extracted                   -96.4 ps            -30.8 ps
 ECO round 1                                 +1.3 ps             +9.0 ps
 ECO round 2                                 +2.1 ps             +9.0 ps
-sign-off                                    met                 met
+sign-off                                    +2.1 ps             +0.02 ps
 ==========================================  ==================  ==================
 
 Detailed route and both ECO rounds ended without violations. The static drop read 0.50% on VDD and 0.96% on VSS against 1.8%, with the M7 straps over the partition columns, so the pending rows for slack and IR were removed. The tree stage's check found no register that had changed clock gate, and the RTL comparison passed.
@@ -99,3 +99,5 @@ scripts/flat_timing.tcl read the three levels' sign-off netlists and extractions
     FLAT shift fast setup 7688.6 ps hold 1.2 ps tns 0.0 ps
 
 The earlier runs read func SS -414.5 / -149.5 ps and shift hold -134.8 ps. The tree stage now puts every partition's registers within 14 ps of the top's mean on the views. The clock arrivals of the flat run itself were not read, so whether flat and hierarchical arrival now agree register by register is not yet shown. The setup misses are the upper lanes' in_data_q registers (u_lane3/in_data_q[48] at -30.6 ps), at the end of the stream nets that run round the lower lanes; the lane's own sign-off holds its inputs to its port budget, which these nets exceed once their real wire is counted. The hold miss is scan_out[45] in functional mode at FF (-8.3 ps).
+
+The run ended SIGNOFF FAIL on slack and ir alone, because it still read their pending rows, which its results made obsolete ("nothing fails under the pending row cmp_top:slack: remove the row", the same for ir). Both rows are now removed. Against the current list it leaves clocks, electrical and levels open. drc passed on the 308 windows that the deck ran on (59 minutes at 8 jobs), and the top drew 514.24 mW at its bench's activity.

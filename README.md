@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-Every level was built again from synthesis in one session (`make BLOCK=... gds abstract THREADS=8`) with the flow files as committed at b2f6bab, and had its whole sign-off run with --record on that build (runs/signoff.csv). The lane is signed off (SIGNOFF PASS, figure for figure as at 4e38bb9). The chain partition misses setup by 0.01 ps on one endpoint and has one routing violation. The top passes setup, hold, IR, DRC, LVS and the RTL comparison for the first time, and fails on the slew of its stream nets, port skew and clock slew. Its run ended SIGNOFF FAIL because it still read the pending rows for slack and IR, which its own results then made obsolete (removed in the same commit as these figures); against the current rows it leaves clocks, electrical and levels open. **The design is not signed off.** This table was written in the commit after b2f6bab.
+Every level was built again from synthesis in one session (`make BLOCK=... gds abstract THREADS=8`) with the flow files as committed at b2f6bab, and had its whole sign-off run with --record on that build (runs/signoff.csv). The lane is signed off (SIGNOFF PASS, figure for figure as at 4e38bb9). The chain partition misses setup by 0.01 ps on one endpoint and has one routing violation. The top passes setup, hold, IR, DRC, LVS and the RTL comparison for the first time, and fails on the slew of its stream nets, port skew and clock slew. Its run ended SIGNOFF FAIL because it still read the pending rows for slack and IR, which its own results made obsolete and which are now removed; against the current rows it leaves clocks, electrical and levels open. **The design is not signed off.** This table was written in the commit after b2f6bab.
 
 | target | specification | measured | run |
 |---|---|---|---|
