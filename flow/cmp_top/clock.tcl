@@ -22,3 +22,8 @@ set gate_tolerance 8.0
 
 # repair
 set hold_margin 10
+# a register further than this (um, Manhattan) from its leaf moves to a
+# nearer leaf of its gate
+set stray_sink_limit 50.0
+# leaf of a port register that hangs on an upper level tree buffer
+set port_leaf_buffer BUFx4_ASAP7_75t_L

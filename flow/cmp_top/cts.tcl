@@ -176,6 +176,67 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder's clusters can take a register far from the rest of its
+# leaf. In the run of b2f6bab a BUFx8 leaf of the estimator's gated branch at
+# (22, 39) um drove 18 registers within 10 um of it and two e2_count
+# registers 85 um away: its wire made the leaf 76 ps slow at FF, so that
+# u_estimator/clear_addr[0][1] stood 74.5 ps after the registers' mean (port
+# skew), and the far pins slewed 70.4 ps at TT. A register more than limit
+# um from its leaf moves to the nearest leaf under the same clock gate, if
+# that leaf is less than half as far.
+proc gather_stray_sinks {limit} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set registers {}
+    set gate ""
+    foreach iterm [$net getITerms] {
+      set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[dict exists $::gates_before $key]} {
+        set gate [dict get $::gates_before $key]
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers]} continue
+    lassign [$output getAvgXY] found x y
+    lappend leaves [list $net $gate $x $y $registers]
+  }
+  set moved 0
+  foreach leaf $leaves {
+    lassign $leaf net gate x y registers
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+      if {$distance <= [dbu $limit]} continue
+      set best ""
+      set best_distance [expr {$distance / 2}]
+      foreach other $leaves {
+        lassign $other other_net other_gate other_x other_y
+        if {$other_net eq $net || $other_gate ne $gate} continue
+        set other_distance [expr {abs($pin_x - $other_x) + abs($pin_y - $other_y)}]
+        if {$other_distance < $best_distance} {
+          set best $other_net
+          set best_distance $other_distance
+        }
+      }
+      if {$best eq ""} continue
+      puts [format "clock tree: %s/%s moves from %s (%.1f um) to %s (%.1f um)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [microns $distance] \
+        [$best getName] [microns $best_distance]]
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+  return $moved
+}
+puts "clock tree: [gather_stray_sinks $stray_sink_limit] registers moved to a nearer leaf of their gate"
+estimate_parasitics -placement
+
 # registers' mean arrival, and each partition's registers' (pin plus view)
 proc partition_offsets {corner} {
   set mean [mean_register_arrival $corner]
@@ -540,6 +601,31 @@ proc port_register_leaves {} {
   return $leaves
 }
 
+# A port register that the tree builder hung on an upper level buffer has no
+# leaf that the alignment below could delay or move: u_reset_tree/release_q
+# on clkbuf_4_14_0 stood 119 ps before the registers' mean at SS in the run
+# of b2f6bab. Each such register gets a leaf buffer of its own beside it.
+proc port_own_leaves {} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach name [port_registers] {
+    set iterm [[$block findInst $name] findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [string match clkbuf_leaf_* [$driver getName]]} continue
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell $::port_leaf_buffer -load_pins [get_pins $name/CLK] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name clkbuf_leaf_port_$added -net_name clknet_leaf_port_$added
+    puts "clock tree: $name/CLK hung on [$driver getName] gets a leaf of its own"
+    incr added
+  }
+  return $added
+}
+
 proc retap_clock_leaf {leaf lateness taps} {
   set block [ord::get_db_block]
   set input [[$block findInst $leaf] findITerm A]
@@ -612,8 +698,14 @@ proc align_port_registers {tolerance} {
         incr changed
         continue
       }
-      if {[dict get $::gates_before [lindex $pins 0]] ne ""} continue
-      set source [retap_clock_leaf $leaf $offset $taps]
+      # A leaf behind a clock gate takes a tap under the same gate only.
+      set gate [dict get $::gates_before [lindex $pins 0]]
+      if {$gate ne ""} {
+        set gate_net [[[[ord::get_db_block] findInst $gate] findITerm GCLK] getNet]
+        set source [retap_clock_leaf $leaf $offset [lindex [clock_subtree [$gate_net getName]] 0]]
+      } else {
+        set source [retap_clock_leaf $leaf $offset $taps]
+      }
       if {$source ne ""} {
         lappend moves [list $leaf $pins $source $offset]
       }
@@ -661,6 +753,8 @@ proc align_port_registers {tolerance} {
     [llength $arrivals] $moved $reverted [expr {[tcl::mathfunc::min {*}$arrivals] - $mean}] [expr {[tcl::mathfunc::max {*}$arrivals] - $mean}]]
   return $added
 }
+puts "clock tree: [port_own_leaves] port registers given a leaf of their own"
+estimate_parasitics -placement
 puts "clock tree: [align_port_registers $gate_tolerance] delay buffers ahead of the port registers' leaves"
 
 # lane reset leaves

@@ -34,9 +34,11 @@ foreach inst [$block_db getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$router_top_layer -clock M4-$router_top_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment $top_routing_layer $top_layer_adjustment
+set_global_routing_layer_adjustment $router_top_layer 1.0
 global_route -start_incremental
 
 # repair

@@ -37,7 +37,7 @@ foreach {upper lower} $stream_columns {
 }
 
 # global placement
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$router_top_layer -clock M4-$router_top_layer
 set routability [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
 # The placer's own timing repair would leave buffers on the stream nets, at
 # points over the lower lanes, ahead of the stream repeaters, so its changes

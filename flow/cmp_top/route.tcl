@@ -33,9 +33,11 @@ write_db $out_dir/5_1_repaired.odb
 
 # global route
 set route_adjustment 0.25
-set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+set_routing_layers -signal M2-$router_top_layer -clock M4-$router_top_layer
 set_global_routing_layer_adjustment M2-$top_routing_layer $route_adjustment
 set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment $top_routing_layer $top_layer_adjustment
+set_global_routing_layer_adjustment $router_top_layer 1.0
 global_route -guide_file $out_dir/route.guide -congestion_iterations 100 \
   -congestion_report_file $out_dir/congestion.rpt -resistance_aware -verbose
 estimate_parasitics -global_routing
