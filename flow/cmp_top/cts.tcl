@@ -633,12 +633,16 @@ proc retap_clock_leaf {leaf lateness taps} {
   lassign [$input getAvgXY] found x y
   set x [microns $x]
   set y [microns $y]
-  set wanted [expr {[clock_arrival_at $leaf/A slow] - $lateness}]
+  set arrival [clock_arrival_at $leaf/A slow]
+  if {$arrival eq ""} {
+    error "$leaf/A has no clock arrival"
+  }
+  set wanted [expr {$arrival - $lateness}]
   set best ""
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y driver
     set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$net eq $source || $driver eq "" || $distance > 150.0} continue
+    if {$net eq $source || $driver eq "" || $arrival eq "" || $distance > 150.0} continue
     set estimate [expr {$arrival + 1.0 * $distance}]
     if {$estimate > $wanted} continue
     if {$best eq "" || $estimate > $best_estimate} {
@@ -678,6 +682,18 @@ proc drop_clock_delay {pin_name count} {
   return $dropped
 }
 
+proc port_mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set arrival [clock_arrival_at $pin slow]
+    if {$arrival eq ""} {
+      error "$pin has no clock arrival"
+    }
+    set sum [expr {$sum + $arrival}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
 proc align_port_registers {tolerance} {
   set added 0
   set moved 0
@@ -690,7 +706,7 @@ proc align_port_registers {tolerance} {
     # late leaves move up the tree, and back if that made them worse
     set moves {}
     dict for {leaf pins} [port_register_leaves] {
-      set offset [expr {[mean_arrival $pins slow] - $mean}]
+      set offset [expr {[port_mean_arrival $pins] - $mean}]
       if {$offset <= $tolerance} continue
       set count [expr {int($offset / $::delay_step + 0.5)}]
       if {$count > 0 && [drop_clock_delay $leaf/A $count]} {
@@ -714,7 +730,7 @@ proc align_port_registers {tolerance} {
       estimate_parasitics -placement
       foreach move $moves {
         lassign $move leaf pins source offset
-        set now [expr {[mean_arrival $pins slow] - $mean}]
+        set now [expr {[port_mean_arrival $pins] - $mean}]
         if {$now <= $tolerance || $now < $offset} {
           incr moved
           incr changed
@@ -730,7 +746,7 @@ proc align_port_registers {tolerance} {
 
     # early leaves wait for the mean
     dict for {leaf pins} [port_register_leaves] {
-      set offset [expr {[mean_arrival $pins slow] - $mean}]
+      set offset [expr {[port_mean_arrival $pins] - $mean}]
       set count [expr {int(-$offset / $::delay_step + 0.5)}]
       if {-$offset > $tolerance && $count > 0} {
         add_clock_delay $leaf/A $count
