@@ -126,10 +126,12 @@ puts "eco: $repeaters repeaters inserted"
 # warns (EST-0027) and times it without one. The chain partition's rounds
 # then read 7.1, 14.9 and 10.2 ps below the repair's own figure once routed
 # and extracted (rebuild at a94a9a1), and its last round missed by 5.1 ps.
-# Repairing to 15 ps, the rebuild at b2f6bab ended its second round 15 ps
-# below that (-0.01 ps on one endpoint), so the chain repairs to 25 ps. The
-# lane's second round read 1.6 ps below and keeps 5.
-set setup_margin [expr {$block eq "cmp_chain" ? 25 : 5}]
+# Repairing to 15 ps, the rebuild at b2f6bab ended its second round at
+# -0.01 ps, and to 25 ps at -2.6 ps (1947767), both on the path from
+# u_lane1_wr/busy_q to u_lane0_rd0/blocked_q[1]: the more a round changes, the
+# further its routed figure falls below its own. The chain repairs to 20 ps.
+# The lane's second round read 1.6 ps below and keeps 5.
+set setup_margin [expr {$block eq "cmp_chain" ? 20 : 5}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold $hold_margin 2
 
