@@ -1,16 +1,16 @@
 name,figure,value
-cmp_chain,cell_area_um2,2969.86
+cmp_chain,cell_area_um2,2970.16
 cmp_chain,core_area_um2,18712.3
 cmp_chain,die_area_um2,19338
 cmp_chain,excepted_endpoints,0
 cmp_chain,exceptions,2
-cmp_chain,hold_slack_ns,0.010224
+cmp_chain,hold_slack_ns,0.010444
 cmp_chain,period_ns,0.938
-cmp_chain,power_mw,55.1407
-cmp_chain,setup_slack_ns,-1e-05
+cmp_chain,power_mw,55.1425
+cmp_chain,setup_slack_ns,0.006742
 cmp_chain,synth_cells,19707
 cmp_chain,timed_endpoints,12152
-cmp_chain,wire_length_um,331407
+cmp_chain,wire_length_um,331076
 cmp_lane,bench_bytes_per_cycle,6.317
 cmp_lane,bench_cycles,41501
 cmp_lane,cell_area_um2,8564.36

@@ -105,6 +105,24 @@ report_checks -path_delay min -format end -group_path_count 10 -digits 1
 report_checks -path_delay max -digits 1
 report_checks -path_delay min -digits 1
 report_clock_skew -digits 1
+
+# clock arrival at each level's registers, to set against the views'
+# insertion that the top's tree was balanced to
+set arrivals [dict create]
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set level [expr {[regexp {^(u_lane[0-3]|u_chain)/} $name -> instance] ? $instance : "top"}]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times core_clk]} continue
+  dict lappend arrivals $level [expr {[lindex [dict get $times core_clk] 1] * 1e12}]
+}
+foreach level [lsort [dict keys $arrivals]] {
+  set values [dict get $arrivals $level]
+  puts [format "FLAT clock %s: %d registers, mean %.1f ps, %.1f to %.1f ps" $level [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+if {![dict size $arrivals]} { fail "no clock arrival at the registers" }
+
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "FLAT %s %s setup %.1f ps hold %.1f ps tns %.1f ps" $mode $corner \

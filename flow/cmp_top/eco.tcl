@@ -1,9 +1,10 @@
 # Timing ECO of the routed top.
-# The partitions' ECO stage puts a repeater halfway along each slow net, and
-# at the top many of those points lie over a partition: its first round
-# ended with 7,181 routing violations. Here the cells on the extracted wires
-# are only resized for setup, and hold is repaired with buffers beside the
-# registers, which stand in the top's own area.
+# The partitions' ECO stage puts a repeater halfway between a slow net's
+# driver and loads, and at the top many of those points lie over a
+# partition: its first round ended with 7,181 routing violations. Here a slow
+# net's repeater goes halfway along its routed wire, the cells on the
+# extracted wires are only resized for setup, and hold is repaired with
+# buffers beside the registers, which stand in the top's own area.
 source flow/lib/kit.tcl
 source flow/lib/util.tcl
 source flow/lib/timing.tcl
@@ -40,6 +41,107 @@ set_global_routing_layer_adjustment M2 0.4
 set_global_routing_layer_adjustment $top_routing_layer $top_layer_adjustment
 set_global_routing_layer_adjustment $router_top_layer 1.0
 global_route -start_incremental
+
+# slow nets
+# A net that the route stage buffered on its placement estimate can still run
+# far round a partition, since no layer crosses one in its own direction
+# above M6: net10485 of the rebuilt top left a BUFx16f in the channel west of
+# the chain partition and ran round its north end to the channel east of it,
+# 501 ps of slew at wire6652/A. Each net over the slew target gets a
+# repeater at the middle of its routed length, where the route runs outside
+# the partitions; a net whose middle lies over a partition keeps its slew.
+set slew_target_ps 300
+set_max_transition $slew_target_ps [current_design]
+set repeater_cell BUFx12f_ASAP7_75t_L
+set slow_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew eq "INF"} continue
+  set slew_ps [expr {$slew < 1e-6 ? $slew * 1e12 : $slew}]
+  if {$slew_ps <= $slew_target_ps} continue
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [string match clk* [get_full_name $net]]} continue
+  dict set slow_nets [get_full_name $net] 1
+}
+puts "eco: [dict size $slow_nets] nets over $slew_target_ps ps of slew"
+
+# the point halfway along a routed net's segments, in decoding order
+proc route_middle {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set segments {}
+  set total 0
+  set last ""
+  while {1} {
+    # opcodes of odb's wire codec: 0 to 3 start a path, 4 and 5 are points,
+    # 12 ends the wire
+    set op [$decoder next]
+    if {$op == 12} break
+    if {$op <= 3} {
+      set last ""
+    } elseif {$op == 4 || $op == 5} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$last ne ""} {
+        set length [expr {abs([lindex $point 0] - [lindex $last 0]) + abs([lindex $point 1] - [lindex $last 1])}]
+        lappend segments [list $last $point $length]
+        incr total $length
+      }
+      set last $point
+    }
+  }
+  set half [expr {$total / 2.0}]
+  foreach segment $segments {
+    lassign $segment from to length
+    if {$half <= $length} {
+      set share [expr {$length ? $half / $length : 0.0}]
+      return [list [expr {[lindex $from 0] + $share * ([lindex $to 0] - [lindex $from 0])}] \
+        [expr {[lindex $from 1] + $share * ([lindex $to 1] - [lindex $from 1])}]]
+    }
+    set half [expr {$half - $length}]
+  }
+  return ""
+}
+
+set macro_boxes {}
+foreach inst [$block_db getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set repeaters 0
+foreach name [dict keys $slow_nets] {
+  set net [get_nets $name]
+  set db_net [sta::sta_to_db_net $net]
+  set loads [lmap pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} continue
+    set pin
+  }]
+  set middle [route_middle $db_net]
+  if {![llength $loads] || $middle eq ""} {
+    puts "eco: $name has no routed middle"
+    continue
+  }
+  lassign $middle x y
+  set covered 0
+  foreach box $macro_boxes {
+    if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
+      set covered 1
+    }
+  }
+  if {$covered} {
+    puts "eco: the middle of $name lies over a partition"
+    continue
+  }
+  insert_buffer -buffer_cell $repeater_cell -net $net -load_pins $loads -location [list [microns $x] [microns $y]] \
+    -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+  incr repeaters
+}
+puts "eco: $repeaters repeaters inserted"
 
 # repair
 # Buffer removal crashed the resizer here (signal 11 in stitchTrees, from
