@@ -87,3 +87,28 @@ The partition now takes two rounds, like the lane (b2f6bab). Its whole run with 
         at 68.675 75.645 um
 
 Hold read +10.2 ps and every other check passed, IR among them. The spacing violation is the one that the second round's incremental detailed route reported in its own file (5_4_eco_drc.rpt); the ECO stage did not fail on it. The lane, built again from synthesis in the same session with its margin of 5 ps, reproduced its whole run of 4e38bb9 figure for figure (SIGNOFF PASS, setup +6.4 ps, hold +9.5 ps).
+
+Repair to 25 and 20 ps
+----------------------
+
+The margin of 25 ps (1947767) left the first round at -23.4 ps and the second at -2.6 ps, on the same path as before (u_lane1_wr/busy_q to u_lane0_rd0/blocked_q[1], 22 gates through the bank arbitration, with the capture leaf 32 ps ahead of the launch leaf). The second round had repaired to +25.1 ps by resizing 78 cells, swapping pins on 34 and cloning 2, so its routed figure fell 27.7 ps below its own. The more a round changes, the more nets it times without their routed wires.
+
+A probe on that database showed why a third round cannot follow: the resizer stopped at once with RSZ-0074 (no global route to one pin of write_pending_next[4]), with and without placement estimates read ahead of the SPEF. Both variants started from the SPEF's own figure (-2.6 ps), so the estimates do not replace the extracted wires of the nets that a round leaves alone.
+
+With a margin of 20 ps (e365128) the rounds read -9.5 ps and +6.7 ps, and the whole run gave SIGNOFF PASS:
+
+::
+
+    figures: ... power_mw=55.142 period_ns=0.938 setup_slack_ns=0.006742 hold_slack_ns=0.010444 ...
+    SIGNOFF PASS cmp_chain: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+==========  =============  ==============  ===============
+margin      first round    second round    sign-off
+==========  =============  ==============  ===============
+15 ps       -12.6 ps       -0.01 ps        FAIL (setup)
+25 ps       -23.4 ps       -2.6 ps         FAIL (setup)
+20 ps       -9.5 ps        +6.7 ps         PASS
+==========  =============  ==============  ===============
+
+No violation was left by either incremental detailed route, so the re-route of reported nets in flow/lib/eco_route.tcl did not run in these builds.
+
