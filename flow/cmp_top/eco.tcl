@@ -42,6 +42,62 @@ set_global_routing_layer_adjustment $top_routing_layer $top_layer_adjustment
 set_global_routing_layer_adjustment $router_top_layer 1.0
 global_route -start_incremental
 
+# port registers' leaves
+# The tree stage aligns the port registers' leaves on placement estimates.
+# On the routed wires of the trial build of 8423cdc, 21 of the 362 port
+# registers stood more than 46.9 ps from the registers' mean at SS, the leaf
+# of u_merge/m_axis_tdata 48.7 ps before it. A leaf whose port registers
+# come more than early_leaf_ps early at SS takes delay buffers in front of it.
+set early_leaf_ps 25.0
+set leaf_delay_step_ps 22.0
+set port_clock_pins [dict create]
+foreach port [get_ports *] {
+  set name [get_full_name $port]
+  if {$name in {core_clk scan_clk scan_en scan_mode} || [string match scan_* $name]} continue
+  # get_fanin stops OpenROAD with a segmentation fault here, so an output's
+  # registers are the startpoints of its paths
+  if {[get_property $port direction] eq "input"} {
+    set found [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set found [lmap path [find_timing_paths -to $port -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {get_property $path startpoint}]
+  }
+  foreach pin $found {
+    if {[get_property $pin is_port]} continue
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set port_clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+}
+set register_mean [mean_register_arrival slow]
+set leaves [dict create]
+foreach name [dict keys $port_clock_pins] {
+  set arrival [clock_arrival_at $name slow]
+  if {$arrival eq ""} {
+    error "$name has no clock arrival"
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins $name]] -filter "direction==output"]
+  dict lappend leaves [get_full_name [get_cells -of_objects $driver]] [expr {$arrival - $register_mean}]
+}
+set leaf_delays 0
+dict for {leaf offsets} $leaves {
+  set offset [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}]
+  if {$offset >= -$early_leaf_ps} continue
+  set count [expr {int(-$offset / $leaf_delay_step_ps + 0.5)}]
+  set input [get_pins $leaf/A]
+  lassign [[sta::sta_to_db_pin $input] getAvgXY] found x y
+  for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $gate_delay_buffer -load_pins [get_pins $leaf/A] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_clk_delay_$leaf_delays -net_name eco_clk_delay_net_$leaf_delays
+    incr leaf_delays
+  }
+  puts [format "eco: %s leads the registers' mean by %.1f ps at its %d port registers, %d delay buffers" \
+    $leaf [expr {-$offset}] [llength $offsets] $count]
+}
+puts "eco: [dict size $port_clock_pins] port registers, $leaf_delays delay buffers ahead of early leaves"
+
 # slow nets
 # A net that the route stage buffered on its placement estimate can still run
 # far round a partition, since no layer crosses one in its own direction
