@@ -95,7 +95,7 @@ The margin of 25 ps (1947767) left the first round at -23.4 ps and the second at
 
 A probe on that database showed why a third round cannot follow: the resizer stopped at once with RSZ-0074 (no global route to one pin of write_pending_next[4]), with and without placement estimates read ahead of the SPEF. Both variants started from the SPEF's own figure (-2.6 ps), so the estimates do not replace the extracted wires of the nets that a round leaves alone.
 
-With a margin of 20 ps (e365128) the rounds read -9.5 ps and +6.7 ps, and the whole run gave SIGNOFF PASS:
+With a margin of 20 ps (fc1a778) the rounds read -9.5 ps and +6.7 ps, and the whole run gave SIGNOFF PASS:
 
 ::
 

@@ -70,7 +70,7 @@ b2f6bab  cmp_top    sign-off   final views           met     n/a         met    
 b2f6bab  flat       func SS    all levels            -30.6   -2,009      +7.6   n/a       n/a  FF: +135.4 / -8.3 ps          Top rebuilt on the new views
 b2f6bab  ECO 1      ECO        b2f6bab base          -183.7  n/a         -11.9  0         0    150 cells added, none moved   ECO 1 with the ahead term registered
 1947767  cmp_chain  ECO        repair to 25 ps       -2.6    -9.2        +9.6   0         0    rounds -23.4, -2.6 ps         Chain partition narrower
-e365128  cmp_chain  sign-off   repair to 20 ps       +6.7    0           +10.4  0         0    PASS, 29 checks, 55.14 mW     Chain partition narrower
+fc1a778  cmp_chain  sign-off   repair to 20 ps       +6.7    0           +10.4  0         0    PASS, 29 checks, 55.14 mW     Chain partition narrower
 8423cdc  cmp_top    glob. rte  router up to M8       -38.3   n/a         -15.1  0         n/a  M7 4.03% used, 472,600 um     Stream nets and the router's top layer
 8423cdc  cmp_top    ECO        two rounds            +5.9    n/a         +1.0   0         0    from -45.5 / -23.7 extracted  Stream nets and the router's top layer
 2baf67c  cmp_top    CTS        new views             +10.6   n/a         +5.6   n/a       n/a  mean 915.4 ps, parts +-10 ps  Top rebuilt on the new views

@@ -18,15 +18,23 @@ remove_fillers
 
 # base timing
 # The base's own extracted wires are read where they lie beside its database.
+# The newest extraction is taken, since a build with fewer ECO rounds than an
+# earlier one leaves that build's later rounds behind, and they sort last.
 read_tree_constraints constraints/$block.func.sdc
-set base_spef [lindex [lsort [glob -nocomplain [file dirname $base_db]/5_*_eco.spef]] end]
-if {[file exists $base_spef]} {
+set base_spef ""
+foreach file [glob -nocomplain [file dirname $base_db]/5_*_eco.spef] {
+  if {$base_spef eq "" || [file mtime $file] > [file mtime $base_spef]} {
+    set base_spef $file
+  }
+}
+if {$base_spef ne ""} {
   read_spef $base_spef
 } else {
   set_wire_parasitics
   estimate_parasitics -placement
 }
-puts [format "eco: base setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+puts [format "eco: base setup %.1f ps, hold %.1f ps (%s)" [expr {[sta::worst_slack_cmd max] * 1e12}] \
+  [expr {[sta::worst_slack_cmd min] * 1e12}] $base_spef]
 
 # layers as in the route stage
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
@@ -34,83 +42,109 @@ set_global_routing_layer_adjustment M2-$top_routing_layer 0.25
 set_global_routing_layer_adjustment M2 0.4
 global_route -start_incremental
 
-# crossbar taps
-# request[l][q][b] is the crossbar's bank_read_offer[8b + 2l + q]; grant keeps
-# the arbiter's order. These nets lie on the banks' critical paths, and the
-# grants come late for the refusal counts, so each signal is read from the
-# earliest copy in its repeater tree that keeps tap_margin of setup slack
-# after about 0.5 ps for each um of new wire to the arbiter. A signal without
-# such a copy gets a buffer of its own beside its driver, those with the least
-# slack first, within the 150 cells that the ECO may add.
-set cells [read_patch $patch_netlist]
-set arbiter_center [inst_center [find_inst "u_arbiter/funded_q\[0\]_reg"]]
-set tap_margin 15.0
-set choices {}
-for {set lane 0} {$lane < 4} {incr lane} {
-  for {set port 0} {$port < 2} {incr port} {
-    for {set bank 0} {$bank < 8} {incr bank} {
-      set index [expr {$lane * 16 + $port * 8 + $bank}]
-      foreach {port_name net_name} [list "request\[$index\]" "bank_read_offer\[[expr {$bank * 8 + 2 * $lane + $port}]\]" \
-          "grant\[$index\]" "read_grant\[$index\]"] {
-        set source [find_net $net_name]
-        set earliest ""
-        set roomiest ""
-        foreach copy [timed_copies $source $arbiter_center] {
-          lassign $copy net slack arrival span
-          set wire [expr {0.5 * [microns $span]}]
-          set headroom [expr {$slack - $wire}]
-          if {$roomiest eq "" || $headroom > $most_headroom} {
-            set roomiest [list $net $headroom]
-            set most_headroom $headroom
-          }
-          if {$headroom >= $tap_margin && ($earliest eq "" || $arrival + $wire < $earliest_arrival)} {
-            set earliest [list $net $headroom]
-            set earliest_arrival [expr {$arrival + $wire}]
-          }
+# copies of a net behind its repeaters, each as {net inverted slack driver}
+proc net_copies {net} {
+  set copies {}
+  set queue [list [list $net 0]]
+  while {[llength $queue]} {
+    set queue [lassign $queue entry]
+    lassign $entry candidate inverted
+    foreach iterm [$candidate getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+        if {$slack eq "" || $slack eq "INF"} {
+          set slack 1e6
         }
-        lappend choices [list $port_name $source $earliest $roomiest $most_headroom]
+        lappend copies [list $candidate $inverted $slack $inst]
+      } elseif {[is_repeater $inst]} {
+        set next [output_net $inst]
+        if {$next ne "NULL"} {
+          lappend queue [list $next [expr {$inverted ^ [is_inverter $inst]}]]
+        }
       }
     }
   }
+  return $copies
 }
 
-# The bank order below adds up to four inverters.
-set buffer_limit [expr {150 - [llength $cells] - 4}]
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+proc best_copy {copies inverted} {
+  set best ""
+  foreach copy $copies {
+    if {[lindex $copy 1] != $inverted} continue
+    if {$best eq "" || [lindex $copy 2] > [lindex $best 2]} {
+      set best $copy
+    }
+  }
+  return $best
+}
+
+# taps
+# The offers come from the read queues' own valid_q and blocked_q, which
+# reach the crossbar only through the offer logic, so no crossbar net is
+# loaded. Each register is read from its copy with the most setup slack,
+# mostly a scan or hold branch. Where only the other polarity has a copy with
+# tap_slack to spare, a tap inverter is hung on that copy.
+set cells [read_patch $patch_netlist]
+set tap_slack 100.0
 set ports [dict create]
 set touched {}
-set tap_buffers {}
-foreach choice [lsort -real -index 4 $choices] {
-  lassign $choice port_name source earliest roomiest
-  if {$earliest ne ""} {
-    lassign $earliest net headroom
-    puts [format "eco: %s from %s, %.1f ps left" $port_name [$net getName] $headroom]
-  } elseif {[llength $tap_buffers] < $buffer_limit} {
-    foreach iterm [$source getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
+set new_insts {}
+set inverter_master [[ord::get_db] findMaster INVx1_ASAP7_75t_L]
+set tap_inverters 0
+for {set lane 0} {$lane < 4} {incr lane} {
+  for {set queue 0} {$queue < 2} {incr queue} {
+    set port [expr {2 * $lane + $queue}]
+    for {set entry 0} {$entry < 4} {incr entry} {
+      set index [expr {4 * $port + $entry}]
+      foreach {name register inverted} [list "valid\[$index\]" valid_q 1 "blocked_n\[$index\]" blocked_q 0] {
+        set flop [find_inst "u_lane${lane}_rd${queue}/${register}\[$entry\]_reg"]
+        set copies [net_copies [[$flop findITerm QN] getNet]]
+        set direct [best_copy $copies $inverted]
+        set other [best_copy $copies [expr {!$inverted}]]
+        if {$direct ne "" && ([lindex $direct 2] >= $tap_slack || $other eq "" || [lindex $other 2] < $tap_slack)} {
+          dict set ports $name [lindex $direct 0]
+          puts [format "eco: %s from %s, %.1f ps of slack" $name [[lindex $direct 0] getName] [lindex $direct 2]]
+          continue
+        }
+        set inverter [odb::dbInst_create $block_db $inverter_master [escaped "u_arbiter/eco_tap_$name"]]
+        set net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_tap_net_$name"]]
+        [$inverter findITerm A] connect [lindex $other 0]
+        [$inverter findITerm Y] connect $net
+        lappend new_insts $inverter
+        lappend touched [[lindex $other 0] getName]
+        dict set ports $name $net
+        incr tap_inverters
+        puts [format "eco: %s through an inverter on %s, %.1f ps of slack" $name [[lindex $other 0] getName] [lindex $other 2]]
       }
     }
-    # The net must not take the buffer's name: SPEF would read its nodes
-    # (name:1) as pins of the buffer.
-    set buffer [odb::dbInst_create $block_db $buffer_master [escaped "u_arbiter/eco_tap_$port_name"]]
-    set net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_tap_net_$port_name"]]
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
-    lassign [$driver getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    lappend tap_buffers $buffer
-    lappend touched [$source getName] [$net getName]
-    puts "eco: $port_name through a buffer beside [$driver getName] on [$source getName]"
-  } else {
-    lassign $roomiest net headroom
-    puts [format "eco: %s from %s, %.1f ps left, no buffer to spare" $port_name [$net getName] $headroom]
   }
-  dict set ports $port_name $net
 }
+puts "eco: $tap_inverters tap inverters"
 
-# The tap buffers are legalized with every other cell locked.
+# Each grant is read through a buffer of its own beside the OR gate that
+# drives read_granted, so that neither that x1 gate nor the read queue's
+# buffer behind it carries the long wire to the patch. The buffers are
+# legalized at once, with every other cell locked.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_buffers {}
+for {set port 0} {$port < 8} {incr port} {
+  set source [find_net "read_granted\[$port\]"]
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set buffer [odb::dbInst_create $block_db $buffer_master [escaped "u_arbiter/eco_tap_granted\[$port\]"]]
+  set net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_tap_net_granted\[$port\]"]]
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[$driver getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend tap_buffers $buffer
+  lappend touched [$source getName] [$net getName]
+  dict set ports "granted\[$port\]" $net
+}
 set locked {}
 foreach inst [$block_db getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $tap_buffers} {
@@ -123,7 +157,27 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-puts "eco: [llength $tap_buffers] tap buffers"
+puts "eco: [llength $tap_buffers] grant buffers"
+
+# sinks of a net behind its buffers and inverters, with the number of
+# inversions on the way; a hold buffer counts as a sink, so that it moves
+# with the scan input behind it
+proc order_sinks {net {inverted 0}} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set next [output_net $inst]
+      if {$next ne "NULL"} {
+        lappend sinks {*}[order_sinks $next [expr {$inverted ^ [is_inverter $inst]}]]
+      }
+      continue
+    }
+    lappend sinks [list $iterm $inverted]
+  }
+  return $sinks
+}
 
 # bank order
 # funded_q feeds both the lane's credit update and the port order at every
@@ -132,7 +186,6 @@ puts "eco: [llength $tap_buffers] tap buffers"
 # sinks whose cone reaches no register but the lane's own credit_q and
 # funded_q move to a new net on the register's output pin, as does its scan
 # path.
-set new_insts {}
 set repeaters {}
 for {set lane 0} {$lane < 4} {incr lane} {
   set flop [find_inst "u_arbiter/funded_q\[$lane\]_reg"]
@@ -142,7 +195,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   }
   set output [$flop findITerm QN]
   set order_net [$output getNet]
-  set sinks [tree_sinks $order_net]
+  set sinks [order_sinks $order_net]
   lappend repeaters {*}[tree_repeaters $order_net]
   set funded_net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_funded_n\[$lane\]"]]
   $output disconnect
@@ -165,8 +218,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
     } else {
       if {$true_net eq ""} {
         set true_net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_funded_q\[$lane\]"]]
-        set inverter [odb::dbInst_create $block_db [[ord::get_db] findMaster INVx1_ASAP7_75t_L] \
-          [escaped "u_arbiter/eco_funded_inv\[$lane\]"]]
+        set inverter [odb::dbInst_create $block_db $inverter_master [escaped "u_arbiter/eco_funded_inv\[$lane\]"]]
         [$inverter findITerm A] connect $funded_net
         [$inverter findITerm Y] connect $true_net
         lappend new_insts $inverter
@@ -174,6 +226,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
       $iterm connect $true_net
     }
     incr moved
+  }
+  # The chain checks follow the first repeater on a register's output, which
+  # must be the hold buffer in front of the scan input, not the new inverter.
+  foreach iterm [$funded_net getITerms] {
+    if {[string match HB* [[[$iterm getInst] getMaster] getName]]} {
+      $iterm disconnect
+      $iterm connect $funded_net
+    }
   }
   puts "eco: lane $lane, $moved of [llength $sinks] sinks of [$order_net getName] stay on funded_q"
   lappend touched [$order_net getName] [$funded_net getName]
@@ -187,6 +247,7 @@ foreach inst [lreverse $repeaters] {
   set net [output_net $inst]
   if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} continue
   set input_net [[$inst findITerm A] getNet]
+  puts "eco: [$inst getName] removed"
   odb::dbInst_destroy $inst
   if {$net ne "NULL"} {
     odb::dbNet_destroy $net
@@ -197,14 +258,25 @@ foreach inst [lreverse $repeaters] {
 puts "eco: $removed repeaters without a load removed"
 
 # patch ports
+set arbiter_center [inst_center [find_inst "u_arbiter/funded_q\[0\]_reg"]]
 dict set ports rst_n [nearest_copy [find_net rst_n] $arbiter_center]
 dict set ports clk ""
 puts "eco: reset from [[dict get $ports rst_n] getName]"
 
-lappend new_insts {*}[create_patch $cells $ports u_arbiter/]
+set patch_insts [create_patch $cells $ports u_arbiter/]
+lappend new_insts {*}$patch_insts
 puts "eco: [expr {[llength $new_insts] + [llength $tap_buffers]}] cells added"
 
-# placement, clock and scan
+# Each starved_q drives the order gates of all four lanes.
+foreach inst $patch_insts {
+  if {[string match "u_arbiter/starved_q*" [$inst getName]]} {
+    $inst swapMaster [[ord::get_db] findMaster SDFHx3_ASAP7_75t_L]
+  }
+}
+
+# placement
+# The starved_q registers start among the funded_q registers, whose order
+# nets their gates now drive, rather than with their lanes' counts.
 place_patch $new_insts
 set flops {}
 foreach inst $new_insts {
@@ -212,12 +284,263 @@ foreach inst $new_insts {
     lappend flops $inst
   }
 }
-foreach net [attach_clock $flops [clock_leaves [find_inst "u_arbiter/funded_q\[0\]_reg"]]] {
-  lappend touched [$net getName]
+set funded_center [list 0 0]
+for {set lane 0} {$lane < 4} {incr lane} {
+  lassign [inst_center [find_inst "u_arbiter/funded_q\[$lane\]_reg"]] x y
+  set funded_center [list [expr {[lindex $funded_center 0] + $x / 4}] [expr {[lindex $funded_center 1] + $y / 4}]]
 }
-foreach net [stitch_scan $flops] {
-  lappend touched [$net getName]
+set moved_flops {}
+foreach flop $flops {
+  if {![string match "u_arbiter/starved_q*" [$flop getName]]} continue
+  lassign $funded_center x y
+  $flop setLocation [expr {round($x - [[$flop getMaster] getWidth] / 2)}] [expr {round($y - [[$flop getMaster] getHeight] / 2)}]
+  lappend moved_flops $flop
 }
+
+# clock
+# Each new flop joins a leaf of the funded_q registers' tree near one of that
+# leaf's sinks, two new flops at most on one leaf and none on a leaf of more
+# than 22 sinks, since each leaf is routed again and one that took four grew
+# from 29 to 42 fF. The closest pairs are joined first. A flop left more than
+# 5 um from every sink of its leaf moves beside the nearest one, and the
+# patch's gates are placed again around the moved flops.
+set leaves [clock_leaves [find_inst "u_arbiter/funded_q\[0\]_reg"]]
+set pairs {}
+foreach flop $flops {
+  set point [inst_center $flop]
+  foreach leaf $leaves {
+    set nearest 1e18
+    set nearest_point ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set sink_point [inst_center [$iterm getInst]]
+      set span [distance $sink_point $point]
+      if {$span < $nearest} {
+        set nearest $span
+        set nearest_point $sink_point
+      }
+    }
+    lappend pairs [list $flop $leaf $nearest $nearest_point]
+  }
+}
+set taken [dict create]
+set flop_leaf [dict create]
+foreach pair [lsort -real -index 2 $pairs] {
+  lassign $pair flop leaf span sink_point
+  if {[dict exists $flop_leaf [$flop getName]]} continue
+  if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= 2} continue
+  if {[llength [$leaf getITerms]] > 23} continue
+  dict incr taken [$leaf getName]
+  set clock_pin [$flop findITerm CLK]
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect $leaf
+  dict set flop_leaf [$flop getName] $leaf
+  lappend touched [$leaf getName]
+  puts "eco: [$flop getName] on [$leaf getName], [format %.1f [microns $span]] um from its nearest sink"
+  if {$span > [dbu 5]} {
+    lassign $sink_point x y
+    $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y - [[$flop getMaster] getHeight] / 2}]
+    if {$flop ni $moved_flops} {
+      lappend moved_flops $flop
+    }
+  }
+}
+if {[dict size $flop_leaf] != [llength $flops]} {
+  error "no clock leaf left for some new flops"
+}
+if {[llength $moved_flops]} {
+  set locked {}
+  foreach inst [$block_db getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved_flops} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "eco: [llength $moved_flops] flops moved"
+}
+
+# The gate that loads each starved_q sits beside it, since the grants reach
+# it from the queues' buffers, which drive a long wire better than a NOR3.
+set beside {}
+foreach flop $flops {
+  if {![string match "u_arbiter/starved_q*" [$flop getName]]} continue
+  set gate [[[$flop findITerm D] getNet] getITerms]
+  foreach iterm $gate {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      $inst setLocation {*}[$flop getLocation]
+      lappend beside $inst
+    }
+  }
+}
+set locked {}
+foreach inst [$block_db getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $beside} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+place_patch [lmap inst $new_insts {expr {[is_flop $inst] || $inst in $beside ? [continue] : $inst}}]
+
+# Each lane's order gates go beside its funded_q register, where the order net
+# began, so that the register's output and the gates' own nets stay short.
+set order_gates {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  set location [[find_inst "u_arbiter/funded_q\[$lane\]_reg"] getLocation]
+  foreach name [list "u_arbiter/eco_u_ahead$lane" "u_arbiter/eco_u_own$lane"] {
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL"} continue
+    $inst setLocation {*}$location
+    lappend order_gates $inst
+  }
+}
+set locked {}
+foreach inst [$block_db getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $order_gates} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# earliest clock arrival at a leaf's buffer, in ps
+proc leaf_arrival {leaf} {
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      return [expr {min([get_property $pin arrival_min_rise], [get_property $pin arrival_min_fall])}]
+    }
+  }
+  return 0
+}
+
+# scan
+# The new flops form one run of a chain, from the latest clock leaf to the
+# earliest, so that no shift path between them meets a later capture clock.
+# The run goes into the link between two existing scan flops on the same tree,
+# within 40 um of the new flops, whose clocks suit the run's ends best, since
+# the ECO repairs no hold. The link's net must have tap_slack to spare, as it
+# takes the first new flop. Each new flop then takes the enable of the nearest
+# existing scan flop, two at most on one net, and none on the enable nets of
+# the bank clock gates, whose enable pins have no slack to give.
+set run {}
+foreach flop $flops {
+  lappend run [list $flop [leaf_arrival [dict get $flop_leaf [$flop getName]]]]
+}
+set run [lmap entry [lsort -real -decreasing -index 1 $run] {lindex $entry 0}]
+set first_arrival [leaf_arrival [dict get $flop_leaf [[lindex $run 0] getName]]]
+set last_arrival [leaf_arrival [dict get $flop_leaf [[lindex $run end] getName]]]
+
+set center [list 0 0]
+foreach flop $flops {
+  lassign [inst_center $flop] x y
+  set center [list [expr {[lindex $center 0] + $x}] [expr {[lindex $center 1] + $y}]]
+}
+set center [list [expr {[lindex $center 0] / [llength $flops]}] [expr {[lindex $center 1] / [llength $flops]}]]
+
+set scan_flops {}
+foreach inst [$block_db getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && $inst ni $flops} {
+    lappend scan_flops $inst
+  }
+}
+set after ""
+set best_key ""
+foreach inst $scan_flops {
+  set span [distance [inst_center $inst] $center]
+  if {$span > [dbu 40] || [[$inst findITerm CLK] getNet] ni $leaves} continue
+  set si_net [[$inst findITerm SI] getNet]
+  if {$si_net eq "NULL"} continue
+  set before [scan_predecessor $si_net]
+  if {$before eq "" || ![string match SDFH* [[$before getMaster] getName]] || [[$before findITerm CLK] getNet] ni $leaves} continue
+  set driver_slack 1e6
+  foreach iterm [$si_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack ne "" && $slack ne "INF"} {
+        set driver_slack $slack
+      }
+    }
+  }
+  if {$driver_slack < $tap_slack} continue
+  set risk [expr {max($first_arrival - [leaf_arrival [[$before findITerm CLK] getNet]], \
+    [leaf_arrival [[$inst findITerm CLK] getNet]] - $last_arrival)}]
+  set key [list [expr {max($risk, 0.0)}] $span]
+  if {$best_key eq "" || [lindex $key 0] < [lindex $best_key 0] || \
+      ([lindex $key 0] == [lindex $best_key 0] && $span < [lindex $best_key 1])} {
+    set after $inst
+    set best_key $key
+  }
+}
+if {$after eq ""} {
+  error "no scan link within 40 um of the new flops"
+}
+set after_si [$after findITerm SI]
+set previous [$after_si getNet]
+set before [scan_predecessor $previous]
+$after_si disconnect
+lappend touched [$previous getName]
+foreach flop $run {
+  set iterm [$flop findITerm SI]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $previous
+  set previous [[$flop findITerm QN] getNet]
+  lappend touched [$previous getName]
+}
+$after_si connect $previous
+puts [format "eco: %d flops stitched between %s and %s, clock %.1f ps later at the run's start and %.1f ps at its end" \
+  [llength $run] [$before getName] [$after getName] [expr {$first_arrival - [leaf_arrival [[$before findITerm CLK] getNet]]}] \
+  [expr {[leaf_arrival [[$after findITerm CLK] getNet]] - $last_arrival}]]
+
+set gated_enables [dict create]
+foreach inst [$block_db getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm SE] getNet]
+    if {$net ne "NULL"} {
+      dict set gated_enables [$net getName] 1
+    }
+  }
+}
+set enable_taken [dict create]
+foreach flop $flops {
+  set point [inst_center $flop]
+  set best ""
+  set best_distance 1e18
+  foreach other $scan_flops {
+    set net [[$other findITerm SE] getNet]
+    if {$net eq "NULL" || [dict exists $gated_enables [$net getName]]} continue
+    if {[dict exists $enable_taken [$net getName]] && [dict get $enable_taken [$net getName]] >= 2} continue
+    set span [distance [inst_center $other] $point]
+    if {$span < $best_distance} {
+      set best $net
+      set best_distance $span
+    }
+  }
+  set enable_pin [$flop findITerm SE]
+  if {[$enable_pin getNet] ne "NULL"} {
+    $enable_pin disconnect
+  }
+  $enable_pin connect $best
+  dict incr enable_taken [$best getName]
+  lappend touched [$best getName]
+}
+puts "eco: new flops on [dict size $enable_taken] scan enable nets"
 
 # routing
 set nets [patch_nets $new_insts $touched]
@@ -239,3 +562,21 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 read_spef $out_dir/6_final.spef
 puts [format "eco: setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
+
+# slew at the sinks of the clock leaves and enable nets that took new flops
+proc sink_slew {name} {
+  set worst 0.0
+  foreach iterm [[$::block_db findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+foreach name [lsort -unique [concat [lmap leaf [dict values $flop_leaf] {$leaf getName}] [dict keys $enable_taken]]] {
+  puts [format "eco: %s, %d pins, slew %.1f ps" $name [llength [[$block_db findNet $name] getITerms]] [sink_slew $name]]
+}
