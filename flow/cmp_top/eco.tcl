@@ -257,6 +257,11 @@ clear_wires_cut_on_pins
 # (GRT-0116) after 867 nets were taken up, though the route stage had no
 # overflow. The detailed router is left to clear the few edges over.
 global_route -end_incremental -allow_congestion
+# The database keeps the router's layer range, and the detailed router takes
+# its top layer from there: with M8 left in, it put 53 nets on M8 (whole run
+# at af26673). The range goes back to M7 before the detailed route; the
+# guides use no M8.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64
 global_connect
 write_db $out_dir/$out_stage.odb

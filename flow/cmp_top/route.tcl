@@ -44,4 +44,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1
+# The database keeps the router's layer range, and the detailed router takes
+# its top layer from there: with M8 left in, it put 53 nets on M8 (whole run
+# at af26673). The range goes back to M7 before the detailed route; the
+# guides use no M8.
+set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 write_db $out_dir/5_1_grt.odb
