@@ -113,8 +113,9 @@ foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
   set level [expr {[regexp {^(u_lane[0-3]|u_chain)/} $name -> instance] ? $instance : "top"}]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-  if {![dict exists $times core_clk]} continue
-  dict lappend arrivals $level [expr {[lindex [dict get $times core_clk] 1] * 1e12}]
+  # core_clk in func mode, scan_clk in shift mode
+  if {![dict size $times]} continue
+  dict lappend arrivals $level [expr {[lindex [dict get $times [lindex [dict keys $times] 0]] 1] * 1e12}]
 }
 foreach level [lsort [dict keys $arrivals]] {
   set values [dict get $arrivals $level]
