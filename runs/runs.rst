@@ -77,6 +77,7 @@ fc1a778  cmp_chain  sign-off   repair to 20 ps       +6.7    0           +10.4  
 af26673  cmp_top    ECO        repeaters, leaf delay +4.5    n/a         +9.7   0         0    from -40.3 / -23.7 extracted  Stream nets and the router's top layer
 af26673  cmp_top    sign-off   final views           -4.7    -6.2        met    0         n/a  slew, skew pass; 53 nets M8   Stream nets and the router's top layer
 af26673  flat       func SS    all levels            +5.1    0           -2.7   n/a       n/a  FF: +135.7 / -10.3 ps         Stream nets and the router's top layer
+cd386cf  cmp_top    det. rte   range back to M7      n/a     n/a         n/a    0         3    stopped before the ECO stage  Stream nets and the router's top layer
 fc1a778  ECO 1      ECO        starved flag          -25.3   n/a         +3.4   0         0    134 cells added, none moved   ECO 1 with a registered starved flag
 2baf67c  cmp_top    CTS        new views             +10.6   n/a         +5.6   n/a       n/a  mean 915.4 ps, parts +-10 ps  Top rebuilt on the new views
 2baf67c  cmp_top    glob. rte  new views             -23.1   n/a         -34.5  0         n/a  before the ECO stage          Top rebuilt on the new views

@@ -27,16 +27,16 @@ cmp_lane,timed_endpoints,35242
 cmp_lane,wire_length_um,660361
 cmp_top,bench_bytes_per_cycle,6.317
 cmp_top,bench_cycles,41501
-cmp_top,cell_area_um2,3888.94
+cmp_top,cell_area_um2,3938.82
 cmp_top,core_area_um2,145334
 cmp_top,die_area_um2,147085
 cmp_top,excepted_endpoints,6
 cmp_top,exceptions,7
-cmp_top,hold_slack_ns,2.3e-05
+cmp_top,hold_slack_ns,0.006788
 cmp_top,max_delays_ns,0.938
 cmp_top,period_ns,0.938
-cmp_top,power_mw,514.24
-cmp_top,setup_slack_ns,0.002068
+cmp_top,power_mw,514.48
+cmp_top,setup_slack_ns,-0.004683
 cmp_top,synth_cells,21850
 cmp_top,timed_endpoints,20166
-cmp_top,wire_length_um,444489
+cmp_top,wire_length_um,417277

@@ -61,3 +61,8 @@ Flat timing on the three whole runs read func SS setup +5.1 ps and hold -2.7 ps,
     FLAT clock u_chain: 2392 registers, mean 892.9 ps, 813.9 to 919.7 ps
     FLAT clock u_lane0: 8077 registers, mean 880.7 ps, 831.9 to 918.3 ps
     FLAT clock u_lane2: 8077 registers, mean 872.2 ps, 823.5 to 909.8 ps
+
+The whole run also passed DRC on all 308 windows (63 minutes at 8 jobs), the goals and the level check, and gave 514.48 mW. A first attempt at that run was stopped by the kernel's out-of-memory killer (a 13 GB sign-off process beside a 10.7 GB ECO route), so sign-off at the top now runs alone.
+
+With the range back at M7 (cd386cf), the rebuild's detailed route took 40 minutes and ended at 3 violations after its 64th iteration, all at u_lane0's east pins where the merge FIFOs' nets reach the lane (x = 207.86 um, one M4 spacing and two M6 shorts); with M8 in range it had ended clean in about 15 minutes. The build was stopped there, so this fix has no ECO stage or sign-off yet. Those pins need the router room on M5 and M6 beside the lane's edge, or nets that leave them on M4 before they turn.
+

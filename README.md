@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-The lane and the chain partition are signed off: each whole sign-off run with --record gave SIGNOFF PASS with 29 checks on builds made with the flow files of fc1a778. The top was built on their views with the flow files of af26673, and its whole run (at 733f394, which changes only the first ECO's files) passes every check but two: setup misses by 4.7 ps on 3 of 9,870 endpoints from the input m_axis_tready, and 53 nets lie on M8 above the top's M7 limit, because the detailed router took its top layer from the database's layer range. The flow now sets that range back to M7 ahead of each detailed route (cd386cf); that build had not been signed off when this table was written. **The design is not signed off.** This table was written after cd386cf.
+The lane and the chain partition are signed off: each whole sign-off run with --record gave SIGNOFF PASS with 29 checks on builds made with the flow files of fc1a778. The top was built on their views with the flow files of af26673, and its whole run (at 733f394, which changes only the first ECO's files) passes every check but two: setup misses by 4.7 ps on 3 of 9,870 endpoints from the input m_axis_tready, and 53 nets lie on M8 above the top's M7 limit, because the detailed router took its top layer from the database's layer range. The flow now sets that range back to M7 ahead of each detailed route (cd386cf); in its rebuild the detailed route ended with 3 violations at one lane's east pins and the build was stopped before its ECO stage, so that change is not signed off. **The design is not signed off.** This table was written after cd386cf.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -20,7 +20,8 @@ The lane and the chain partition are signed off: each whole sign-off run with --
 | top port skew, clock slew | at most 46.9 ps, 60 ps | pass at every corner | same |
 | top routing layers | M1 to M7 | 53 nets on M8: open (fixed in the flow at cd386cf, not yet signed off) | same |
 | top IR, RTL comparison, equiv, gatesim, crossings, LVS | pass | pass | same |
-| top DRC | clean | see runs/signoff.csv and the runs table | same |
+| top DRC | clean | passes on all 308 windows | same |
+| top power | reported | 514.48 mW at the bench's activity | same |
 | mutants (top / chain / lane) | 26 of 30 | pass at every level (chain with its own bench) | the whole runs above |
 | coverage | 90% lines and branches | passes at every level | the runs above and CI |
 | scan shift | every chain flushes | all 48 chains pass on the final netlists of b2f6bab (SCAN SHIFT PASS, 240 s); not run again on the new netlists | `scripts/scan_shift.py` |
@@ -32,7 +33,7 @@ The lane and the chain partition are signed off: each whole sign-off run with --
 Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out was changed after the freeze with its reason in doc/plan.rst "RTL freeze"), testbench with coverage in CI, a flow from synthesis to GDS at every level that reproduces its results from a clean build, the incremental route after an ECO at every level, the sign-off of both partitions, and the top's hold, slew, port skew, clock slew, IR drop and RTL comparison. CI takes 954 s (16 minutes) on the landing of e0b84e7.
 
 Open, each in signoff/pending:
-- The top misses setup by 4.7 ps on 3 endpoints from m_axis_tready, and its last whole run has 53 nets on M8. The flow change that keeps the detailed route on M7 (cd386cf) was built but not yet signed off.
+- The top misses setup by 4.7 ps on 3 endpoints from m_axis_tready, and its last whole run has 53 nets on M8. With the flow change that keeps the detailed route on M7 (cd386cf), the detailed route ends with 3 violations at u_lane0's east pins.
 - Flat timing misses hold by 10.3 ps at FF and 2.7 ps at SS from the lanes' outputs into the merge FIFOs; the flat clock arrivals now agree with the views (top's registers at a mean of 906.8 ps at SS, the partitions' at 872.2 to 892.9 ps).
 - The first ECO revision misses setup by 25.3 ps; the second is not rebuilt. The hand-off views are not written.
 
