@@ -18,7 +18,7 @@ The lane and the chain partition are signed off: each whole sign-off run with --
 | top setup at SS / hold | no negative slack | setup -4.7 ps on 3 endpoints from m_axis_tready: open; hold met at every corner | `signoff run signoff/cmp_top.toml --record` at 733f394 (flow of af26673) |
 | top slew, load | at most 0.32 ns, 92.16 fF | pass at every corner (227 pins over at b2f6bab) | same |
 | top port skew, clock slew | at most 46.9 ps, 60 ps | pass at every corner | same |
-| top routing layers | M1 to M7 | 53 nets on M8: open (fixed in the flow at cd386cf, not yet signed off) | same |
+| top routing layers | M1 to M7 | 53 nets on M8: open (the change at cd386cf leaves 3 detailed-route violations) | same |
 | top IR, RTL comparison, equiv, gatesim, crossings, LVS | pass | pass | same |
 | top DRC | clean | passes on all 308 windows | same |
 | top power | reported | 514.48 mW at the bench's activity | same |
