@@ -138,11 +138,11 @@ signoff:
 	for block in cmp_chain cmp_lane cmp_top; do \
 	  signoff run signoff/$$block.toml --out build/signoff/$$block || exit 1; \
 	done
-	for mode in func shift; do for corner in slow fast; do \
+	status=0; for mode in func shift; do for corner in slow fast; do \
 	  FLAT_MODE=$$mode FLAT_CORNER=$$corner sta -no_init -exit scripts/flat_timing.tcl \
-	    > build/signoff/flat_$${mode}_$$corner.log || { grep '^FLAT' build/signoff/flat_$${mode}_$$corner.log; exit 1; }; \
-	  grep '^FLAT ' build/signoff/flat_$${mode}_$$corner.log; \
-	done; done
+	    > build/signoff/flat_$${mode}_$$corner.log || status=1; \
+	  grep '^FLAT' build/signoff/flat_$${mode}_$$corner.log; \
+	done; done; exit $$status
 	python3 scripts/scan_shift.py cmp_top build/signoff/cmp_top/layout/final.v \
 	  build/signoff/cmp_lane/layout/final.v build/signoff/cmp_chain/layout/final.v
 	scripts/fourstate.sh

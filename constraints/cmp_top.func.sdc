@@ -50,8 +50,9 @@ set_output_delay {*}$outside -max 300 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0 [get_ports scan_out[*]]
 
 # reset
-# rst_n is asynchronous and reaches the synchronizer's set and reset pins and
-# the gates of s_axis_tready and m_axis_tvalid, so it keeps a bound of one
-# cycle and no hold or removal check.
+# rst_n is asynchronous and reaches the set and reset pins of the synchronizer
+# and its hold stages, and through the last stage the gates of s_axis_tready
+# and m_axis_tvalid, so it keeps a bound of one cycle and no hold or removal
+# check.
 set_max_delay 938 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

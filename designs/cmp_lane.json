@@ -12,7 +12,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0",
-    "plusargs": ["+test=workload", "+test=config", "+test=malformed", "+test=hazards", "+test=backpressure", "+test=gaps", "+test=reset", "+test=reset_load", "+test=first", "+test=stalls", "+test=reset_busy", "+test=collide"]
+    "plusargs": ["+test=workload", "+test=config", "+test=malformed", "+test=hazards", "+test=gaps", "+test=reset", "+test=reset_load", "+test=first", "+test=stalls", "+test=reset_busy", "+test=collide", "+test=pulses"]
   },
   "spec": "doc/interface.rst",
   "model": "model/cmp_model.py",

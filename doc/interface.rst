@@ -39,14 +39,14 @@ Input packets
 A packet is the run of beats up to and including the one with s_axis_tlast set. The tuser bits of its first beat decide its kind. Tuser on later beats is ignored.
 
 Data packet
-  s_axis_tuser[16] is 0. A data packet has exactly 256 beats (4,096 bytes) and carries the block's tag in s_axis_tuser[15:0] of its first beat. Byte k of beat b is byte 16b + k of the block.
+  s_axis_tuser[16] is 0. A data packet has exactly 256 beats (4,096 bytes) and carries the block's tag in s_axis_tuser[15:0] of its first beat. The tag is not checked, so blocks in flight with one tag cannot be told apart at the output. Byte k of beat b is byte 16b + k of the block.
 
 Configuration packet
   s_axis_tuser[16] is 1. A configuration packet has exactly one beat. Its fields are given below.
 
-A packet of any other length is malformed. A malformed data packet (tlast before beat 256, or no tlast on beat 256) is discarded. A malformed configuration packet (no tlast on its first beat) is discarded and leaves the configuration unchanged. In both cases exactly one error beat with the tag of the packet's first beat leaves on the output, and beats up to and including the packet's tlast are accepted and dropped. A data packet that is too long is counted as discarded from its 257th beat on, and its first 256 beats never reach the output.
+A packet of any other length is malformed. A malformed data packet (tlast before beat 256, or no tlast on beat 256) is discarded. A malformed configuration packet (no tlast on its first beat) is discarded and leaves the configuration unchanged. In both cases exactly one error beat with the tag of the packet's first beat leaves on the output, and beats up to and including the packet's tlast are accepted and dropped. A data packet that is too long is counted as discarded from its 257th beat on, and its error beat can leave before the packet's tlast; its first 256 beats never reach the output.
 
-s_axis_tready is low for at least the 2 cycles after the last beat of every packet, while the next packet's lane, histogram RAM and error-beat slot are checked. After a malformed data packet it stays low until the lane has been told to drop the block and the next histogram RAM is clear. A source must therefore not assume back-to-back packets. An in_abort reaches a lane before any beat of a later block.
+s_axis_tready is low for at least the 2 cycles after the last beat of every packet, while the next packet's lane, histogram RAM and error-beat slot are checked. After a malformed data packet it stays low until the lane has been told to drop the block and the next histogram RAM is clear. A source must therefore not assume back-to-back packets. An in_abort reaches a lane before any beat of a later block. Apart from these cases, the configuration hold, a full set of lane buffers, and a reset with its release, s_axis_tready is high.
 
 Configuration fields
 --------------------
@@ -64,7 +64,7 @@ bits of tdata    field               meaning
 [127:80]         depth_table         16 entries of 3 bits, entry i in bits [80 + 3i + 2 : 80 + 3i]
 ===============  ==================  ==========================================================
 
-The configuration that a packet carries is applied after the estimator has issued the decision for the last data block that was accepted before the packet, and it governs every data block whose first beat follows the packet. s_axis_tready is held low from the cycle after the configuration beat is accepted until it has been applied, for at most 8 cycles.
+The configuration that a packet carries is applied after the estimator has issued the decision for the last data block that was accepted before the packet, and it governs every data block whose first beat follows the packet. s_axis_tready is held low from the cycle after the configuration beat is accepted until it has been applied, for at most 8 cycles in every state of the lanes and the output.
 
 The default configuration, restored by every reset, is given in the table below. It is the one that the throughput budget of the plan is measured with.
 
@@ -152,11 +152,11 @@ The depth D is a lane's chain_budget. With the default configuration and W = 8, 
 Reset
 -----
 
-rst_n is asserted asynchronously. s_axis_tready and m_axis_tvalid fall within the cycle in which rst_n falls and stay low while rst_n is low, so no transfer completes at an edge at which rst_n is low. The reset synchronizer releases two core_clk edges after rst_n rises, and the reset tree takes the release to every register of the top and of the chain partition in a further 2 cycles, and to the lanes' registers in 4. The estimator then clears both histogram RAMs, which takes 64 cycles, and s_axis_tready rises after that. Counting the first core_clk edge after rst_n rises as edge 1, the first input transfer completes at edge 70, never earlier and never later when a beat is offered. An input beat offered from the first cycle after reset ends waits with tvalid high until tready rises, and is then taken as the first beat of a packet.
+rst_n is asserted asynchronously, and a low pulse of any length, with or without core_clk edges while it is low, resets the design as described here, as does a release while core_clk is stopped. s_axis_tready and m_axis_tvalid fall within the cycle in which rst_n falls and stay low while rst_n is low, so no transfer completes at an edge at which rst_n is low. Counting the first core_clk edge after rst_n rises as edge 1, the reset synchronizer holds the reset over edges 1 to 4, and the reset tree takes it to every register of the top and of the chain partition two edges later (edges 3 to 6) and to the lanes' registers four edges later (edges 5 to 8), so every register of every level is reset at edges 5 and 6. s_axis_tready and m_axis_tvalid stay low until after edge 8. The estimator clears both histogram RAMs, which takes 64 cycles, and s_axis_tready rises after that. The first input transfer completes at edge 72, never earlier and never later when a beat is offered. An input beat offered from the first cycle after reset ends waits with tvalid high until tready rises, and is then taken as the first beat of a packet.
 
-A reset discards every block in flight, every beat not yet transferred on the output, and the remainder of any packet being received. The configuration returns to its default. There is only one functional clock domain, so there is no reset of part of the design.
+A reset discards every block in flight, every beat not yet transferred on the output, and the beats already taken of a packet being received, and the next beat taken is the first beat of a packet. The configuration returns to its default. There is only one functional clock domain, so there is no reset of part of the design.
 
-The timing of the outputs is a function of the inputs alone. Every reset leaves the design in one state, idle units hold their state behind their clock gates, and the only count that runs on its own is the chain partition's 16-cycle credit period. Traffic that makes no chain read (bypass blocks and depth 1) therefore gives the same output timing, counted from its first input beat, whenever it starts at least 100 cycles after the last output beat of earlier traffic.
+The timing of the outputs is a function of the inputs alone. Every reset leaves the design in one state. A lane's compare issue order rotates with every cycle in which the lane compresses and is kept between blocks, so the output timing of a compressed block, depth 1 included, also depends on earlier traffic.
 
 scan_mode is 0 in functional operation. With scan_mode at 1 the reset synchronizer is bypassed, so rst_n reaches the reset tree directly.
 
@@ -222,7 +222,7 @@ scan_out[7:0]             out    scan chain outputs
 ========================  =====  ===============================================================
 
 Credits at reset
-  A lane starts with 2 block buffers, 4 merge beats, 4 requests on each chain read port and 2 chain writes. The credit pulses of the partner return them one at a time. A lane never sends without a credit.
+  A lane starts with 2 block buffers, 6 merge beats, 4 requests on each chain read port and 2 chain writes. The credit pulses of the partner return them one at a time. A lane never sends without a credit.
 
 Order
   in_valid beats arrive 256 to a block, and a block's descriptor arrives after its last beat. Descriptors arrive in the order of the blocks. An in_abort takes the place of the descriptor of the block being loaded, and the lane then returns that buffer's credit. A lane compresses or reads out its blocks in the order in which they arrived, and releases a buffer's credit when it no longer reads that buffer's history.

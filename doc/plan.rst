@@ -88,7 +88,7 @@ Each bank makes one access a cycle. A write wins over all reads, because a lane'
 Merge
 ~~~~~
 
-A round-robin merge takes one 16-byte beat a cycle from the lanes and from the parser's error beats and drives m_axis_*. Data, keep, user, last and valid come from registers next to the pins. m_axis_tready is not registered. It drives the load enable of those registers directly, so that no beat is dropped or reordered when back-pressure starts.
+A round-robin merge takes one 16-byte beat a cycle from the lanes and from the parser's error beats and drives m_axis_*. Data, keep, user, last and valid come from registers next to the pins. m_axis_tready is not registered. It drives the load enable of those registers directly, so that no beat is dropped or reordered when back-pressure starts. Each lane has a merge queue of six beats, one for each of its merge credits. A credit comes back six edges after it is spent (the lane's port register, the queue's push, its pop with the credit pulse, the lane's credit register and its count), so six credits let a lane send a beat every cycle, which a bypass block needs.
 
 Memories
 --------
@@ -169,7 +169,7 @@ sparse              mostly zero 8-byte words
 incompressible      pseudo-random bytes, as encrypted payloads
 ==================  ========================================
 
-The workload run streams the corpus with the default configuration, the source always valid and the sink always ready. It prints FIGURE bytes_per_cycle N, which counts the input bytes of data blocks over the cycles from the first input beat to the last output beat.
+The workload run streams the corpus with the default configuration, the source always valid and the sink always ready. It prints FIGURE bytes_per_cycle N, which counts the input bytes of data blocks over the cycles between the first input transfer and the last output transfer, counted as the difference of their edge numbers.
 
 Clocking
 --------

@@ -19,7 +19,7 @@ COMPARE_UNITS = 2
 COMPARE_BYTES = 16
 QUEUE_DEPTH = 4
 WRITE_QUEUE = 2
-MERGE_BEATS = 4
+MERGE_BEATS = 6
 FIFO_BEATS = 32
 CREDIT_PERIOD = 16
 
@@ -30,7 +30,10 @@ CHAIN_REPLY = 5
 PORT_CREDIT = 3
 LOCAL_REPLY = 2
 WRITE_CREDIT = 2
-MERGE_CREDIT = 2
+# a lane's beat reaches its merge queue 3 edges after it spends a credit, and the
+# credit is back in the lane's count 3 edges after the pop: 6 edges in all
+MERGE_PATH = 3
+MERGE_CREDIT = 3
 DESC_LATENCY = 4
 BLOCK_GAP = 2
 BUFFER_CREDIT = 2
@@ -620,7 +623,7 @@ class Engine:
             if lane.merge_credit > 0 and lane.fifo:
                 last = lane.fifo.popleft()
                 lane.merge_credit -= 1
-                self.merge_buffer[n].append((t + 1, last))
+                self.merge_buffer[n].append((t + MERGE_PATH, last))
         for k in range(LANES):
             n = (self.merge_rr + k) % LANES
             if self.merge_buffer[n] and self.merge_buffer[n][0][0] <= t:

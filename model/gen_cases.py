@@ -283,10 +283,41 @@ def idle_case():
     return case
 
 
+# Every depth-table entry bypasses. Nine blocks fill the four lanes' eight block buffers and leave
+# one waiting when the sink is stalled; a lone block is read out at one beat a cycle.
+def bypass_cases():
+    rng = Rng(0x8001)
+    full = Case("bypass_full", 0x8000)
+    full.config(uniform_config(CODE_BYPASS))
+    for _ in range(9):
+        full.block(random_block(rng))
+    one = Case("bypass_one", 0x8100)
+    one.config(uniform_config(CODE_BYPASS))
+    one.block(text_block(rng))
+    return full, one
+
+
+# The same fill at depth 4, where a reset meets chain reads, writes and credits in flight.
+def depth4_cases():
+    rng = Rng(0x8201)
+    records = RecordState(rng)
+    full = Case("depth4_full", 0x8200)
+    full.config(uniform_config(CODE_D4))
+    for k in range(9):
+        full.block(text_block(rng) if k % 2 == 0 else record_block(rng, records))
+    after = Case("depth4_after", 0x8300)
+    after.config(uniform_config(CODE_D4))
+    after.block(text_block(rng))
+    after.block(record_block(rng, records))
+    return full, after
+
+
 def all_cases():
     pre, after = reset_cases()
+    bypass_full, bypass_one = bypass_cases()
+    depth4_full, depth4_after = depth4_cases()
     return [workload_case(), config_case(), malformed_case(), hazards_case(), pre, after, short_case(), collide_case(),
-            collide_chain_case(), idle_case()]
+            collide_chain_case(), idle_case(), bypass_full, bypass_one, depth4_full, depth4_after]
 
 
 def block_bytes(beats):

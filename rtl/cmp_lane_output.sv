@@ -162,10 +162,12 @@ module cmp_lane_output (
     beat1_last <= bypass_beat[7:0] == 8'hFF;
   end
 
-  // merge credits and the port registers
+  // merge credits and the port registers. A credit spent at one edge is back in the count six edges
+  // later (port register, merge queue push, pop and credit pulse, credit_q, count), so six credits
+  // let a bypass block leave one beat a cycle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'd4;
+      credits <= 3'd6;
       credit_q <= 1'b0;
       out_valid <= 1'b0;
       out_last <= 1'b0;

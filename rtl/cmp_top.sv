@@ -23,6 +23,7 @@ module cmp_top (
 
   logic         clk;
   logic         rst_sync_n;
+  logic         ports_open;
   logic [3:0]   lane_rst_n;
   logic         chain_rst_n;
   logic         front_rst_n;
@@ -100,7 +101,8 @@ module cmp_top (
     .clk         (clk),
     .rst_async_n (rst_n),
     .scan_mode   (scan_mode),
-    .rst_sync_n  (rst_sync_n)
+    .rst_sync_n  (rst_sync_n),
+    .ports_open  (ports_open)
   );
 
   cmp_top_reset_tree u_reset_tree (
@@ -117,7 +119,7 @@ module cmp_top (
   cmp_top_parser u_parser (
     .clk            (clk),
     .rst_n          (front_rst_n),
-    .rst_sync_n     (rst_sync_n),
+    .ports_open     (ports_open),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
@@ -184,7 +186,7 @@ module cmp_top (
   cmp_top_merge u_merge (
     .clk             (clk),
     .rst_n           (merge_rst_n),
-    .rst_sync_n      (rst_sync_n),
+    .ports_open      (ports_open),
     .lane_out_valid  (lane_out_valid),
     .lane_out_data   (lane_out_data),
     .lane_out_keep   (lane_out_keep),

@@ -1,7 +1,7 @@
 module cmp_top_merge (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_sync_n,
+  input  logic         ports_open,
 
   input  logic [3:0]   lane_out_valid,
   input  logic [127:0] lane_out_data [4],
@@ -50,7 +50,7 @@ module cmp_top_merge (
   logic         load;
   logic         m_valid_q;
 
-  // lane queues, four beats each
+  // lane queues, six beats each, one for each of a lane's merge credits
   for (genvar lane = 0; lane < 4; lane++) begin : g_queue
     cmp_top_merge_fifo u_fifo (
       .clk       (clk),
@@ -171,7 +171,8 @@ module cmp_top_merge (
     end
   end
 
-  assign m_axis_tvalid = m_valid_q & rst_sync_n;
+  // closed from the assertion of rst_n until every level has been reset
+  assign m_axis_tvalid = m_valid_q & ports_open;
 
   // credits back to the lanes and the parser
   always_ff @(posedge clk) begin

@@ -1,7 +1,7 @@
 module cmp_top_parser (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_sync_n,
+  input  logic         ports_open,
 
   input  logic [127:0] s_axis_tdata,
   input  logic [16:0]  s_axis_tuser,
@@ -102,7 +102,8 @@ module cmp_top_parser (
     end
   end
 
-  assign s_axis_tready = tready_q & rst_sync_n;
+  // closed from the assertion of rst_n until every level has been reset
+  assign s_axis_tready = tready_q & ports_open;
 
   // packet decode
   assign data_first = in_valid_q & in_first_q & !in_user_q[16];

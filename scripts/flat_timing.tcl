@@ -128,3 +128,12 @@ set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
 puts [format "FLAT %s %s setup %.1f ps hold %.1f ps tns %.1f ps" $mode $corner \
   [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+
+# The flat check passes only with both slacks at or above zero; a mode with no
+# constrained path gives an infinite slack and fails too.
+if {abs($setup) > 1e-6 || abs($hold) > 1e-6} { fail "no constrained path in mode $mode" }
+if {$setup < 0 || $hold < 0} {
+  fail [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+}
+puts "FLAT PASS $mode $corner"

@@ -66,9 +66,10 @@ reason = "the hold state is entered only from an extension that started with the
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2"]
+to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2", "u_reset_sync.u_stage3", "u_reset_sync.u_stage4",
+      "u_reset_sync.u_stage5", "u_reset_sync.u_stage6", "u_reset_sync.u_stage7", "u_reset_sync.u_stage8"]
 modes = ["func"]
-reason = "rst_n is asynchronous; it asserts both stages of the reset synchronizer at once, and its release reaches the logic only through the two stages on core_clk"
+reason = "rst_n is asynchronous; it asserts every stage of the reset synchronizer and its hold at once, and its release reaches the logic only through the first two stages on core_clk, since each later stage's D equals the value that it holds in reset at the edge where rst_n rises"
 
 # the frozen design's routed database, which the ECO script changes
 [frozen]

@@ -4,7 +4,6 @@ module cmp_tb;
   localparam int MAX_OUT = 32768;
   localparam int MAX_GROUPS = 2048;
   localparam int BLOCK_BYTES = 4096;
-  localparam int FIRST_TRANSFER_EDGE = 70;
 
   // the specification's floor on the mixed corpus
   localparam real THROUGHPUT_FLOOR = 6.0;
@@ -16,10 +15,21 @@ module cmp_tb;
   logic rst_n = 1'b1;
   logic scan_mode = 1'b0;
 
+  // Interface, Reset: the first input transfer after a release (+first_edge gives
+  // another figure, to run this bench on a design with other release timing)
+  int first_transfer_edge = 72;
+
+  // clk_hold stops core_clk low at its next falling edge and holds it there
+  bit clk_hold = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.938;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_hold || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   always #5.0 scan_clk = ~scan_clk;
@@ -80,6 +90,23 @@ module cmp_tb;
   longint max_cycles = 0;
   bit max_cycles_given = 1'b0;
   longint idle_limit = 30000;
+  // long: rst_n low over 5 edges; short: a pulse between two edges; stopped:
+  // core_clk stops, rst_n pulses and rises, and core_clk starts again
+  string pulse_mode = "long";
+  bit powerup_stopped = 1'b0;
+  int reset_waits [0:3] = '{default: 0};
+  int reset_wait_count = 0;
+  bit check_spans = 1'b0;
+  bit edges_may_differ = 1'b0;
+  // A run of phases: phase k follows reset k + 1, which ends the phase before
+  // it with phase_pulse[k] at reset_points[k] (plus reset_waits[k] cycles) or,
+  // with phase_when_done[k], once that phase has drained.
+  int phase_count = 0;
+  string phase_case [0:3];
+  string phase_sink [0:3];
+  string phase_pulse [0:3];
+  bit phase_when_done [0:3] = '{default: 1'b0};
+  bit phase_spans [0:3] = '{default: 1'b0};
 
   // case data
   logic [147:0] in_mem [0:MAX_IN-1];
@@ -98,6 +125,7 @@ module cmp_tb;
   int group_next [0:MAX_GROUPS-1];
   longint group_last_in [0:MAX_GROUPS-1];
   longint group_done [0:MAX_GROUPS-1];
+  longint group_start [0:MAX_GROUPS-1];
   int last_beat_group [0:MAX_IN-1];
   longint beat_edge [0:MAX_OUT-1];
   longint beat_edge_idle [0:MAX_OUT-1];
@@ -162,6 +190,15 @@ module cmp_tb;
   logic [17:0] hold_user;
   logic hold_last;
   logic reset_seen_high = 1'b0;
+  // set when rst_n falls, cleared by the first input transfer after it
+  logic output_closed = 1'b1;
+  longint edge_number;
+  // falls and rises of rst_n between two edges, counted by the pulse process
+  int pulse_falls = 0;
+  int pulse_rises = 0;
+  int pulse_falls_seen = 0;
+  int pulse_rises_seen = 0;
+  bit rise_from_pulse;
 
   byte unsigned lz4_buffer [0:16383];
   byte unsigned block_buffer [0:BLOCK_BYTES-1];
@@ -450,6 +487,7 @@ module cmp_tb;
     for (int k = 0; k < 16; k++)
       kept[8 * k +: 8] = {8{m_axis_tkeep[k]}};
     if (group_seen[group] == 0) begin
+      group_start[group] = cycle;
       groups_open++;
       if (groups_open > groups_open_max)
         groups_open_max = groups_open;
@@ -524,6 +562,8 @@ module cmp_tb;
   function automatic bit sink_ready();
     if (sink_mode == "random")
       return random_next() % 8 < 5;
+    if (sink_mode == "stalled")
+      return 1'b0;
 
     // Ready is raised only some cycles after valid is seen and is held for
     // a short burst, so the output stage is often empty while ready is low.
@@ -566,6 +606,13 @@ module cmp_tb;
   always @(posedge core_clk) begin
     bit in_transfer;
     bit out_transfer;
+    bit pulse_fell;
+    bit reset_now;
+
+    // a pulse between two edges is seen at the edge after it
+    pulse_fell = pulse_falls != pulse_falls_seen;
+    pulse_falls_seen = pulse_falls;
+    reset_now = 1'b0;
 
     cycle <= cycle + 1;
     in_transfer = s_axis_tvalid && s_axis_tready;
@@ -578,12 +625,24 @@ module cmp_tb;
         fail($sformatf("s_axis_tready %0d and m_axis_tvalid %0d at an edge with rst_n low", s_axis_tready, m_axis_tvalid));
     end
 
+    // After a power-up with core_clk stopped, the output registers are unknown
+    // until the merge's reset at edge 3, so tlast is judged from edge 9 there,
+    // when every level has been reset; the port gates are judged from edge 1.
     if (!finished && rst_n && reset_seen_high) begin
-      if ((^{s_axis_tready, m_axis_tvalid, m_axis_tlast}) === 1'bx)
+      if ((^{s_axis_tready, m_axis_tvalid}) === 1'bx || ((!powerup_stopped || resets_requested > 0 || (reset_rise_cycle >= 0 && cycle - reset_rise_cycle >= 8)) && m_axis_tlast === 1'bx))
         fail($sformatf("unknown control output: s_axis_tready %b m_axis_tvalid %b m_axis_tlast %b", s_axis_tready, m_axis_tvalid, m_axis_tlast));
       else if (m_axis_tvalid && (^{m_axis_tuser, m_axis_tkeep}) === 1'bx)
         fail($sformatf("unknown m_axis_tuser %h or m_axis_tkeep %h while m_axis_tvalid is 1", m_axis_tuser, m_axis_tkeep));
     end
+
+    // Interface, Reset: a reset discards every beat not yet transferred on the
+    // output, so nothing leaves until new input has been taken
+    if (pulse_fell || !rst_n)
+      output_closed = 1'b1;
+    if (!finished && rst_n && output_closed && m_axis_tvalid)
+      fail($sformatf("m_axis_tvalid is 1 with tag 0x%04h and no input transfer since the last reset", m_axis_tuser[15:0]));
+    if (rst_n && in_transfer)
+      output_closed = 1'b0;
 
     // input gap after a packet's last beat
     if (!finished && rst_n && packet_gap > 0 && s_axis_tready)
@@ -596,7 +655,7 @@ module cmp_tb;
       packet_gap <= packet_gap - 1;
 
     // output hold under back-pressure
-    if (!finished && rst_n && hold_valid) begin
+    if (!finished && rst_n && hold_valid && !pulse_fell) begin
       if (!m_axis_tvalid || m_axis_tdata != hold_data || m_axis_tkeep != hold_keep || m_axis_tuser != hold_user || m_axis_tlast != hold_last)
         fail($sformatf("output changed while stalled: was valid 1 user %h keep %h last %0d data %h, now valid %0d user %h keep %h last %0d data %h",
                        hold_user, hold_keep, hold_last, hold_data, m_axis_tvalid, m_axis_tuser, m_axis_tkeep, m_axis_tlast, m_axis_tdata));
@@ -617,27 +676,34 @@ module cmp_tb;
         reset_rise_pending <= 1'b1;
     end
     else if (!finished) begin
-      if (!reset_seen_high || reset_rise_pending) begin
+      rise_from_pulse = pulse_rises != pulse_rises_seen;
+      pulse_rises_seen = pulse_rises;
+      if (!reset_seen_high || reset_rise_pending || rise_from_pulse) begin
         reset_seen_high <= 1'b1;
         reset_rise_pending <= 1'b0;
         reset_rise_cycle <= cycle;
         first_ready_cycle <= -1;
+        edge_number = 1;
       end
+      else if (reset_rise_cycle >= 0)
+        edge_number = cycle - reset_rise_cycle + 1;
+      else
+        edge_number = -1;
 
       if (s_axis_tready && first_ready_cycle < 0 && reset_rise_cycle >= 0)
         first_ready_cycle <= cycle;
 
       // every run offers a beat from edge 1 after each reset
-      if (!in_transfer && s_axis_tvalid && in_accepted == 0 && reset_rise_cycle >= 0 && cycle - reset_rise_cycle + 1 == FIRST_TRANSFER_EDGE)
-        fail($sformatf("no input transfer at edge %0d after rst_n rose with a beat offered", FIRST_TRANSFER_EDGE));
+      if (!in_transfer && s_axis_tvalid && in_accepted == 0 && edge_number == first_transfer_edge)
+        fail($sformatf("no input transfer at edge %0d after rst_n rose with a beat offered", first_transfer_edge));
 
       if (in_transfer) begin
         if (first_in_cycle < 0)
           first_in_cycle = cycle;
         if (last_beat_group[source_index] >= 0)
           group_last_in[last_beat_group[source_index]] = cycle;
-        if (in_accepted == 0 && reset_rise_cycle >= 0 && cycle - reset_rise_cycle + 1 != FIRST_TRANSFER_EDGE)
-          fail($sformatf("first input transfer at edge %0d after rst_n rose, expected at edge %0d", cycle - reset_rise_cycle + 1, FIRST_TRANSFER_EDGE));
+        if (in_accepted == 0 && edge_number > 0 && edge_number != first_transfer_edge)
+          fail($sformatf("first input transfer at edge %0d after rst_n rose, expected at edge %0d", edge_number, first_transfer_edge));
         in_accepted++;
         source_index++;
         last_progress = cycle;
@@ -683,11 +749,14 @@ module cmp_tb;
       // source
       if (reset_due()) begin
         resets_requested++;
+        reset_wait_count = 0;
+        reset_now = 1'b1;
         -> reset_event;
         start_after_reset();
       end
 
-      if (!s_axis_tvalid || in_transfer) begin
+      // a reset request swaps a beat still on offer for the next case's first
+      if (!s_axis_tvalid || in_transfer || reset_now) begin
         if (source_index < in_count && (in_accepted == 0 || source_offers())) begin
           s_axis_tvalid <= 1'b1;
           s_axis_tdata <= in_mem[source_index][127:0];
@@ -731,10 +800,14 @@ module cmp_tb;
   function automatic bit reset_due();
     if (!mid_reset || resets_requested >= reset_count)
       return 1'b0;
-    if (reset_when_done)
+    if (phase_count > 0 ? phase_when_done[resets_requested] : reset_when_done)
       return source_index == in_count && groups_done == group_count && (idle_sent || idle_case_name == "");
-    if (reset_points[resets_requested] > 0)
-      return source_index >= reset_points[resets_requested];
+    if (reset_points[resets_requested] > 0) begin
+      if (source_index < reset_points[resets_requested])
+        return 1'b0;
+      reset_wait_count++;
+      return reset_wait_count > reset_waits[resets_requested];
+    end
     return source_index == in_count && pre_out_accepted >= reset_after_beats;
   endfunction
 
@@ -773,6 +846,11 @@ module cmp_tb;
       check_segment();
     out_accepted = 0;
     comparing = 1'b1;
+    if (phase_count > 0) begin
+      case_name = phase_case[resets_requested - 1];
+      sink_mode = phase_sink[resets_requested - 1];
+      check_spans = phase_spans[resets_requested - 1];
+    end
     idle_sent = 1'b0;
     idle_left = -1;
     if (last_case_name != "" && resets_requested == reset_count) begin
@@ -794,13 +872,40 @@ module cmp_tb;
       max_cycles = cycle + 8 * longint'(in_count) + 40000;
   endtask
 
+  // A short pulse falls 0.3 cycles after the edge that requests it and rises
+  // 0.6 cycles later, so no edge of core_clk sees rst_n low. With the clock
+  // stopped, rst_n is low for 100 ns and core_clk starts 1 us after its rise.
   initial forever begin
+    string mode;
     @(reset_event);
-    #(0.37 * period_ns);
-    rst_n = 1'b0;
-    repeat (5) @(posedge core_clk);
-    #(0.61 * period_ns);
-    rst_n = 1'b1;
+    mode = phase_count > 0 ? phase_pulse[resets_requested - 1] : pulse_mode;
+    if (mode == "short") begin
+      #(0.3 * period_ns);
+      rst_n = 1'b0;
+      pulse_falls++;
+      #(0.6 * period_ns);
+      rst_n = 1'b1;
+      pulse_rises++;
+    end
+    else if (mode == "stopped") begin
+      #(0.3 * period_ns);
+      clk_hold = 1'b1;
+      #2000.0;
+      rst_n = 1'b0;
+      pulse_falls++;
+      #100.0;
+      rst_n = 1'b1;
+      pulse_rises++;
+      #1000.0;
+      clk_hold = 1'b0;
+    end
+    else begin
+      #(0.37 * period_ns);
+      rst_n = 1'b0;
+      repeat (5) @(posedge core_clk);
+      #(0.61 * period_ns);
+      rst_n = 1'b1;
+    end
   end
 
   // summary
@@ -842,6 +947,15 @@ module cmp_tb;
     $display("  cycles: %0d", cycle);
     if (groups_done == group_count && source_index == in_count)
       check_segment();
+    // Requirements, Function: bypass passes 16 bytes a cycle, so with the sink
+    // ready a lone bypass block leaves in as many cycles as it has beats
+    if (check_spans)
+      for (int g = 0; g < group_count; g++)
+        if (group_seen[g] == group_length[g]) begin
+          $display("  tag 0x%04h: %0d beats over %0d cycles from its first beat to its last", group_tag[g], group_length[g], group_done[g] - group_start[g] + 1);
+          if (group_done[g] - group_start[g] + 1 != group_length[g])
+            fail($sformatf("tag 0x%04h: %0d beats over %0d cycles from its first beat to its last", group_tag[g], group_length[g], group_done[g] - group_start[g] + 1));
+        end
     if (measure_throughput && groups_done == group_count && source_index == in_count) begin
       bytes_per_cycle = real'(data_packets) * BLOCK_BYTES / real'(last_out_cycle - first_in_cycle);
       $display("FIGURE bytes_per_cycle %0.3f", bytes_per_cycle);
@@ -872,18 +986,37 @@ module cmp_tb;
     sink_mode = "always";
     if (test_name == "workload")
       measure_throughput = 1'b1;
-    else if (test_name == "backpressure") begin
-      case_name = "hazards";
-      sink_mode = "backpressure";
+    // The hazard case with the sink always ready, then, after a short reset
+    // pulse once it has drained, again with back-pressure that fills every
+    // output FIFO and block buffer.
+    else if (test_name == "hazards") begin
+      pre_case_name = "hazards";
+      mid_reset = 1'b1;
+      compare_before_reset = 1'b1;
+      edges_may_differ = 1'b1;
+      phase_count = 1;
+      phase_case[0] = "hazards";
+      phase_sink[0] = "backpressure";
+      phase_pulse[0] = "short";
+      phase_when_done[0] = 1'b1;
     end
     else if (test_name == "gaps") begin
       case_name = "malformed";
       source_mode = "gaps";
       sink_mode = "random";
     end
+    // The first reset holds scan mode over a scan_clk edge. Once the case has
+    // drained, a short pulse that meets no core_clk edge resets the design, and
+    // the case must repeat edge for edge, with its first beat taken at the
+    // release figure.
     else if (test_name == "first") begin
       case_name = "short";
+      pre_case_name = "short";
       scan_in_reset = 1'b1;
+      mid_reset = 1'b1;
+      compare_before_reset = 1'b1;
+      reset_when_done = 1'b1;
+      pulse_mode = "short";
     end
     else if (test_name == "reset") begin
       pre_case_name = "reset_pre";
@@ -932,14 +1065,39 @@ module cmp_tb;
       reset_count = 3;
       reset_points = '{2000, 2900, 3900, 0};
     end
+    // Resets in four states of the design, each followed by a new case that is
+    // compared in full. The run starts from a power-up with core_clk stopped.
+    // Eight bypass blocks fill every lane buffer while the sink is stalled, the
+    // ninth waits, and 300 cycles later a short pulse comes with a raw beat on
+    // m_axis. The same at depth 4, where chain reads, writes and credits are in
+    // flight, and the depth-4 case after it must drain in full. A short pulse
+    // once that has drained. Bypass blocks read out with the sink ready, core_clk
+    // stopped, and rst_n pulsed and released before the clock runs again. Then a
+    // lone bypass block, which must leave one beat a cycle.
+    else if (test_name == "pulses") begin
+      pre_case_name = "bypass_full";
+      sink_mode = "stalled";
+      powerup_stopped = 1'b1;
+      mid_reset = 1'b1;
+      reset_count = 4;
+      phase_count = 4;
+      reset_points = '{2049, 2049, 0, 2049};
+      reset_waits = '{300, 500, 0, 50};
+      phase_case = '{"depth4_full", "depth4_after", "bypass_full", "bypass_one"};
+      phase_sink = '{"stalled", "always", "always", "always"};
+      phase_pulse = '{"short", "short", "short", "stopped"};
+      phase_when_done = '{1'b0, 1'b0, 1'b1, 1'b0};
+      phase_spans = '{1'b0, 1'b0, 1'b0, 1'b1};
+    end
     else if (test_name != "config" && test_name != "malformed" && test_name != "hazards")
       fail($sformatf("unknown test %s", test_name));
+    void'($value$plusargs("first_edge=%d", first_transfer_edge));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("source=%s", source_mode));
     void'($value$plusargs("sink=%s", sink_mode));
     void'($value$plusargs("space=%d", packet_space));
     max_cycles_given = $value$plusargs("max_cycles=%d", max_cycles);
-    same_after_reset = mid_reset && compare_before_reset && pre_case_name == case_name;
+    same_after_reset = mid_reset && compare_before_reset && pre_case_name == case_name && !edges_may_differ;
     for (int b = 0; b < MAX_OUT; b++) begin
       beat_edge[b] = -1;
       beat_edge_idle[b] = -1;
@@ -964,6 +1122,7 @@ module cmp_tb;
     // Scan mode is held over the first scan_clk edge in the first run, where
     // rst_n bypasses the synchronizer and scan_clk clocks every register.
     scan_mode = scan_in_reset;
+    clk_hold = powerup_stopped;
     #(0.1 * period_ns);
     rst_n = 1'b0;
     if (scan_in_reset) begin
@@ -972,6 +1131,10 @@ module cmp_tb;
     end
     #(10.2 * period_ns);
     rst_n = 1'b1;
+    if (powerup_stopped) begin
+      #(10.0 * period_ns);
+      clk_hold = 1'b0;
+    end
     if (error_count > 0)
       finish_run();
   end

@@ -1,14 +1,14 @@
 --- a/model/cmp_cycle.py
 +++ b/model/cmp_cycle.py
 @@ -22,6 +22,7 @@
- MERGE_BEATS = 4
+ MERGE_BEATS = 6
  FIFO_BEATS = 32
  CREDIT_PERIOD = 16
 +STARVED = 7
  
  # latencies in cycles
  HEAD_LATENCY = 3
-@@ -193,6 +194,7 @@
+@@ -196,6 +197,7 @@
          self.held = {}
          self.bank_held = {}
          self.round_trip_sum = 0
@@ -16,7 +16,7 @@
          self.round_trip_min = None
          self.all_compress_cycles = 0
          self.all_compress_grants = 0
-@@ -225,6 +227,7 @@
+@@ -228,6 +230,7 @@
          self.read_rr = [0] * BANKS
          self.write_rr = [0] * BANKS
          self.credit = [0] * LANES
@@ -24,7 +24,7 @@
          self.merge_buffer = [deque() for _ in range(LANES)]
          self.merge_rr = 0
          self.in_job = 0
-@@ -342,7 +345,11 @@
+@@ -345,7 +348,11 @@
                          continue
                      offers.setdefault(bank, []).append((n, port, request))
                      break
@@ -36,7 +36,7 @@
          all_compress = all(lane.mode == "compress" for lane in self.lanes)
          for bank, requests in offers.items():
              if bank in written:
-@@ -351,8 +358,11 @@
+@@ -354,8 +361,11 @@
  
              def rank(item):
                  n, port, _ = item
@@ -49,7 +49,7 @@
              self.read_rr[bank] = (n * PORTS + port + 1) % (LANES * PORTS)
              self.port_queue[n][port].remove(request)
              if self.credit[n] > 0:
-@@ -365,6 +375,13 @@
+@@ -368,6 +378,13 @@
                  self.stats.round_trip_min = trip
              self.at(t + CHAIN_REPLY, "reply", request[2])
              self.at(t + PORT_CREDIT, "port_credit", n, port)
@@ -63,7 +63,7 @@
          if all_compress:
              self.stats.all_compress_cycles += 1
              self.stats.all_compress_grants += granted
-@@ -710,6 +727,7 @@
+@@ -713,6 +730,7 @@
          "all_compress_grants": s.all_compress_grants / s.all_compress_cycles if s.all_compress_cycles else 0.0,
          "round_trip_mean": s.round_trip_sum / s.grants if s.grants else 0.0,
          "round_trip_min": s.round_trip_min or 0,
@@ -71,7 +71,7 @@
          "local_share": s.local_reads / reads if reads else 0.0,
          "hash_stall_table": s.hash_stall_table,
          "hash_stall_write": s.hash_stall_write,
-@@ -793,15 +811,15 @@
+@@ -796,15 +814,15 @@
  
  
  def report(results, chosen):
