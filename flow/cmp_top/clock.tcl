@@ -22,6 +22,21 @@ set gate_tolerance 8.0
 
 # repair
 set hold_margin 10
+
+# Flat timing of the partitions' whole runs (flow of fc1a778) with the top's
+# (af26673) read hold -10.3 ps at FF on lane outputs into the merge queues,
+# where the top's own timing on the lanes' views had read at least the 10 ps
+# margin. The top's hold repairs therefore time paths launched in a lane with
+# the early derate of the lanes' views lowered by lane_hold_derate below the
+# SDC's 0.95, about 20 ps on a lane's clock-to-output at FF. Only hold paths
+# launched in a lane change: the lanes' capture side is in their check arcs.
+set lane_hold_derate 0.04
+proc repair_hold_top {margin buffer_percent} {
+  set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+  set_timing_derate -early [expr {0.95 - $::lane_hold_derate}] -cell_delay $lanes
+  repair_hold $margin $buffer_percent
+  set_timing_derate -early 0.95 -cell_delay $lanes
+}
 # a register further than this (um, Manhattan) from its leaf moves to a
 # nearer leaf of its gate
 set stray_sink_limit 50.0

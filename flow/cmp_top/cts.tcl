@@ -881,7 +881,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -repair_tns 100 -setup_margin 10
 set buffers_before [llength [get_cells -quiet hold*]]
-repair_hold $hold_margin 15
+repair_hold_top $hold_margin 15
 set hold_buffers [expr {[llength [get_cells -quiet hold*]] - $buffers_before}]
 detailed_placement
 optimize_mirroring

@@ -202,8 +202,10 @@ puts "eco: $repeaters repeaters inserted"
 # repair
 # Buffer removal crashed the resizer here (signal 11 in stitchTrees, from
 # UnbufferMove), so the setup repair only resizes and swaps pins.
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_hold $hold_margin 2
+# The whole run of af26673 read setup -4.7 ps from m_axis_tready where this
+# stage's own timing had read +4.5 ps, so the repair aims 15 ps above zero.
+repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+repair_hold_top $hold_margin 2
 
 # The partitions turn a hold buffer over a spread net into a plain buffer.
 # Here that left hold at -71.8 ps after 291 such changes, and the top's hold
@@ -243,6 +245,19 @@ foreach inst [$block_db getInsts] {
     if {$net eq "NULL" || [$net isSpecial]} continue
     dict set touched [$net getName] $net
   }
+}
+# Nets that the input stage's detailed route left in violation are routed
+# again with new guides: with the range at M7, the rebuild of cd386cf ended
+# its detailed route with 3 violations at u_lane0's east pins.
+set in_report [expr {$in_stage eq "5_2_route" ? "$out_dir/5_route_drc.rpt" : "$out_dir/${in_stage}_drc.rpt"}]
+if {[file exists $in_report]} {
+  set violating [report_violation_nets $in_report]
+  puts "eco: [llength $violating] nets in violation in $in_report"
+  foreach net $violating {
+    dict set touched [$net getName] $net
+  }
+} else {
+  puts "eco: $in_report does not exist"
 }
 puts "eco: $changed instances added, resized or moved, [dict size $touched] nets to route again"
 foreach net [dict values $touched] {

@@ -25,7 +25,7 @@ set_dont_use $dont_use_cells
 estimate_parasitics -placement
 repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -repair_tns 100 -setup_margin 25
-repair_hold $hold_margin 15
+repair_hold_top $hold_margin 15
 set_placement_padding -global -left 0 -right 0
 detailed_placement
 check_placement -verbose
