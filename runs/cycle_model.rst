@@ -5,7 +5,7 @@ The cycle model (model/cmp_cycle.py) steps the four lanes, the chain partition a
 
     python3 model/cmp_cycle.py
 
-It runs the nine runs below on two worker processes in about 36 s and prints three tables and the line ``FIGURE bytes_per_cycle 6.983`` for the design's W of 8. The figure counts input bytes over the cycles from the first input beat to the last output beat, with the source always valid and the sink always ready.
+It runs the nine runs below on two worker processes in about 36 s and prints three tables and the line ``FIGURE bytes_per_cycle 6.948`` for the design's W of 8. The figure counts input bytes over the cycles from the first input beat to the last output beat, with the source always valid and the sink always ready.
 
 Mixed corpus
 ------------
@@ -52,7 +52,7 @@ chain partition         4-entry queue a port, oldest request whose bank has no w
 chain latencies         grant at the earliest 1 cycle after the request, reply usable 5 cycles after the grant (6-cycle round trip), port credit back 3 cycles after the grant
 chain writes            one word every 4 compressing cycles, 2 write credits a lane, credit back 2 cycles after the write
 select                  in order, at most 2 positions a cycle, cancels covered entries, which stay until their chain reads return
-output                  32-beat FIFO a lane, bytes produced as sequences close, 4 merge credits, merge one beat a cycle round robin
+output                  32-beat FIFO a lane, bytes produced as sequences close, 6 merge credits, a beat in the merge queue 3 cycles after its credit is spent and the credit back 3 cycles after the merge takes it, merge one beat a cycle round robin
 block flow              dispatcher to the lowest lane with a free buffer, 256-cycle load, descriptor 4 cycles after the last beat, next block 2 cycles after the last position, bypass at 16 bytes a cycle
 ======================  ===========================================================================================
 
@@ -68,8 +68,8 @@ W      cycles  bytes a      chain        grants a cycle with   mean chain round 
                cycle        grants a     four lanes            trip (cycles)      (lane cycles held)
                             cycle        compressing
 =====  ======  ===========  ===========  ====================  =================  ===================
-8      37,542  6.98         3.15         3.43 (79%)            8.61               5,154 (60,068)
-16     39,764  6.59         3.44         3.74 (76%)            8.98               1,663 (24,250)
+8      37,732  6.95         3.14         3.44 (79%)            8.59               5,154 (60,068)
+16     39,330  6.67         3.48         3.72 (80%)            8.99               1,663 (24,250)
 24     38,942  6.73         3.48         3.72 (84%)            9.11               1,361 (19,100)
 =====  ======  ===========  ===========  ====================  =================  ===================
 
@@ -81,10 +81,10 @@ Walk table and history reads by depth, summed over the lanes' compressing cycles
 W      depth  lane cycles   occupancy     compares a   held by bank  held for a
                             mean, max     cycle        a cycle       unit a cycle
 =====  =====  ============  ============  ===========  ============  ============
-8      2      41,753        29.0, 32      0.92         0.40          0.16
-8      4      93,759        23.8, 32      1.07         2.24          0.57
-16     2      41,861        28.9, 32      0.89         0.26          0.14
-16     4      100,465       24.4, 32      1.27         2.53          2.72
+8      2      41,797        29.0, 32      0.92         0.40          0.16
+8      4      93,748        23.8, 32      1.07         2.25          0.57
+16     2      41,991        29.0, 32      0.89         0.26          0.14
+16     4      100,388       24.4, 32      1.27         2.54          2.74
 24     2      42,116        28.9, 32      0.88         0.26          0.14
 24     4      100,625       24.0, 32      1.29         2.27          3.68
 =====  =====  ============  ============  ===========  ============  ============
@@ -95,8 +95,8 @@ Rate of each class at W = 8. The lane rate is 4,096 bytes over the cycles from a
 class      mode        lane cycles a   lane bytes   engine bytes a cycle, class
                        block           a cycle      alone
 =========  ==========  ==============  ===========  ===========================
-text       depth 2     2,609           1.57         5.58
-records    depth 4     3,440           1.19         4.03
+text       depth 2     2,611           1.57         5.58
+records    depth 4     3,439           1.19         4.03
 sparse     depth 4     2,418           1.69         5.72
 random     bypass      371             11.03        13.72
 =========  ==========  ==============  ===========  ===========================
@@ -131,7 +131,7 @@ Runs that decided
 -----------------
 
 W.
-  At W = 8 the workload gives 6.98 bytes a cycle against the plan's goal of 6.3, so W = 8 meets it. W = 16 gives 6.59 and W = 24 gives 6.73, so all three pass, and the choice falls to the lane's cell count, as the plan states. In runs record "Compare width" the lane synthesized to 76,136 cells at W = 8 and 80,295 at W = 16, so W = 8 is the design's width. The testbench's workload run in the same record gives 6.317 bytes a cycle at W = 8 and 6.078 at W = 16, which is 9.5% and 7.8% below the model. That difference is not explained by the compare structure, which the model and the RTL now share.
+  At W = 8 the workload gives 6.95 bytes a cycle against the plan's goal of 6.3, so W = 8 meets it. W = 16 gives 6.67 and W = 24 gives 6.73, so all three pass, and the choice falls to the lane's cell count, as the plan states. In runs record "Compare width" the lane synthesized to 76,136 cells at W = 8 and 80,295 at W = 16, so W = 8 is the design's width. The testbench's workload run in the same record gives 6.317 bytes a cycle at W = 8 and 6.078 at W = 16, which is 9.5% and 7.8% below the model. That difference is not explained by the compare structure, which the model and the RTL now share.
 
 Default configuration.
   The default thresholds and depth table of Interface, section Estimator, reach the goal at W = 8, so they stay unchanged. To check that the text entry matters, ``python3 model/cmp_cycle.py w8_text_d8`` moves entropy class 1, hit class 2 to depth 8, which takes every text block to depth 8.
@@ -140,7 +140,7 @@ Default configuration.
   run                 bytes a      text lane cycles a block         depth-8 occupancy mean, max
                       cycle
   ==================  ===========  ===============================  ===========================
-  default (w8)        6.98         2,609                            none at depth 8
+  default (w8)        6.95         2,611                            none at depth 8
   text at depth 8     4.27         7,790                            30.9, 32
   ==================  ===========  ===============================  ===========================
 
@@ -171,3 +171,9 @@ Not modelled
 ------------
 
 The model does not charge history reads for the lookahead window that feeds the hash (one word every four cycles) nor for the position's own bytes in compares, which come from a register window. The selector's extension is assumed to find the sequence register free when it stops. The output FIFO is filled as if the encoder wrote each literal as it is decided. Reset, back-pressure on m_axis_tready and the error beats are not modelled. The W = 24 rows rest on a compare unit that has not been written. The model was not run against the RTL cycle by cycle, and the gap of 8 to 10% to the testbench's workload figures has not been traced.
+
+Merge credit loop
+-----------------
+
+Until f9cfc2e the model returned a lane's merge credit 3 cycles after it was spent and gave each lane 4 credits, while the RTL's loop takes 6 edges, so the model let a bypass block out at 16 bytes a cycle where the RTL gave 10.7. With the RTL's 6 credits and its 6-edge loop the model's workload figure moves from 6.983 to 6.948 bytes a cycle at W = 8 and from 6.59 to 6.67 at W = 16 (the tables above). The Results tables above are from the model of f9cfc2e; the section Compare structure gives the figures of its own run.
+

@@ -11,7 +11,7 @@ The lane and the chain partition are signed off: each whole sign-off run with --
 | target | specification | measured | run |
 |---|---|---|---|
 | workload throughput (bench) | at least 6.0 bytes a cycle | 6.317 bytes a cycle (W = 8) | `signoff run signoff/cmp_lane.toml` at fc1a778 |
-| workload throughput (cycle model) | at least 6.3 bytes a cycle | 6.98 bytes a cycle at W = 8 | runs/cycle_model.rst |
+| workload throughput (cycle model) | at least 6.3 bytes a cycle | 6.95 bytes a cycle at W = 8 | `python3 model/cmp_cycle.py` at f9cfc2e, runs/cycle_model.rst |
 | die outline | 2:1 | 541.73 x 271.62 um (1.99:1, 0.147 mm2) | build/cmp_top/2_floorplan.log |
 | lane, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +6.4 ps, hold +9.5 ps, IR 0.75%, 109.75 mW, 21,242 um2 against 21,243 | `signoff run signoff/cmp_lane.toml --record` at fc1a778 |
 | chain partition, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +6.7 ps, hold +10.4 ps, 55.14 mW, 19,338 um2 against at most 19,379, mutants 30 of 30 with its own bench | `signoff run signoff/cmp_chain.toml --record` at e365128 (flow of fc1a778) |
