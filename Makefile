@@ -58,7 +58,13 @@ $(OUT)/5_droute.stamp: $(OUT)/5_route.stamp FORCE
 $(OUT)/5_eco.stamp: $(OUT)/5_droute.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/extract.tcl $(ECO_SCRIPT) flow/lib/eco_route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
 
-$(OUT)/6_final.stamp: $(OUT)/5_eco.stamp FORCE
+# the lane moves port registers that stand far from the mean to a better leaf
+FINAL_STAMP := $(if $(filter cmp_lane,$(BLOCK)),5_skew,5_eco)
+
+$(OUT)/5_skew.stamp: $(OUT)/5_eco.stamp FORCE
+	@$(STAMP) $@ $< flow/$(BLOCK)/port_skew.tcl flow/lib/eco_route.tcl flow/lib/timing.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+
+$(OUT)/6_final.stamp: $(OUT)/$(FINAL_STAMP).stamp FORCE
 	@$(STAMP) $@ $< flow/lib/final.tcl
 
 $(OUT)/6_gds.stamp: $(OUT)/6_final.stamp $(PART_STREAMS) FORCE
@@ -106,7 +112,10 @@ $(OUT)/5_4_eco.odb: $(OUT)/5_eco.stamp | $(OUT)/5_3_eco.odb
 # Every level takes two rounds. With its repair to 15 ps the chain partition's
 # second round ends within 0.1 ps, and a third round stopped in the resizer
 # (RSZ-0074, no global route to one pin of a net that it rebuffered).
-FINAL_ECO := 5_4_eco
+FINAL_ECO := $(if $(filter cmp_lane,$(BLOCK)),5_5_skew,5_4_eco)
+
+$(OUT)/5_5_skew.odb: $(OUT)/5_skew.stamp | $(OUT)/5_4_eco.odb
+	BLOCK=$(BLOCK) $(OPENROAD) -log $(OUT)/5_skew.log flow/$(BLOCK)/port_skew.tcl
 
 $(OUT)/6_final.odb: $(OUT)/6_final.stamp | $(OUT)/$(FINAL_ECO).odb
 	BLOCK=$(BLOCK) ECO_STAGE=$(FINAL_ECO) $(OPENROAD) -log $(OUT)/6_final.log flow/lib/final.tcl
