@@ -268,6 +268,35 @@ foreach net [dict values $touched] {
 }
 clear_wires_cut_on_pins
 
+# keep-outs beside the partitions
+# The detailed router took the first M3 and M5 tracks outside u_lane0's east
+# edge for three nets and left their jogs on M4 and M6 within spacing of the
+# lane's blocked layers, through 64 iterations and two routes again (route
+# stage and this stage's first round). Blockages on M3 and M5 beside the east
+# and west edges of every partition keep the ECO's routes off those tracks.
+# They are removed again before the database is written, since the layout
+# under them is judged against the partitions' real shapes.
+proc partition_keepouts {width_um} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set width [dbu $width_um]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {cmp_lane cmp_chain}} continue
+    set box [$inst getBBox]
+    foreach layer_name {M3 M5} {
+      set layer [$tech findLayer $layer_name]
+      lappend keepouts [odb::dbObstruction_create $block $layer \
+        [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
+      lappend keepouts [odb::dbObstruction_create $block $layer \
+        [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+    }
+  }
+  puts "eco: [llength $keepouts] keep-outs beside the partitions"
+  return $keepouts
+}
+set keepouts [partition_keepouts 0.16]
+
 # The rebuilt top's first round left its incremental route congested
 # (GRT-0116) after 867 nets were taken up, though the route stage had no
 # overflow. The detailed router is left to clear the few edges over.
@@ -278,6 +307,9 @@ global_route -end_incremental -allow_congestion
 # guides use no M8.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 global_connect
 write_db $out_dir/$out_stage.odb
 
