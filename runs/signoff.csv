@@ -11,20 +11,32 @@ cmp_chain,setup_slack_ns,0.006742
 cmp_chain,synth_cells,19707
 cmp_chain,timed_endpoints,12152
 cmp_chain,wire_length_um,331076
-cmp_lane,bench_bytes_per_cycle,6.317
-cmp_lane,bench_cycles,41501
-cmp_lane,cell_area_um2,8564.36
+cmp_chain-eco,cell_area_um2,2991.79
+cmp_chain-eco,core_area_um2,18712.3
+cmp_chain-eco,die_area_um2,19338
+cmp_chain-eco,excepted_endpoints,0
+cmp_chain-eco,exceptions,2
+cmp_chain-eco,hold_slack_ns,0.010388
+cmp_chain-eco,period_ns,0.938
+cmp_chain-eco,power_mw,55.2453
+cmp_chain-eco,setup_slack_ns,0.001897
+cmp_chain-eco,synth_cells,19422
+cmp_chain-eco,timed_endpoints,12240
+cmp_chain-eco,wire_length_um,334127
+cmp_lane,bench_bytes_per_cycle,6.43
+cmp_lane,bench_cycles,40772
+cmp_lane,cell_area_um2,8551.96
 cmp_lane,core_area_um2,20599.6
 cmp_lane,die_area_um2,21242
 cmp_lane,excepted_endpoints,0
 cmp_lane,exceptions,2
-cmp_lane,hold_slack_ns,0.009514
+cmp_lane,hold_slack_ns,0.010351
 cmp_lane,period_ns,0.938
-cmp_lane,power_mw,109.754
-cmp_lane,setup_slack_ns,0.006406
-cmp_lane,synth_cells,55608
+cmp_lane,power_mw,107.671
+cmp_lane,setup_slack_ns,0.008634
+cmp_lane,synth_cells,55610
 cmp_lane,timed_endpoints,35242
-cmp_lane,wire_length_um,660361
+cmp_lane,wire_length_um,655921
 cmp_top,bench_bytes_per_cycle,6.317
 cmp_top,bench_cycles,41501
 cmp_top,cell_area_um2,3938.82

@@ -62,8 +62,8 @@ fails = "bench:run/test=starve"
 [frozen]
 start = "build/cmp_chain/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_arbiter.place5044", "u_arbiter.refused_q*", "u_arbiter.starved_q*"]
-reason = "the refusal counts and starved flags are new flops on existing clock leaves; place5044 buffered funded_q only to credit logic, which the ECO moves onto the register's own output net, and is left without a load"
+except = ["u_arbiter.place5044", "u_arbiter.refused_q*", "u_arbiter.starved_q*", "u_arbiter.no_other_starved_q*", "u_arbiter.no_lower_starved_q*"]
+reason = "the refusal counts, the starved flags and each lane's registered copies of the other lanes' flags are new flops on existing clock leaves; place5044 buffered funded_q only to credit logic, which the ECO moves onto the register's own output net, and is left without a load"
 
 # limits of an ECO, on a partition of 28,311 instances without fill
 [[goal]]

@@ -122,11 +122,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
 }
 puts "eco: $tap_inverters tap inverters"
 
-# Each grant is read through a buffer of its own beside the OR gate that
+# Each grant is read through two buffers of their own beside the OR gate that
 # drives read_granted, so that neither that x1 gate nor the read queue's
-# buffer behind it carries the long wire to the patch. The buffers are
-# legalized at once, with every other cell locked.
-set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# buffer behind it carries the long wires to the patch. One serves the lane's
+# own count and starved gates, the other the copies beside the other lanes'
+# order gates, since one buffer for both took 57 ps to drive 23 fF. They are
+# SLVT, because the grants come late. The buffers are legalized at once, with
+# every other cell locked.
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set tap_buffers {}
 for {set port 0} {$port < 8} {incr port} {
   set source [find_net "read_granted\[$port\]"]
@@ -135,15 +138,18 @@ for {set port 0} {$port < 8} {incr port} {
       set driver [$iterm getInst]
     }
   }
-  set buffer [odb::dbInst_create $block_db $buffer_master [escaped "u_arbiter/eco_tap_granted\[$port\]"]]
-  set net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_tap_net_granted\[$port\]"]]
-  [$buffer findITerm A] connect $source
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation {*}[$driver getLocation]
-  $buffer setPlacementStatus PLACED
-  lappend tap_buffers $buffer
-  lappend touched [$source getName] [$net getName]
-  dict set ports "granted\[$port\]" $net
+  lappend touched [$source getName]
+  foreach {name suffix} {granted "" granted_copy _copy} {
+    set buffer [odb::dbInst_create $block_db $buffer_master [escaped "u_arbiter/eco_tap_granted$suffix\[$port\]"]]
+    set net [odb::dbNet_create $block_db [escaped "u_arbiter/eco_tap_net_granted$suffix\[$port\]"]]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend tap_buffers $buffer
+    lappend touched [$net getName]
+    dict set ports "$name\[$port\]" $net
+  }
 }
 set locked {}
 foreach inst [$block_db getInsts] {
@@ -267,16 +273,20 @@ set patch_insts [create_patch $cells $ports u_arbiter/]
 lappend new_insts {*}$patch_insts
 puts "eco: [expr {[llength $new_insts] + [llength $tap_buffers]}] cells added"
 
-# Each starved_q drives the order gates of all four lanes.
-foreach inst $patch_insts {
-  if {[string match "u_arbiter/starved_q*" [$inst getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster SDFHx3_ASAP7_75t_L]
+# worst slew at the sinks of a net
+proc sink_slew {name} {
+  set worst 0.0
+  foreach iterm [[$::block_db findNet $name] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
+  return $worst
 }
 
 # placement
-# The starved_q registers start among the funded_q registers, whose order
-# nets their gates now drive, rather than with their lanes' counts.
+# Each lane's order registers start at its funded_q register, beside which its
+# order gate stands, so that their outputs stay short.
 place_patch $new_insts
 set flops {}
 foreach inst $new_insts {
@@ -284,31 +294,42 @@ foreach inst $new_insts {
     lappend flops $inst
   }
 }
-set funded_center [list 0 0]
-for {set lane 0} {$lane < 4} {incr lane} {
-  lassign [inst_center [find_inst "u_arbiter/funded_q\[$lane\]_reg"]] x y
-  set funded_center [list [expr {[lindex $funded_center 0] + $x / 4}] [expr {[lindex $funded_center 1] + $y / 4}]]
-}
+set order_flops {}
 set moved_flops {}
-foreach flop $flops {
-  if {![string match "u_arbiter/starved_q*" [$flop getName]]} continue
-  lassign $funded_center x y
-  $flop setLocation [expr {round($x - [[$flop getMaster] getWidth] / 2)}] [expr {round($y - [[$flop getMaster] getHeight] / 2)}]
-  lappend moved_flops $flop
+for {set lane 0} {$lane < 4} {incr lane} {
+  set location [[find_inst "u_arbiter/funded_q\[$lane\]_reg"] getLocation]
+  foreach name [list starved_q no_other_starved_q no_lower_starved_q] {
+    set flop [$block_db findInst [escaped "u_arbiter/$name\[$lane\]_reg"]]
+    if {$flop eq "NULL"} continue
+    $flop setLocation {*}$location
+    lappend order_flops $flop
+    lappend moved_flops $flop
+  }
 }
 
 # clock
 # Each new flop joins a leaf of the funded_q registers' tree near one of that
-# leaf's sinks, two new flops at most on one leaf and none on a leaf of more
-# than 22 sinks, since each leaf is routed again and one that took four grew
-# from 29 to 42 fF. The closest pairs are joined first. A flop left more than
-# 5 um from every sink of its leaf moves beside the nearest one, and the
-# patch's gates are placed again around the moved flops.
+# leaf's sinks, the closest pairs first. A leaf that takes a flop is routed
+# again, and a long leaf went from 37.6 to 93.5 ps of slew at TT that way
+# (the limit is 60), so only compact leaves take new flops: at most 22 sinks
+# and a slew at SS before the ECO of at most leaf_slew_limit, which leaves out
+# the long ones. The risk lies in the new route more than in the added pins,
+# so a leaf takes up to five new flops and fewer leaves are routed again. The
+# order registers choose first, since they drive the order gates beside
+# funded_q. A flop left more than 5 um from every sink of its leaf moves
+# beside the nearest one.
+set leaf_flops 5
+set leaf_slew_limit 42.0
 set leaves [clock_leaves [find_inst "u_arbiter/funded_q\[0\]_reg"]]
+set leaf_slew [dict create]
+foreach leaf $leaves {
+  dict set leaf_slew [$leaf getName] [sink_slew [$leaf getName]]
+}
 set pairs {}
-foreach flop $flops {
+foreach flop [concat $order_flops [lmap flop $flops {expr {$flop in $order_flops ? [continue] : $flop}}]] {
   set point [inst_center $flop]
   foreach leaf $leaves {
+    if {[llength [$leaf getITerms]] > 23 || [dict get $leaf_slew [$leaf getName]] > $leaf_slew_limit} continue
     set nearest 1e18
     set nearest_point ""
     foreach iterm [$leaf getITerms] {
@@ -328,8 +349,7 @@ set flop_leaf [dict create]
 foreach pair [lsort -real -index 2 $pairs] {
   lassign $pair flop leaf span sink_point
   if {[dict exists $flop_leaf [$flop getName]]} continue
-  if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= 2} continue
-  if {[llength [$leaf getITerms]] > 23} continue
+  if {[dict exists $taken [$leaf getName]] && [dict get $taken [$leaf getName]] >= $leaf_flops} continue
   dict incr taken [$leaf getName]
   set clock_pin [$flop findITerm CLK]
   if {[$clock_pin getNet] ne "NULL"} {
@@ -338,7 +358,8 @@ foreach pair [lsort -real -index 2 $pairs] {
   $clock_pin connect $leaf
   dict set flop_leaf [$flop getName] $leaf
   lappend touched [$leaf getName]
-  puts "eco: [$flop getName] on [$leaf getName], [format %.1f [microns $span]] um from its nearest sink"
+  puts [format "eco: %s on %s (slew %.1f ps before), %.1f um from its nearest sink" [$flop getName] [$leaf getName] \
+    [dict get $leaf_slew [$leaf getName]] [microns $span]]
   if {$span > [dbu 5]} {
     lassign $sink_point x y
     $flop setLocation [expr {$x - [[$flop getMaster] getWidth] / 2}] [expr {$y - [[$flop getMaster] getHeight] / 2}]
@@ -365,13 +386,12 @@ if {[llength $moved_flops]} {
   puts "eco: [llength $moved_flops] flops moved"
 }
 
-# The gate that loads each starved_q sits beside it, since the grants reach
-# it from the queues' buffers, which drive a long wire better than a NOR3.
+# The gate that loads each order register sits beside it, since the grants
+# reach it from their own buffers, which drive a long wire better than these
+# gates do.
 set beside {}
-foreach flop $flops {
-  if {![string match "u_arbiter/starved_q*" [$flop getName]]} continue
-  set gate [[[$flop findITerm D] getNet] getITerms]
-  foreach iterm $gate {
+foreach flop $order_flops {
+  foreach iterm [[[$flop findITerm D] getNet] getITerms] {
     if {[$iterm isOutputSignal]} {
       set inst [$iterm getInst]
       $inst setLocation {*}[$flop getLocation]
@@ -392,17 +412,13 @@ foreach inst $locked {
 }
 place_patch [lmap inst $new_insts {expr {[is_flop $inst] || $inst in $beside ? [continue] : $inst}}]
 
-# Each lane's order gates go beside its funded_q register, where the order net
-# began, so that the register's output and the gates' own nets stay short.
+# Each lane's order gate goes beside its funded_q register, where the order
+# net began, so that the register's output and the gate's own net stay short.
 set order_gates {}
 for {set lane 0} {$lane < 4} {incr lane} {
-  set location [[find_inst "u_arbiter/funded_q\[$lane\]_reg"] getLocation]
-  foreach name [list "u_arbiter/eco_u_ahead$lane" "u_arbiter/eco_u_own$lane"] {
-    set inst [$block_db findInst $name]
-    if {$inst eq "NULL"} continue
-    $inst setLocation {*}$location
-    lappend order_gates $inst
-  }
+  set inst [find_inst "u_arbiter/eco_u_ahead$lane"]
+  $inst setLocation {*}[[find_inst "u_arbiter/funded_q\[$lane\]_reg"] getLocation]
+  lappend order_gates $inst
 }
 set locked {}
 foreach inst [$block_db getInsts] {
@@ -435,8 +451,10 @@ proc leaf_arrival {leaf} {
 # within 40 um of the new flops, whose clocks suit the run's ends best, since
 # the ECO repairs no hold. The link's net must have tap_slack to spare, as it
 # takes the first new flop. Each new flop then takes the enable of the nearest
-# existing scan flop, two at most on one net, and none on the enable nets of
-# the bank clock gates, whose enable pins have no slack to give.
+# existing scan flop, two at most on one net, and only from a net whose driver
+# has enable_slack to spare. A new load slows its net's driver for every sink
+# behind it, and the slack at the driver covers those, the bank clock gates'
+# enables behind further buffers among them.
 set run {}
 foreach flop $flops {
   lappend run [list $flop [leaf_arrival [dict get $flop_leaf [$flop getName]]]]
@@ -508,14 +526,21 @@ puts [format "eco: %d flops stitched between %s and %s, clock %.1f ps later at t
   [llength $run] [$before getName] [$after getName] [expr {$first_arrival - [leaf_arrival [[$before findITerm CLK] getNet]]}] \
   [expr {[leaf_arrival [[$after findITerm CLK] getNet]] - $last_arrival}]]
 
-set gated_enables [dict create]
-foreach inst [$block_db getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm SE] getNet]
-    if {$net ne "NULL"} {
-      dict set gated_enables [$net getName] 1
+set enable_slack 100.0
+set enable_driver_slack [dict create]
+foreach other $scan_flops {
+  set net [[$other findITerm SE] getNet]
+  if {$net eq "NULL" || [dict exists $enable_driver_slack [$net getName]]} continue
+  set slack -1e6
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set slack [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slack_max]
+      if {$slack eq "" || $slack eq "INF"} {
+        set slack 1e6
+      }
     }
   }
+  dict set enable_driver_slack [$net getName] $slack
 }
 set enable_taken [dict create]
 foreach flop $flops {
@@ -524,7 +549,7 @@ foreach flop $flops {
   set best_distance 1e18
   foreach other $scan_flops {
     set net [[$other findITerm SE] getNet]
-    if {$net eq "NULL" || [dict exists $gated_enables [$net getName]]} continue
+    if {$net eq "NULL" || [dict get $enable_driver_slack [$net getName]] < $enable_slack} continue
     if {[dict exists $enable_taken [$net getName]] && [dict get $enable_taken [$net getName]] >= 2} continue
     set span [distance [inst_center $other] $point]
     if {$span < $best_distance} {
@@ -536,8 +561,12 @@ foreach flop $flops {
   if {[$enable_pin getNet] ne "NULL"} {
     $enable_pin disconnect
   }
+  if {$best eq ""} {
+    error "no scan enable net with $enable_slack ps to spare at its driver for [$flop getName]"
+  }
   $enable_pin connect $best
   dict incr enable_taken [$best getName]
+  puts [format "eco: %s takes %s, %.1f ps of slack at its driver" [$flop getName] [$best getName] [dict get $enable_driver_slack [$best getName]]]
   lappend touched [$best getName]
 }
 puts "eco: new flops on [dict size $enable_taken] scan enable nets"
@@ -566,17 +595,7 @@ report_checks -path_delay max -group_path_count 40 -endpoint_path_count 1 -forma
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -digits 1
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1
 
-# slew at the sinks of the clock leaves and enable nets that took new flops
-proc sink_slew {name} {
-  set worst 0.0
-  foreach iterm [[$::block_db findNet $name] getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max])}]
-  }
-  return $worst
-}
-
+# slew on the clock leaves and enable nets that took new flops
 foreach name [lsort -unique [concat [lmap leaf [dict values $flop_leaf] {$leaf getName}] [dict keys $enable_taken]]] {
   puts [format "eco: %s, %d pins, slew %.1f ps" $name [llength [[$block_db findNet $name] getITerms]] [sink_slew $name]]
 }

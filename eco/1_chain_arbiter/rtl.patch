@@ -100,21 +100,25 @@
    output logic [3:0][1:0][7:0] grant
  );
  
-@@ -11,8 +12,12 @@
+@@ -11,8 +12,15 @@
    logic [3:0][5:0] credit_q;
    logic [3:0]      funded_q;
    logic [7:0][7:0] after_last_q;
+-
+-  logic [7:0]           port_funded;
 +  logic [3:0][2:0] refused_q;
 +  logic [3:0]      starved_q;
- 
--  logic [7:0]           port_funded;
++  logic [3:0]      no_other_starved_q;
++  logic [2:1]      no_lower_starved_q;
++
++  logic [3:0]           starved_next;
 +  logic [3:0]           first;
 +  logic [3:0]           ahead;
 +  logic [7:0]           port_ahead;
    logic [7:0][7:0]      bank_request;
    logic [7:0][7:0][7:0] wins;
    logic [7:0][7:0][7:0] beaten;
-@@ -22,7 +27,7 @@
+@@ -22,7 +30,7 @@
  
    // bank view of the offers
    for (genvar p = 0; p < 8; p++) begin : g_port
@@ -123,7 +127,7 @@
      for (genvar b = 0; b < 8; b++) begin : g_bank
        assign bank_request[b][p] = request[p / 2][p % 2][b];
        assign grant[p / 2][p % 2][b] = bank_grant[b][p];
-@@ -32,13 +37,13 @@
+@@ -32,13 +40,13 @@
    for (genvar b = 0; b < 8; b++) begin : g_bank
  
      // Port order at each bank comes from registers alone and is settled before the offers arrive.
@@ -139,7 +143,7 @@
                                   (after_last_q[b][j] != after_last_q[b][i]) ? after_last_q[b][j] :
                                   (j < i);
          end
-@@ -79,6 +84,7 @@
+@@ -79,6 +87,7 @@
      logic [1:0] lane_granted;
      logic [5:0] credit_next;
      logic       funded_next;
@@ -147,40 +151,56 @@
  
      assign lane_granted[0] = |grant[l][0];
      assign lane_granted[1] = |grant[l][1];
-@@ -110,6 +116,36 @@
+@@ -110,6 +119,52 @@
          funded_q[l] <= funded_next;
        end
      end
 +
 +    // Refusals since the lane's last grant, held at 7. A cycle in which the lane offers
-+    // no read leaves the count as it is. starved_q repeats the count reaching 7 in a register
-+    // of its own, which feeds only the port order, so that the order at the banks does not wait
-+    // for a decode of the counts.
++    // no read leaves the count as it is.
 +    assign refused_next = (|offering[l] && !(&refused_q[l])) ? refused_q[l] + 3'd1 : refused_q[l];
++    assign starved_next[l] = rst_n && !(|lane_granted) && (&refused_next);
 +
 +    always_ff @(posedge clk) begin
 +      if (!rst_n) begin
 +        refused_q[l] <= '0;
-+        starved_q[l] <= 1'b0;
 +      end else if (|lane_granted) begin
 +        refused_q[l] <= '0;
-+        starved_q[l] <= 1'b0;
 +      end else begin
 +        refused_q[l] <= refused_next;
-+        starved_q[l] <= &refused_next;
 +      end
 +    end
 +  end
 +
 +  // The lowest-numbered starved lane is the only lane ahead, so it wins every bank that it asks
-+  // for. Budget credit decides again once no lane is starved.
++  // for. Budget credit decides again once no lane is starved. Each lane keeps the starved flags
++  // that its order needs in registers of its own, so that the order does not wait for a decode
++  // of the counts or for a flag shared by all lanes.
 +  for (genvar l = 0; l < 4; l++) begin : g_ahead
++    logic [3:0] others;
++
++    assign others = starved_next & ~(4'b0001 << l);
++
++    always_ff @(posedge clk) begin
++      starved_q[l] <= starved_next[l];
++      no_other_starved_q[l] <= ~|others;
++    end
++
 +    if (l == 0) begin : g_lowest
 +      assign first[l] = starved_q[l];
-+    end else begin : g_above
-+      assign first[l] = starved_q[l] & ~|starved_q[l - 1:0];
++    end else if (l == 3) begin : g_highest
++      assign first[l] = starved_q[l] & no_other_starved_q[l];
++    end else begin : g_middle
++      always_ff @(posedge clk) begin
++        no_lower_starved_q[l] <= ~|starved_next[l - 1:0];
++      end
++
++      assign first[l] = starved_q[l] & no_lower_starved_q[l];
 +    end
-+    assign ahead[l] = first[l] | (funded_q[l] & ~|starved_q);
++
++    // A lane that is starved while no other lane is starved is first already, so the funded
++    // term needs no test of the lane's own flag.
++    assign ahead[l] = first[l] | (funded_q[l] & no_other_starved_q[l]);
    end
  
  endmodule
