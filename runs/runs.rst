@@ -83,6 +83,12 @@ fc1a778  ECO 1      ECO        starved flag          -25.3   n/a         +3.4   
 2baf67c  cmp_top    glob. rte  new views             -23.1   n/a         -34.5  0         n/a  before the ECO stage          Top rebuilt on the new views
 2baf67c  cmp_top    ECO        two rounds            -8.3    n/a         +8.5   0         0    6 endpoints fail              Top rebuilt on the new views
 2baf67c  cmp_top    sign-off   no drc                -8.3    n/a         >0     0         n/a  equiv, lvs, slew, skew fail   Top rebuilt on the new views
+f9cfc2e  cmp_lane   sign-off   6 merge credits       +8.8    n/a         +9.5   0         0    port skew 52.7 ps, one reg.   Short reset pulses and the merge credit loop
+7f970f5  cmp_lane   sign-off   port-skew stage       +8.6    n/a         +10.4  0         0    PASS, 50,436 cells, 107.7 mW  runs/signoff.csv
+f9cfc2e  cmp_chain  sign-off   rebuilt, unchanged    +6.7    n/a         +10.4  0         0    PASS, 55.14 mW                runs/signoff.csv
+c3b23f3  ECO 1      sign-off   order from copies     +1.9    n/a         +10.4  0         0    PASS, 146 cells added         ECO 1 with each lane's order registered beside it
+f9cfc2e  cmp_top    glob. rte  6-beat merge queues   -5.6    n/a         -28.3  0         n/a  529,401 um of wire            Short reset pulses and the merge credit loop
+f9cfc2e  cmp_top    det. rte   M7 range              n/a     n/a         n/a    0         3    at u_lane0's east edge        Short reset pulses and the merge credit loop
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures
@@ -98,4 +104,5 @@ commit      bytes a cycle    note
 4eecebe     5.857            issue pick moved a cycle ahead for timing
 9a4fbec     6.078            walk-table slots allocated out of order
 7b3d4e9     6.317            W = 8, cases at width 8
+f9cfc2e     6.43             six merge credits and six-beat merge queues
 ==========  ===============  ==========================================

@@ -274,12 +274,16 @@ clear_wires_cut_on_pins
 # lane's blocked layers, through 64 iterations and two routes again (route
 # stage and this stage's first round). Blockages on M3 and M5 beside the east
 # and west edges of every partition keep the ECO's routes off those tracks.
+# With them, two stream nets of merge queue 1 dropped from M7 just inside the
+# lane's edge and shorted their M6 landing to the lane's blocked M6, so M7 is
+# blocked over the outer 0.5 um of those edges too.
 # They are removed again before the database is written, since the layout
 # under them is judged against the partitions' real shapes.
 proc partition_keepouts {width_um} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set width [dbu $width_um]
+  set inner [dbu 0.5]
   set keepouts {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {cmp_lane cmp_chain}} continue
@@ -291,6 +295,11 @@ proc partition_keepouts {width_um} {
       lappend keepouts [odb::dbObstruction_create $block $layer \
         [$box xMax] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
     }
+    set layer [$tech findLayer M7]
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [$box xMin] [$box yMin] [expr {[$box xMin] + $inner}] [$box yMax]]
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+      [expr {[$box xMax] - $inner}] [$box yMin] [$box xMax] [$box yMax]]
   }
   puts "eco: [llength $keepouts] keep-outs beside the partitions"
   return $keepouts
