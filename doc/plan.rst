@@ -396,7 +396,7 @@ The top's IR analysis must carry the partitions' current, which is drawn at thei
 RTL freeze
 ----------
 
-The RTL is frozen at 2d9c114, the last change to rtl/, with the die outline of 541.73 x 271.62 um (0.147 mm2) derived under Floorplan and the stream pin order under Pins. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and the two planned ECOs below are made as patches on the frozen design. The last whole runs called for no RTL change: the RTL comparison's differences at the lane came from synthesis, which now maps the small register arrays to flip-flops ahead of its own memory passes, and the remaining misses are in timing, layout and tests.
+The RTL is frozen at 2d9c114, the last change to rtl/, with the die outline derived under Floorplan (541.51 x 271.62 um in the build of f9cfc2e) and the stream pin order under Pins. After the freeze an RTL change needs a reason from a report, a review finding or a failing test, and the two planned ECOs below are made as patches on the frozen design. The last whole runs called for no RTL change: the RTL comparison's differences at the lane came from synthesis, which now maps the small register arrays to flip-flops ahead of its own memory passes, and the remaining misses are in timing, layout and tests.
 
 Changes after the freeze, each with its reason:
 
@@ -410,6 +410,15 @@ cmp_lane_reset_leaf)     cycle. rst_n now enters one register at the pin, and a 
                          lane leaves reset two edges after its pin; nothing reaches a lane before the
                          estimator has cleared its RAMs 64 cycles after the release, so the ports' reset
                          timing of Interface, section Reset, is unchanged.
+reset synchronizer and   A reset pulse that met no core_clk edge, or a release while core_clk was stopped,
+port gates               reset the top's units at edges 3 and 4 and the lanes' at 5 and 6, with no edge in
+(cmp_reset_sync,         common, and the port gates opened before the registers behind them were reset: the
+cmp_top_parser,          bench took a beat at edge 3, sent stale beats and hung a lane. The synchronizer now
+cmp_top_merge)           holds the reset over edges 1 to 4 and gates the ports until after edge 8, and the
+                         first input transfer moves from edge 70 to 72.
+merge credits            A lane's merge credit returns six edges after it is spent, so 4 credits sent a
+(cmp_lane_output,        lone bypass block in 382 cycles. The lane starts with 6 credits and each merge
+cmp_top_merge_fifo)      queue holds 6 beats, and the block leaves in 256 cycles.
 =======================  ==================================================================================
 
 ECO provisions

@@ -48,4 +48,52 @@ The hazard run passes on 1969747 too, although its pulse also comes when the des
 Flat timing
 -----------
 
-scripts/flat_timing.tcl printed the worst slacks and left sta's exit status at 0, so the Makefile's signoff target passed a flat run with hold at -10.3 ps. The script now fails on a negative worst setup or hold slack, and on a mode without a constrained path.
+scripts/flat_timing.tcl printed the worst slacks and left sta's exit status at 0, so the Makefile's signoff target passed a flat run with hold at -10.3 ps. The script now fails on a negative worst setup or hold slack, and on a mode without a constrained path, and the Makefile runs all four modes and corners before it stops. It was seen to fail on the top's routed database before its ECO stage (its netlist and extracted wires in place of a sign-off run's), with the partitions' final runs:
+
+::
+
+    FLAT clock top: 5391 registers, mean 506.6 ps, 470.8 to 546.2 ps
+    FLAT clock u_lane0: 8077 registers, mean 525.9 ps, 499.0 to 560.0 ps
+    FLAT func fast setup 170.8 ps hold -9.2 ps tns 0.0 ps
+    FLAT FAIL: func fast: worst setup slack 170.8 ps, worst hold slack -9.2 ps
+
+The worst hold path there is a scan path inside merge queue 0 (entries[4][28] to entries[0][32] SI), which the ECO stage's hold repair takes.
+
+Layout
+------
+
+Every level was built again from a clean build folder with the mended RTL. The chain partition repeated the build of fc1a778 figure for figure (ECO stage +6.7 ps and +10.0 ps) and its whole run gave SIGNOFF PASS. The lane's first whole run failed one item:
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.052736 ns (at most 0.0469), u_reset_tree/release_q_reg/CLK at 0.551, mean 0.4983; 1 of 553 port registers over
+
+The lane now has a stage after its ECO rounds (flow/cmp_lane/port_skew.tcl) that moves a port register more than 35 ps from the registers' mean onto a leaf under the same clock gate within 40 um, routes both leaves again and repairs hold on the new wires:
+
+::
+
+    skew: u_reset_tree/release_q_reg/CLK at +52.7 ps moved from clknet_leaf_68_clk_regs to clknet_leaf_62_clk_regs, whose registers stand 18.3 ps from the mean
+    skew: after the moves, setup -3.2 ps, hold -11.9 ps
+    skew: setup -3.2 ps, hold 10.0 ps
+
+The setup figure of the flow's own timing is on scan_en to clock-gate enables, which the sign-off holds at 0 in func mode. The lane's second whole run gave SIGNOFF PASS (setup +8.6 ps, hold +10.4 ps, port skew 44.1 ps at SS).
+
+=====================================  ==============  ==============
+lane, whole run                        before stage    after stage
+=====================================  ==============  ==============
+verdict                                FAIL (clocks)   PASS
+port skew at SS                        52.7 ps         44.1 ps
+setup, hold                            +8.8, +9.5 ps   +8.6, +10.4 ps
+=====================================  ==============  ==============
+
+The top's global route read -5.6 ps and -28.3 ps with no overflow and 529,401 um of wire. Its detailed route, with the layer range at M7, ended after 64 iterations with the same kind of violations as the rebuild of cd386cf, all at u_lane0's east edge (x = 207.864 um):
+
+::
+
+    violation type: Metal Spacing  srcs: inst:u_lane0 net:clknet_leaf_210_clk_register_root_net_regs  on Layer M4
+    violation type: Metal Spacing  srcs: inst:u_lane0 net:u_merge/g_queue\[1\].u_fifo/stream_net_1995762  on Layer M4
+    violation type: Short  srcs: inst:u_lane0 net:u_merge/g_queue\[1\].u_fifo/stream_net_1925755  on Layer M6
+
+The three nets ran on the first M3 and M5 tracks outside the lane's edge (x = 207.948 um), and their M4 and M6 jogs came within spacing of the lane's blocked layers. The two stream nets run from buffers beside lane1's south pins to wire buffers in the channel between u_lane0 and u_chain, at y = 99 and 104 um, where the lane's chain ports cross that channel. The ECO stage now takes up the nets that the route stage left in violation. With 0.16-um blockages on M3 and M5 beside every partition's east and west edges, the clock net routed clean and the two stream nets dropped from M7 just inside the lane's edge instead, their M6 landing on the lane's blocked M6 (207.605 to 207.864 um at y = 95.7 um). M7 is now blocked over the outer 0.5 um of those edges as well during the ECO's routes.
+
+The top's floorplan, placement, tree and route stages of this build read the lane's views from before the port-skew stage; its ECO stage reads the final ones.
