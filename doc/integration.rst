@@ -99,14 +99,17 @@ The figure for rst_n is a maximum delay from the pin (see Reset), and the others
 Scan
 ----
 
-Each of the 48 chains runs from scan_in[i] to scan_out[i]. Lane L's chains are on ports 8L to 8L + 7, the chain partition's on 32 to 39 and the top's own on 40 to 47. Within each level the flops are cut into strips from west to east, one for each chain, and each chain runs south to north in its strip. The partitions' lengths below were read from the placement logs of this build. The scan shift simulation (scripts/scan_shift.py) was not run on this build's netlists, and the top's chain lengths are not given.
+Each of the 48 chains runs from scan_in[i] to scan_out[i]. Lane L's chains are on ports 8L to 8L + 7, the chain partition's on 32 to 39 and the top's own on 40 to 47. Within each level the flops are cut into strips from west to east, one for each chain, and each chain runs south to north in its strip. The partitions' lengths below are those of the scan shift simulation (scripts/scan_shift.py, Verilator) on the final netlists of the partitions' whole runs, which passed on all 16 of their chains. The top's chains were not simulated on this build, and their lengths are not given.
 
-==============================  =========================  ======
-ports                           chain                      flops
-==============================  =========================  ======
-8L to 8L + 7 (L = 0 to 3)       lane L, chains 0 to 7      1,008 (chains 3 and 7: 1,009)
-32 to 39                        chain partition, 0 to 7    298
-==============================  =========================  ======
+==============================  =========================  ======  =========
+ports                           chain                      flops   inverting
+==============================  =========================  ======  =========
+8L + 3, 8L + 7 (L = 0 to 3)     lane L, chains 3 and 7     1,009   yes
+other 8L to 8L + 7              lane L, other chains       1,008   no
+32 to 39                        chain partition, 0 to 7    298     no
+==============================  =========================  ======  =========
+
+In the ECO revision the chain partition's chain 3 (port 35) holds the 22 new flops, 320 in all, and passes the same simulation.
 
 Shift needs scan_mode = 1, scan_en = 1 and rst_n = 1. scan_en is also the test enable of every clock gate, so the gates are open throughout shift. Only shift is timed. A capture with scan_mode = 1 and scan_en = 0 is not a timed mode of the block, so its timing must be checked by the test flow that uses it.
 

@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after c3b23f3. The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built on their views through its detailed route, which ended with 3 violations at u_lane0's east edge. Its ECO stage, which routes those nets again with blockages beside the partitions' edges, had not finished when this table was written, so the top has no whole sign-off run on this RTL, and flat timing, the scan shift and the hand-off were not run on it. **The design is not signed off.**
+The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after c3b23f3. The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built on their views through its detailed route, which ended with 3 violations at u_lane0's east edge. Its ECO stage, which routes those nets again with blockages beside the partitions' edges, had not finished when this table was written, so the top has no whole sign-off run on this RTL, and flat timing, the scan shift through the top's chains and the hand-off were not run on it. **The design is not signed off.**
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -23,7 +23,7 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 | top routing layers, DRC | M1 to M7, clean | the detailed route keeps to M7 and ends with 3 violations at u_lane0's east edge (x = 207.864 um): open | build/cmp_top/5_route_drc.rpt of that build, runs/reset_pulse.rst |
 | mutants (top / chain / lane) | 26 of 30 | top: pass (1,458 s at 3 jobs, f9cfc2e); lane and chain: pass in their whole runs | as named |
 | coverage | 90% lines and branches | passes at every level | the runs above and CI |
-| scan shift | every chain flushes | not run on this build's netlists | `scripts/scan_shift.py` |
+| scan shift | every chain flushes | SCAN SHIFT PASS on the final netlists of the lane (8 chains of 1,008 and 1,009), the chain partition (8 of 298) and the first ECO revision (chain 3 of 320 with the new flops); not run at the top | `scripts/scan_shift.py` on the whole runs above, at 2111160 |
 | flat timing | no negative slack | the script now fails on a negative slack: FLAT FAIL at func FF, hold -9.2 ps, on the top's routed database before its ECO stage with the partitions' final runs; not run on a finished top: open | `scripts/flat_timing.tcl` |
 | second ECO revision | SIGNOFF PASS | not built on this top | `make eco-cmp_top` |
 
