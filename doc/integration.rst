@@ -3,7 +3,7 @@ Integration
 
 Skiathos-CMP is delivered to chip integration as one hard block, cmp_top, of 541.51 x 271.62 um. The block holds the parser, estimator, dispatcher and merge with their two SRAMs, four cmp_lane partitions and one cmp_chain partition, all routed and streamed into one layout. It routes on M1 to M7 and takes its supply on M7. It has one functional clock (core_clk, 1.066 GHz), a scan clock, one asynchronous reset, two 128-bit AXI4-Stream ports on its south edge and 48 scan chains. Two revisions are delivered, base and ECO, with the same outline, pins and set of views.
 
-The figures in this manual come from the runs below, named by the commit of the flow that built the level, and from the databases of that build. The top of that build has no whole sign-off run yet, so the block is not signed off, and no timing, IR-drop or power figure of the top is given here.
+The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. The top's whole run was stopped in its DRC check, so it gives no verdict, and the block is not signed off. Its other checks had reported, and the top's figures below are theirs.
 
 =============  =========  ====================================================================
 level          run        verdict
@@ -11,7 +11,7 @@ level          run        verdict
 cmp_lane       7f970f5    SIGNOFF PASS, 29 checks (setup +8.6 ps, hold +10.4 ps)
 cmp_chain      f9cfc2e    SIGNOFF PASS, 29 checks (setup +6.7 ps, hold +10.4 ps)
 cmp_chain ECO  c3b23f3    SIGNOFF PASS, 30 checks (setup +1.9 ps, hold +10.4 ps)
-cmp_top        c3b23f3    built through its ECO stage on the views above, no whole run
+cmp_top        66888e2    stopped in DRC; clocks fails (port skew 55.7 ps on 1 of 387 registers), every other check that ran passes
 =============  =========  ====================================================================
 
 Placement
@@ -56,7 +56,7 @@ scan_clk    10 ns       28 ps, 8 ps             every register in shift (scan_mo
 
 Both clocks enter at the middle of the north edge, where a mux selected by scan_mode drives one tree to the top's registers and a branch of repeaters to the partitions' clock pins. The timing adds 5% of on-chip variation to cells and wires, and 10% to the SRAMs, whose views are typical only.
 
-The top's tree is balanced to the registers' mean insertion inside the partitions, which their whole runs give as below: the registers' mean clock arrival after the edge at the partition's clock pin, as each run's clock check reports it. The top's own insertion from the core_clk pin is not given, because the top has no whole run on these views.
+The top's tree is balanced to the registers' mean insertion inside the partitions, which their whole runs give as below: the registers' mean clock arrival after the edge at the partition's clock pin, as each run's clock check reports it.
 
 ======  ==================  ==================
 corner  lane, mean (ps)     chain, mean (ps)
@@ -65,6 +65,16 @@ SS      494.8               273.4
 TT      364.7               201.7
 FF      293.6               162.6
 ======  ==================  ==================
+
+The flat timing of the three levels' runs gives the registers' clock arrival after the edge at the core_clk pin. The top's own run gives its registers' mean as 868.1 ps at SS, the same as the flat figure.
+
+======  ========================  ===============  ============
+corner  top's registers, mean     lanes, mean      chain, mean
+        and range (ps)            (ps)             (ps)
+======  ========================  ===============  ============
+SS      868.1 (826.8 to 927.6)    870.4 to 888.4   893.0
+FF      508.1 (482.4 to 548.1)    507.3 to 525.6   505.8
+======  ========================  ===============  ============
 
 The port constraints are set against the clock at the top's register nearest the mean arrival, not against the edge at the core_clk pin. The chip's clock tree must reach the block's core_clk pin that much ahead of the fabric's port registers for the budgets to hold as written.
 
@@ -94,7 +104,7 @@ every output                 out     shift     2,000       0
 scan_mode, scan_en, rst_n    in      shift     held at 1
 ===========================  ======  ========  ==========  ==========
 
-The figure for rst_n is a maximum delay from the pin (see Reset), and the others are input and output delays outside the block. The scan ports are constrained in func mode too, although the chains carry no data there. Each scan input drives a partition's scan pin or the first flop of one of the top's chains through a port buffer, and each scan output is driven from a chain's last flop. m_axis_tready is not registered, so it has paths to the load enables of the merge's output registers and to its queues. The slack at the ports is not given, because the top has no whole run on this build.
+The figure for rst_n is a maximum delay from the pin (see Reset), and the others are input and output delays outside the block. The scan ports are constrained in func mode too, although the chains carry no data there. Each scan input drives a partition's scan pin or the first flop of one of the top's chains through a port buffer, and each scan output is driven from a chain's last flop. m_axis_tready is not registered, so it has paths to the load enables of the merge's output registers and to its queues. The top's worst setup path starts at m_axis_tready, with +5.0 ps at SS, +143.2 ps at TT and +214.6 ps at FF in the top's own run, and -6.4 ps at SS in flat timing, whose budgets count from the mean of every level's registers. The worst hold slack of the block is +10.7 ps at SS and +10.9 ps at FF.
 
 Scan
 ----
@@ -121,11 +131,12 @@ The static IR-drop limit is 3% per rail. The drops of the levels add at any cell
 =========  ========  ================================  ==========  ===========
 level      share     measured, VDD / VSS               power, TT   run
 =========  ========  ================================  ==========  ===========
+cmp_top    1.8%      0.50% / 0.94%                     509 mW      66888e2
 cmp_lane   1.2%      0.77% / 0.68%                     107.7 mW    7f970f5
 cmp_chain  1.2%      0.46% / 0.54%                     55.1 mW     f9cfc2e
 =========  ========  ================================  ==========  ===========
 
-The power is that of the bench's workload in func mode. It is an estimate, because the SRAMs' power is the fixed value that the specification gives for each macro, and glitch power is left out.
+The power is that of the bench's workload in func mode; the top's figure is the whole block's, with each partition's own run. It is an estimate, because the SRAMs' power is the fixed value that the specification gives for each macro, and glitch power is left out.
 
 Views
 -----

@@ -97,3 +97,40 @@ The top's global route read -5.6 ps and -28.3 ps with no overflow and 529,401 um
 The three nets ran on the first M3 and M5 tracks outside the lane's edge (x = 207.948 um), and their M4 and M6 jogs came within spacing of the lane's blocked layers. The two stream nets run from buffers beside lane1's south pins to wire buffers in the channel between u_lane0 and u_chain, at y = 99 and 104 um, where the lane's chain ports cross that channel. The ECO stage now takes up the nets that the route stage left in violation. With 0.16-um blockages on M3 and M5 beside every partition's east and west edges, the clock net routed clean and the two stream nets dropped from M7 just inside the lane's edge instead, their M6 landing on the lane's blocked M6 (207.605 to 207.864 um at y = 95.7 um). M7 is now blocked over the outer 0.5 um of those edges as well during the ECO's routes.
 
 The top's floorplan, placement, tree and route stages of this build read the lane's views from before the port-skew stage; its ECO stage reads the final ones.
+
+With the blockages on M3 and M5 beside the partitions' edges and M7 over their outer 0.5 um, the ECO's first round routed the three nets again and ended with no violation; the second round too:
+
+::
+
+    eco: 3 nets in violation in build/cmp_top/5_route_drc.rpt
+    eco: 30 keep-outs beside the partitions
+    eco after the ECO: setup 8.5 ps, hold 5.9 ps
+    eco after the ECO: setup 16.1 ps, hold 9.9 ps
+
+The top's whole run at 66888e2 (14 jobs) was stopped in its DRC check, at the end of the session, after every other check had reported. Slack, routing, LVS, IR, electrical, equivalence, the RTL comparison, gate-level simulation, crossings and mutants passed; slack and routing failed only on their pending rows, which no longer had a miss under them and were removed. Clocks failed on one register:
+
+::
+
+    fail port_skew/func/SS/core_clk: 0.055735 ns (at most 0.0469), u_estimator/e2_next_count[6]_reg/CLK at 0.9238, mean 0.8681; 1 of 387 port registers over
+
+The top's ECO stage delays early leaves only; this register is late, as the lane's release_q was, and the top has no stage that moves it.
+
+Flat timing on the three runs:
+
+::
+
+    FLAT func slow setup -6.4 ps hold 9.7 ps tns -9.5 ps
+    FLAT func fast setup 170.8 ps hold 10.3 ps tns 0.0 ps
+    FLAT shift slow setup 7466.6 ps hold 10.7 ps tns 0.0 ps
+    FLAT shift fast setup 7655.3 ps hold 10.4 ps tns 0.0 ps
+
+=====================================  ===================  ===================
+flat timing                            af26673 (old RTL)    66888e2
+=====================================  ===================  ===================
+func SS setup, hold                    +5.1, -2.7 ps        -6.4, +9.7 ps
+func FF setup, hold                    +135.7, -10.3 ps     +170.8, +10.3 ps
+shift SS hold, FF hold                 +5.2, -1.7 ps        +10.7, +10.4 ps
+=====================================  ===================  ===================
+
+The hold misses from the lanes' outputs into the merge queues are gone with the extra early derate of the top's hold repairs. The setup miss is m_axis_tready to u_merge/error_read_ptr, where the top's own run reads +5.0 ps: the flat run counts the port budgets from the mean of every level's registers (top 868.1 ps, lanes 870.4 to 888.4 ps, chain 893.0 ps at SS), later than the top's own mean.
+
