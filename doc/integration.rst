@@ -109,7 +109,7 @@ The figure for rst_n is a maximum delay from the pin (see Reset), and the others
 Scan
 ----
 
-Each of the 48 chains runs from scan_in[i] to scan_out[i]. Lane L's chains are on ports 8L to 8L + 7, the chain partition's on 32 to 39 and the top's own on 40 to 47. Within each level the flops are cut into strips from west to east, one for each chain, and each chain runs south to north in its strip. The partitions' lengths below are those of the scan shift simulation (scripts/scan_shift.py, Verilator) on the final netlists of the partitions' whole runs, which passed on all 16 of their chains. The top's chains were not simulated on this build, and their lengths are not given.
+Each of the 48 chains runs from scan_in[i] to scan_out[i]. Lane L's chains are on ports 8L to 8L + 7, the chain partition's on 32 to 39 and the top's own on 40 to 47. Within each level the flops are cut into strips from west to east, one for each chain, and each chain runs south to north in its strip. The lengths below are those of the scan shift simulation (scripts/scan_shift.py, Verilator) on the final netlists of the three levels' whole runs, which passed on all 48 chains. An inverting chain delivers the complement of the bit shifted in.
 
 ==============================  =========================  ======  =========
 ports                           chain                      flops   inverting
@@ -117,11 +117,13 @@ ports                           chain                      flops   inverting
 8L + 3, 8L + 7 (L = 0 to 3)     lane L, chains 3 and 7     1,009   yes
 other 8L to 8L + 7              lane L, other chains       1,008   no
 32 to 39                        chain partition, 0 to 7    298     no
+40, 42, 45                      top                        672     no
+41, 43, 44, 46, 47              top                        673     yes
 ==============================  =========================  ======  =========
 
 In the ECO revision the chain partition's chain 3 (port 35) holds the 22 new flops, 320 in all, and passes the same simulation.
 
-Shift needs scan_mode = 1, scan_en = 1 and rst_n = 1. scan_en is also the test enable of every clock gate, so the gates are open throughout shift. Only shift is timed. A capture with scan_mode = 1 and scan_en = 0 is not a timed mode of the block, so its timing must be checked by the test flow that uses it.
+The block holds 40,029 scan flops (4 x 8,066 + 2,384 + 5,381). A full load takes 1,009 shift cycles, 10.09 us at 100 MHz. Shift needs scan_mode = 1, scan_en = 1 and rst_n = 1. scan_en is also the test enable of every clock gate, so the gates are open throughout shift. Only shift is timed. A capture with scan_mode = 1 and scan_en = 0 is not a timed mode of the block, so its timing must be checked by the test flow that uses it.
 
 Power
 -----

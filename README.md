@@ -26,7 +26,7 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 | top power | reported | 509 mW at the bench's activity | same |
 | mutants (top / chain / lane) | 26 of 30 | top: pass (1,458 s at 3 jobs, f9cfc2e); lane and chain: pass in their whole runs | as named |
 | coverage | 90% lines and branches | passes at every level | the runs above and CI |
-| scan shift | every chain flushes | SCAN SHIFT PASS on the final netlists of the lane (8 chains of 1,008 and 1,009), the chain partition (8 of 298) and the first ECO revision (chain 3 of 320 with the new flops); not run at the top | `scripts/scan_shift.py` on the whole runs above, at 2111160 |
+| scan shift | every chain flushes | SCAN SHIFT PASS through all 48 chains of the top with both partitions' netlists (246 s), and on the first ECO revision's chain partition (chain 3 of 320 with the new flops) | `scripts/scan_shift.py` on the final netlists of the whole runs above |
 | flat timing | no negative slack | func SS: setup -6.4 ps (m_axis_tready to u_merge/error_read_ptr), hold +9.7 ps: FLAT FAIL, open; func FF: setup +170.8 ps, hold +10.3 ps: FLAT PASS; shift SS and FF hold +10.7 and +10.4 ps: FLAT PASS | `scripts/flat_timing.tcl` on the whole runs above |
 | second ECO revision | SIGNOFF PASS | not built on this top | `make eco-cmp_top` |
 
@@ -37,7 +37,7 @@ Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c11
 Open, each in signoff/pending:
 - The top's whole run was stopped in its DRC check and gives no verdict, and its port skew misses by 8.8 ps on one estimator register, which the top's ECO stage does not move (it delays early leaves only).
 - Flat timing misses setup by 6.4 ps at SS from m_axis_tready, where the top's own run reads +5.0 ps on the same path. The flat run counts the port budgets from the mean of every level's registers, which stand later than the top's own. The hold misses of the last flat runs (lane outputs into the merge queues, -10.3 ps at FF) are gone.
-- The top's scan shift and the hand-off were not run on this build.
+- The hand-off was not run on this build.
 - The second ECO revision is not rebuilt on this top, and the hand-off views are not written.
 
 The top of this build was placed, clock-tree built and routed on the lane's views from before the lane's port-skew stage (7f970f5), and its ECO stage and sign-off read the lane's final views. A clean `make` builds the top again from its floorplan on the final views, so its figures can differ from these. No ECO or metal-change script was made obsolete by this build; the ECO patches of both revisions apply to the mended sources.
