@@ -3,7 +3,7 @@ Integration
 
 Skiathos-CMP is delivered to chip integration as one hard block, cmp_top, of 541.51 x 271.62 um. The block holds the parser, estimator, dispatcher and merge with their two SRAMs, four cmp_lane partitions and one cmp_chain partition, all routed and streamed into one layout. It routes on M1 to M7 and takes its supply on M7. It has one functional clock (core_clk, 1.066 GHz), a scan clock, one asynchronous reset, two 128-bit AXI4-Stream ports on its south edge and 48 scan chains. Two revisions are delivered, base and ECO, with the same outline, pins and set of views.
 
-The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. The top's whole run was stopped in its DRC check, so it gives no verdict, and the block is not signed off. Its other checks had reported, and the top's figures below are theirs.
+The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. The top's whole run gave SIGNOFF FAIL on its port skew, so the block is not signed off.
 
 =============  =========  ====================================================================
 level          run        verdict
@@ -11,7 +11,7 @@ level          run        verdict
 cmp_lane       7f970f5    SIGNOFF PASS, 29 checks (setup +8.6 ps, hold +10.4 ps)
 cmp_chain      f9cfc2e    SIGNOFF PASS, 29 checks (setup +6.7 ps, hold +10.4 ps)
 cmp_chain ECO  c3b23f3    SIGNOFF PASS, 30 checks (setup +1.9 ps, hold +10.4 ps)
-cmp_top        66888e2    stopped in DRC; clocks fails (port skew 55.7 ps on 1 of 387 registers), every other check that ran passes
+cmp_top        66888e2    SIGNOFF FAIL, 26 checks pass; clocks fails (port skew 55.7 ps on 1 of 387 registers)
 =============  =========  ====================================================================
 
 Placement

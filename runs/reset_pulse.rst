@@ -107,7 +107,7 @@ With the blockages on M3 and M5 beside the partitions' edges and M7 over their o
     eco after the ECO: setup 8.5 ps, hold 5.9 ps
     eco after the ECO: setup 16.1 ps, hold 9.9 ps
 
-The top's whole run at 66888e2 (14 jobs) was stopped in its DRC check, at the end of the session, after every other check had reported. Slack, routing, LVS, IR, electrical, equivalence, the RTL comparison, gate-level simulation, crossings and mutants passed; slack and routing failed only on their pending rows, which no longer had a miss under them and were removed. Clocks failed on one register:
+The top's whole run at 66888e2 (14 jobs, 39 minutes with DRC) gave SIGNOFF FAIL with 26 checks passed, DRC on all 308 windows, LVS, IR, electrical, equivalence, the RTL comparison, gate-level simulation, crossings, mutants, levels and goals among them; slack and routing failed only on their pending rows, which no longer had a miss under them and were removed. Clocks failed on one register:
 
 ::
 

@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after 66888e2. The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built on their views with the flow of c3b23f3: its ECO stage routed the 3 nets that the detailed route had left in violation at u_lane0's east edge again, with blockages beside the partitions' edges, and ended with no violation, setup +16.1 ps and hold +9.9 ps. Its whole run was stopped in its DRC check, so it gives no verdict. Every other check passed but clocks, which reads port skew 55.7 ps on one of 387 port registers (at most 46.9 ps); slack and routing failed only on their pending rows, which no longer had a miss under them and have been removed. Flat timing reads setup -6.4 ps at SS from m_axis_tready. **The design is not signed off.**
+The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after 66888e2. The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built on their views with the flow of c3b23f3: its ECO stage routed the 3 nets that the detailed route had left in violation at u_lane0's east edge again, with blockages beside the partitions' edges, and ended with no violation, setup +16.1 ps and hold +9.9 ps. Its whole run gave SIGNOFF FAIL with 26 checks passed, DRC on all 308 windows, LVS, levels and goals among them. Clocks fails on port skew, 55.7 ps on one of 387 port registers (at most 46.9 ps); slack and routing failed only on their pending rows, which no longer had a miss under them and have been removed. Flat timing reads setup -6.4 ps at SS from m_axis_tready. **The design is not signed off.**
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -18,10 +18,10 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 | lane, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +8.6 ps, hold +10.4 ps, port skew 44.1 ps, IR 0.77%, 107.67 mW, 50,436 cells | `signoff run signoff/cmp_lane.toml --record` at 7f970f5 |
 | chain partition, whole run | SIGNOFF PASS | **PASS**: 29 checks, setup +6.7 ps, hold +10.4 ps, 55.14 mW, 19,338 um2 | `signoff run signoff/cmp_chain.toml --record` at f9cfc2e |
 | first ECO revision | SIGNOFF PASS | **PASS**: 30 checks, setup +1.9 ps, hold +10.4 ps, clock slew 50.9 ps, 146 cells added, none moved | `signoff run signoff/cmp_chain-eco.toml --record` at c3b23f3, runs/eco1_order.rst |
-| top, whole run | SIGNOFF PASS | stopped in DRC, no verdict: open | `signoff run signoff/cmp_top.toml --record -j 14` at 66888e2 (build of f9cfc2e, flow of c3b23f3) |
+| top, whole run | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; clocks fails (port skew), slack and routing only on their stale pending rows: open | `signoff run signoff/cmp_top.toml --record -j 14` at 66888e2 (build of f9cfc2e, flow of c3b23f3) |
 | top setup / hold | no negative slack | setup +5.0 ps at SS (m_axis_tready to u_merge/error_read_ptr), hold +10.7, +13.4 and +10.9 ps at SS, TT and FF: pass | same |
 | top port skew, clock slew | at most 46.9 ps, 60 ps | port skew 55.7 ps at SS on 1 of 387 port registers (u_estimator/e2_next_count[6]): open; the other items of clocks pass | same |
-| top routing layers, DRC | M1 to M7, clean | routing passes (M7, no open or short); the ECO's route ended with no violation; DRC not finished | same |
+| top routing layers, DRC | M1 to M7, clean | routing passes (M7, no open or short); DRC passes on all 308 windows | same |
 | top IR, LVS, equiv, RTL comparison, gatesim, crossings, electrical, grid | pass | pass; IR 0.50% on VDD and 0.94% on VSS | same |
 | top power | reported | 509 mW at the bench's activity | same |
 | mutants (top / chain / lane) | 26 of 30 | top: pass (1,458 s at 3 jobs, f9cfc2e); lane and chain: pass in their whole runs | as named |
@@ -35,7 +35,7 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of both partitions and of the first ECO revision. CI passed in 17 minutes on a clean clone of 7f970f5.
 
 Open, each in signoff/pending:
-- The top's whole run was stopped in its DRC check and gives no verdict, and its port skew misses by 8.8 ps on one estimator register, which the top's ECO stage does not move (it delays early leaves only).
+- The top's port skew misses by 8.8 ps on one estimator register, which the top's ECO stage does not move (it delays early leaves only).
 - Flat timing misses setup by 6.4 ps at SS from m_axis_tready, where the top's own run reads +5.0 ps on the same path. The flat run counts the port budgets from the mean of every level's registers, which stand later than the top's own. The hold misses of the last flat runs (lane outputs into the merge queues, -10.3 ps at FF) are gone.
 - The hand-off was not run on this build.
 - The second ECO revision is not rebuilt on this top, and the hand-off views are not written.
