@@ -90,7 +90,7 @@ c3b23f3  ECO 1      sign-off   order from copies     +1.9    n/a         +10.4  
 f9cfc2e  cmp_top    glob. rte  6-beat merge queues   -5.6    n/a         -28.3  0         n/a  529,401 um of wire            Short reset pulses and the merge credit loop
 f9cfc2e  cmp_top    det. rte   M7 range              n/a     n/a         n/a    0         3    at u_lane0's east edge        Short reset pulses and the merge credit loop
 c3b23f3  cmp_top    ECO        edge blockages        +16.1   n/a         +9.9   0         0    from +7.6 / -23.7 as routed   Short reset pulses and the merge credit loop
-66888e2  cmp_top    sign-off   whole run, 26 pass    +5.0    n/a         +10.7  0         n/a  port skew 55.7 ps, 509 mW     Short reset pulses and the merge credit loop
+66888e2  cmp_top    sign-off   whole run, 26 pass    +5.0    n/a         +10.7  0         0    port skew 55.7 ps, 509 mW     Short reset pulses and the merge credit loop
 66888e2  flat       func SS    all levels            -6.4    -9.5        +9.7   n/a       n/a  FF: +170.8 / +10.3 ps         Short reset pulses and the merge credit loop
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
