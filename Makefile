@@ -55,8 +55,11 @@ $(OUT)/5_route.stamp: $(OUT)/4_cts.stamp FORCE
 $(OUT)/5_droute.stamp: $(OUT)/5_route.stamp FORCE
 	@$(STAMP) $@ $< flow/lib/droute.tcl flow/lib/kit.tcl flow/lib/util.tcl flow/$(BLOCK)/setup.tcl
 
+# the top's ECO weighs the partitions' clock means by their registers
+REGISTER_COUNTS := $(foreach part,$(PARTITIONS),build/$(part)/abstract/$(part)_slow.registers)
+
 $(OUT)/5_eco.stamp: $(OUT)/5_droute.stamp FORCE
-	@$(STAMP) $@ $< flow/lib/extract.tcl $(ECO_SCRIPT) flow/lib/eco_route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC)
+	@$(STAMP) $@ $< flow/lib/extract.tcl $(ECO_SCRIPT) flow/lib/eco_route.tcl flow/lib/timing.tcl flow/$(BLOCK)/clock.tcl $(KIT_SCRIPTS) $(FUNC_SDC) $(REGISTER_COUNTS)
 
 # the lane moves port registers that stand far from the mean to a better leaf
 FINAL_STAMP := $(if $(filter cmp_lane,$(BLOCK)),5_skew,5_eco)

@@ -23,6 +23,92 @@ set_wire_parasitics
 set_dont_use $dont_use_cells
 read_spef $out_dir/$in_stage.spef
 
+# port budgets as flat timing counts them
+# Flat timing counts the port budgets from the register nearest the mean
+# arrival of every level's registers, which the top's own timing does not
+# see: in the runs of 66888e2 that mean stood 18 ps after the top's
+# registers' mean at SS (886.4 against 868.1 ps), and m_axis_tready to
+# u_merge/error_read_ptr read -6.4 ps flat where the top's whole run read
+# +5.0 ps. Each port budget of the SDC is given a second time, with
+# -add_delay, from the register nearest that mean, estimated here from the
+# top's registers and each partition's clock pin plus its view's insertion,
+# weighted by registers. The repairs then meet inputs' setup and outputs'
+# hold against the later of the two references, and the rest against the
+# earlier.
+proc read_figure {file} {
+  set channel [open $file]
+  set value [string trim [read $channel]]
+  close $channel
+  if {![string is double -strict $value]} {
+    error "$file: no figure"
+  }
+  return $value
+}
+
+proc flat_port_budgets {sdc} {
+  lassign [::clock_arrival::measure core_clk] clock pins means
+  set flat [dict create]
+  foreach corner [dict keys $means] {
+    set count [dict size $pins]
+    set sum [expr {$count * [dict get $means $corner] * 1e12}]
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] || [string match fake* [$master getName]]} continue
+      set view build/[$master getName]/abstract/[$master getName]_$corner
+      set pin [clock_arrival_at [$inst getName]/clk $corner]
+      if {$pin eq ""} {
+        error "[$inst getName]/clk has no clock arrival"
+      }
+      set registers [read_figure $view.registers]
+      set sum [expr {$sum + $registers * ($pin + [read_figure $view.insertion])}]
+      incr count $registers
+    }
+    dict set flat $corner [expr {$sum / $count * 1e-12}]
+    puts [format "eco: registers' mean at %s %.1f ps at the top, %.1f ps over every level" \
+      $corner [expr {[dict get $means $corner] * 1e12}] [expr {$sum / $count}]]
+  }
+  # the register nearest that mean at every corner, as the SDC's own choice
+  set best ""
+  set best_offset 1.0
+  dict for {pin corners} $pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $clock]} continue
+    set offset 0.0
+    dict for {corner time} [dict get $rising $clock] {
+      set offset [expr {max($offset, abs($time - [dict get $flat $corner]))}]
+    }
+    if {$offset < $best_offset} {
+      set best $pin
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    error "no register for the flat port budgets"
+  }
+  puts [format "eco: flat port budgets from %s, %.1f ps from that mean" [sta::get_full_name $best] [expr {$best_offset * 1e12}]]
+  set ::flat_port_reference [list -clock $clock -reference_pin $best]
+  set channel [open $sdc]
+  set text [read $channel]
+  close $channel
+  set referenced 0
+  set replayed 0
+  foreach line [split $text \n] {
+    if {[regsub {^set outside \[at_mean_arrival core_clk\]$} $line {set outside $::flat_port_reference} line]} {
+      incr referenced
+      uplevel #0 $line
+    } elseif {[regexp {^set (stream_inputs|stream_outputs) } $line]} {
+      uplevel #0 $line
+    } elseif {[regexp {^set_(input|output)_delay } $line]} {
+      uplevel #0 "$line -add_delay"
+      incr replayed
+    }
+  }
+  if {$referenced != 1 || !$replayed} {
+    error "$sdc: expected one port reference and port budgets, found $referenced and $replayed"
+  }
+}
+flat_port_budgets constraints/$block.func.sdc
+
 proc eco_figures {label} {
   puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
   report_check_types -max_slew -max_capacitance -violators -digits 1
@@ -97,6 +183,165 @@ dict for {leaf offsets} $leaves {
     $leaf [expr {-$offset}] [llength $offsets] $count]
 }
 puts "eco: [dict size $port_clock_pins] port registers, $leaf_delays delay buffers ahead of early leaves"
+
+# port registers onto another leaf
+# The early leaves above take delay, but nothing moved a late register: the
+# whole run of the top of f9cfc2e read port skew 55.7 ps at SS on
+# u_estimator/e2_next_count[6] (at most 46.9 ps). And a register that takes
+# an input's budget on an early leaf gains setup on a later one:
+# u_merge/error_read_ptr stood 18 ps before the mean on the wires of that
+# build. As in the lane's port-skew stage, a port register more than
+# late_register_ps after the mean moves onto the leaf of its clock gate,
+# within reach, whose registers stand nearest the mean; and a register at the
+# end of an input's path with less than input_setup_aim_ps of setup moves
+# onto the leaf that gives it that much, or onto the latest one that stands
+# no more than late_register_ps after the mean. Both leaf nets are routed
+# again, and the hold repair below takes up the moved registers' paths.
+set late_register_ps 35.0
+set input_setup_aim_ps 25.0
+set leaf_reach_um 40.0
+set gate_of_pin [dict create]
+dict for {gate pins} [clock_gate_groups] {
+  foreach pin $pins {
+    dict set gate_of_pin $pin $gate
+  }
+}
+set leaves {}
+foreach net [$block_db getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match BUF* [$master getName]] || [string match HB* [$master getName]]
+        || [string match ICG* [$master getName]] || [string match fake* [$master getName]]} {
+      set leaf 0
+    }
+    lappend sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  if {!$leaf || $driver eq "" || ![llength $sinks]} continue
+  lassign [[$driver findITerm Y] getAvgXY] found x y
+  lappend leaves [list $net $x $y [lindex $sinks 0] [expr {[mean_arrival $sinks slow] - $register_mean}]]
+}
+# registers at the end of an input's paths, with their worst setup slack
+set input_ends [dict create]
+foreach port [get_ports {s_axis_* m_axis_tready}] {
+  if {[get_property $port direction] ne "input"} continue
+  foreach path [find_timing_paths -from $port -path_delay max -group_path_count 1000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $input_setup_aim_ps] {
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects [get_property $path endpoint]]]/CLK]
+    if {$clock_pin eq ""} continue
+    set slack [get_property $path slack]
+    set name [get_full_name $clock_pin]
+    if {![dict exists $input_ends $name] || $slack < [dict get $input_ends $name]} {
+      dict set input_ends $name $slack
+    }
+  }
+}
+# Sign-off counts the scan ports' registers among the port registers
+# (u_estimator/e2_next_count[6] is the last of chain 40 and drives
+# scan_out[40]), so they are judged for lateness here too.
+set scan_clock_pins [dict create]
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[get_property $port direction] eq "input"} {
+    set found [get_fanout -from $port -endpoints_only -flat]
+  } else {
+    set found [lmap path [find_timing_paths -to $port -path_delay max -group_path_count 10 \
+      -endpoint_path_count 10 -unique_paths_to_endpoint] {get_property $path startpoint}]
+  }
+  foreach pin $found {
+    if {[get_property $pin is_port]} continue
+    set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $pin]]/CLK]
+    if {$clock_pin ne ""} {
+      dict set scan_clock_pins [get_full_name $clock_pin] 1
+    }
+  }
+}
+if {![dict size $scan_clock_pins]} {
+  error "no register at the scan ports"
+}
+set moved_leaf_nets [dict create]
+set moved 0
+foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $scan_clock_pins] [dict keys $input_ends]]] {
+  set offset [expr {[clock_arrival_at $name slow] - $register_mean}]
+  if {$offset > $late_register_ps} {
+    set target 0.0
+    set why "late"
+  } elseif {[dict exists $input_ends $name]} {
+    set slack [dict get $input_ends $name]
+    set target [expr {min($offset + $input_setup_aim_ps - $slack, $late_register_ps)}]
+    set why [format "%.1f ps of input setup" $slack]
+    if {$target < $offset + 5.0} continue
+  } else {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $name]]
+  set old_net [$iterm getNet]
+  set db_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set gate [expr {[dict exists $gate_of_pin $db_name] ? [dict get $gate_of_pin $db_name] : "?"}]
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_miss [expr {abs($offset - $target)}]
+  foreach leaf $leaves {
+    lassign $leaf net dx dy first leaf_offset
+    if {[$net getName] eq [$old_net getName] || ![dict exists $gate_of_pin $first]
+        || [dict get $gate_of_pin $first] ne $gate} continue
+    if {[microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $leaf_reach_um} continue
+    if {$leaf_offset > $late_register_ps} continue
+    set miss [expr {abs($leaf_offset - $target)}]
+    if {$miss < $best_miss} {
+      set best $leaf
+      set best_miss $miss
+    }
+  }
+  if {$best eq "" && $why eq "late"} {
+    # A late register with no better leaf gets a leaf of its own, beside it,
+    # on the net above its leaf: e2_next_count[6]'s leaf, whose 21 registers
+    # stand at the die's west end 128 um from the buffer above, was 55 ps
+    # late as a whole.
+    set leaf_driver ""
+    foreach other [$old_net getITerms] {
+      if {[$other isOutputSignal]} {
+        set leaf_driver [$other getInst]
+      }
+    }
+    set input [expr {$leaf_driver eq "" ? "NULL" : [$leaf_driver findITerm A]}]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      puts [format "eco: %s at %+.1f ps (%s) has no better leaf and no net above its own" $name $offset $why]
+      continue
+    }
+    set above [$input getNet]
+    $iterm disconnect
+    $iterm connect $above
+    insert_buffer -buffer_cell $port_leaf_buffer -load_pins [get_pins $name] \
+      -location [list [microns $x] [microns $y]] \
+      -buffer_name eco_port_leaf_$moved -net_name eco_port_leaf_net_$moved
+    dict set moved_leaf_nets [$old_net getName] $old_net
+    dict set moved_leaf_nets [$above getName] $above
+    incr moved
+    puts [format "eco: %s at %+.1f ps (%s) has no better leaf within %.0f um and gets a leaf of its own on %s" \
+      $name $offset $why $leaf_reach_um [$above getName]]
+    continue
+  }
+  if {$best eq ""} {
+    puts [format "eco: %s at %+.1f ps (%s) has no better leaf within %.0f um" $name $offset $why $leaf_reach_um]
+    continue
+  }
+  set net [lindex $best 0]
+  $iterm disconnect
+  $iterm connect $net
+  dict set moved_leaf_nets [$old_net getName] $old_net
+  dict set moved_leaf_nets [$net getName] $net
+  incr moved
+  puts [format "eco: %s at %+.1f ps (%s) moved from %s to %s, whose registers stand %+.1f ps from the mean" \
+    $name $offset $why [$old_net getName] [$net getName] [lindex $best 4]]
+}
+puts "eco: $moved port registers moved to another leaf"
 
 # slow nets
 # A net that the route stage buffered on its placement estimate can still run
@@ -258,6 +503,9 @@ if {[file exists $in_report]} {
   }
 } else {
   puts "eco: $in_report does not exist"
+}
+dict for {name net} $moved_leaf_nets {
+  dict set touched $name $net
 }
 puts "eco: $changed instances added, resized or moved, [dict size $touched] nets to route again"
 foreach net [dict values $touched] {

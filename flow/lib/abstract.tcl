@@ -56,6 +56,11 @@ if {$stage eq "6_final"} {
   set channel [open $out_dir/abstract/${block}_$corner.insertion w]
   puts $channel [format "%.1f" [expr {[lindex [dict values $means] 0] * 1e12}]]
   close $channel
+  # and the top weighs each level's mean by its registers, as flat timing
+  # counts the port budgets from the mean of every level's registers
+  set channel [open $out_dir/abstract/${block}_$corner.registers w]
+  puts $channel [dict size $pins]
+  close $channel
 } else {
   read_constraints $view_sdc
   set_wire_parasitics
