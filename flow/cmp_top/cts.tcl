@@ -712,6 +712,10 @@ proc align_port_registers {tolerance} {
       if {$count > 0 && [drop_clock_delay $leaf/A $count]} {
         estimate_parasitics -placement
         incr changed
+        # The drop destroys delay nets, which may stand among the taps: with
+        # the round's first list, a later leaf of the rebuild on the views of
+        # 7f970f5 was put on a destroyed net and lost its clock.
+        set taps [lindex [clock_subtree clk_register_root_net] 0]
         continue
       }
       # A leaf behind a clock gate takes a tap under the same gate only.

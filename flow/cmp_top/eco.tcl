@@ -300,32 +300,59 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
     }
   }
   if {$best eq "" && $why eq "late"} {
-    # A late register with no better leaf gets a leaf of its own, beside it,
-    # on the net above its leaf: e2_next_count[6]'s leaf, whose 21 registers
-    # stand at the die's west end 128 um from the buffer above, was 55 ps
-    # late as a whole.
-    set leaf_driver ""
-    foreach other [$old_net getITerms] {
-      if {[$other isOutputSignal]} {
-        set leaf_driver [$other getInst]
+    # A late register with no better leaf gets a leaf buffer of its own,
+    # beside the driver of one of the tree's nets above its leaf, chosen by
+    # an estimate of its arrival there: the driver's, 20 ps for the buffer and
+    # 0.2 ps for each um to the register. On the routed top of 66888e2,
+    # e2_next_count[6]'s leaf, at the die's west end 128 um from the buffer
+    # above, was 55 ps late as a whole, and a buffer of its own on the net
+    # above, beside the register, left it at +57 ps: the slow edge at the end
+    # of that net's wire came through.
+    set above ""
+    set above_estimate ""
+    set net $old_net
+    while {1} {
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
       }
+      if {$driver eq ""} break
+      set driver_inst [$driver getInst]
+      set master [[$driver_inst getMaster] getName]
+      if {$net ne $old_net} {
+        set arrival [clock_arrival_at "[$driver_inst getName]/[[$driver getMTerm] getName]" slow]
+        lassign [$driver getAvgXY] found dx dy
+        if {$arrival ne ""} {
+          set estimate [expr {$arrival - $register_mean + 20.0 + 0.2 * [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
+          if {$above eq "" || abs($estimate) < abs($above_estimate)} {
+            set above $net
+            set above_estimate $estimate
+            set above_x [microns $dx]
+            set above_y [microns $dy]
+          }
+        }
+      }
+      if {![string match BUF* $master]} break
+      set input [$driver_inst findITerm A]
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+      set net [$input getNet]
     }
-    set input [expr {$leaf_driver eq "" ? "NULL" : [$leaf_driver findITerm A]}]
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      puts [format "eco: %s at %+.1f ps (%s) has no better leaf and no net above its own" $name $offset $why]
+    if {$above eq "" || abs($above_estimate) >= abs($offset)} {
+      puts [format "eco: %s at %+.1f ps (%s) has no better leaf and no better net above its own" $name $offset $why]
       continue
     }
-    set above [$input getNet]
     $iterm disconnect
     $iterm connect $above
     insert_buffer -buffer_cell $port_leaf_buffer -load_pins [get_pins $name] \
-      -location [list [microns $x] [microns $y]] \
+      -location [list $above_x $above_y] \
       -buffer_name eco_port_leaf_$moved -net_name eco_port_leaf_net_$moved
     dict set moved_leaf_nets [$old_net getName] $old_net
     dict set moved_leaf_nets [$above getName] $above
     incr moved
-    puts [format "eco: %s at %+.1f ps (%s) has no better leaf within %.0f um and gets a leaf of its own on %s" \
-      $name $offset $why $leaf_reach_um [$above getName]]
+    puts [format "eco: %s at %+.1f ps (%s) has no better leaf within %.0f um and gets a leaf of its own on %s, at about %+.1f ps" \
+      $name $offset $why $leaf_reach_um [$above getName] $above_estimate]
     continue
   }
   if {$best eq ""} {
