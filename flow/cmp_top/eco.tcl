@@ -303,11 +303,13 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
     # A late register with no better leaf gets a leaf buffer of its own,
     # beside the driver of one of the tree's nets above its leaf, chosen by
     # an estimate of its arrival there: the driver's, 20 ps for the buffer and
-    # 0.2 ps for each um to the register. On the routed top of 66888e2,
+    # 0.35 ps for each um to the register. On the routed top of 66888e2,
     # e2_next_count[6]'s leaf, at the die's west end 128 um from the buffer
     # above, was 55 ps late as a whole, and a buffer of its own on the net
     # above, beside the register, left it at +57 ps: the slow edge at the end
-    # of that net's wire came through.
+    # of that net's wire came through. Beside the driver two levels up
+    # (-36.4 ps, 138 um away) it came to +33.8 ps after the route, 70 ps
+    # after that driver, which gives the figures of the estimate.
     set above ""
     set above_estimate ""
     set net $old_net
@@ -325,7 +327,7 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
         set arrival [clock_arrival_at "[$driver_inst getName]/[[$driver getMTerm] getName]" slow]
         lassign [$driver getAvgXY] found dx dy
         if {$arrival ne ""} {
-          set estimate [expr {$arrival - $register_mean + 20.0 + 0.2 * [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
+          set estimate [expr {$arrival - $register_mean + 20.0 + 0.35 * [microns [expr {abs($dx - $x) + abs($dy - $y)}]]}]
           if {$above eq "" || abs($estimate) < abs($above_estimate)} {
             set above $net
             set above_estimate $estimate
