@@ -477,9 +477,21 @@ puts "eco: $repeaters repeaters inserted"
 # Buffer removal crashed the resizer here (signal 11 in stitchTrees, from
 # UnbufferMove), so the setup repair only resizes and swaps pins.
 # The whole run of af26673 read setup -4.7 ps from m_axis_tready where this
-# stage's own timing had read +4.5 ps, so the repair aims 15 ps above zero.
-repair_timing -setup -setup_margin 15 -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
-repair_hold_top $hold_margin 2
+# stage's own timing had read +4.5 ps, and that of 66888e2 +5.0 ps where it
+# had read +16.1 ps; flat timing read that path 12 ps below this stage's
+# estimate with both port references. So the repair aims 25 ps above zero,
+# and the hold repair, as the top's other hold repairs (repair_hold_top),
+# keeps that much setup: on the rebuild of b3a8557 its 215 buffers of the
+# second round took setup from 15 ps or more to +4.5 ps.
+set eco_setup_margin 25
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_gate_cloning -skip_buffer_removal
+set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+set_timing_derate -early [expr {0.95 - $lane_hold_derate}] -cell_delay $lanes
+set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 2
+set_dont_use $hold_cells
+set_timing_derate -early 0.95 -cell_delay $lanes
 
 # The partitions turn a hold buffer over a spread net into a plain buffer.
 # Here that left hold at -71.8 ps after 291 such changes, and the top's hold
