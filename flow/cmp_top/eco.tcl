@@ -608,7 +608,46 @@ global_route -end_incremental -allow_congestion
 # at af26673). The range goes back to M7 before the detailed route; the
 # guides use no M8.
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
-detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64
+# A net that the routes again leave in violation is routed once more with
+# the violations' areas blocked on their layers, 0.3 um round each: in the
+# rebuild at 1ecf578 the second round left clknet_5_16's M6 line-ends
+# beside u_lane2's west edge, inside the M6 keep-out, through its two routes
+# again. The stage still fails on any violation after that.
+if {[catch {detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64} message]} {
+  puts "eco: $message"
+  set channel [open $out_dir/${out_stage}_drc.rpt]
+  set text [read $channel]
+  close $channel
+  set tech [[ord::get_db] getTech]
+  set areas {}
+  foreach {match x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      error "$out_dir/${out_stage}_drc.rpt names layer $layer_name, which the kit does not have"
+    }
+    lappend areas [odb::dbObstruction_create $block_db $layer [dbu [expr {$x0 - 0.3}]] \
+      [dbu [expr {$y0 - 0.3}]] [dbu [expr {$x1 + 0.3}]] [dbu [expr {$y1 + 0.3}]]]
+  }
+  set nets [report_violation_nets $out_dir/${out_stage}_drc.rpt]
+  if {![llength $areas] || ![llength $nets]} {
+    error "eco: the route failed with no violation area to block: $message"
+  }
+  puts "eco: [llength $nets] nets routed again with [llength $areas] violation areas blocked"
+  set_routing_layers -signal M2-$router_top_layer -clock M4-$router_top_layer
+  global_route -start_incremental
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
+  detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64
+  foreach area $areas {
+    odb::dbObstruction_destroy $area
+  }
+}
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
