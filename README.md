@@ -35,12 +35,12 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of both partitions and of the first ECO revision. CI passed in 17 minutes on a clean clone of 7f970f5.
 
 Open, each in signoff/pending:
-- The top's port skew misses by 8.8 ps on one estimator register, which the top's ECO stage does not move (it delays early leaves only).
-- Flat timing misses setup by 6.4 ps at SS from m_axis_tready, where the top's own run reads +5.0 ps on the same path. The flat run counts the port budgets from the mean of every level's registers, which stand later than the top's own. The hold misses of the last flat runs (lane outputs into the merge queues, -10.3 ps at FF) are gone.
-- The hand-off was not run on this build.
+- The top's port skew missed by 8.8 ps on u_estimator/e2_next_count[6], the last register of scan chain 40, which drives scan_out[40]. The top's ECO stage now also judges the scan ports' registers, moves a port register more than 35 ps late to a nearer leaf of its gate, and failing that gives it a leaf buffer of its own beside a driver higher in its tree (runs/top_port_registers.rst). On a probe round on the routed top of 66888e2 that register came to +33.8 ps with the flow's own extraction. No whole run has read it yet.
+- Flat timing missed setup by 6.4 ps at SS from m_axis_tready, where the top's own run read +5.0 ps, since the flat run counts the port budgets from the mean of every level's registers. The top's ECO stage now gives each port budget a second time from the register nearest that mean, estimated from the partitions' views and register counts, moves registers with less than 25 ps of input setup to a later leaf, repairs setup to 25 ps and keeps that much through its hold repair. On the probe round, u_merge/error_read_ptr moved from 18 ps before the mean to 9 ps after it. No flat run has read it yet.
+- The top is being built again from its placement on the partitions' final views with this ECO stage (the tree stage needed a mend first: it had put a leaf on a delay net that it had just destroyed). Its second ECO round needed keep-outs on M6 and M7 beside the partitions' east and west edges, added after its first round had run. This build has no whole run yet, so the top's figures in the table are those of 66888e2.
 - The second ECO revision is not rebuilt on this top, and the hand-off views are not written.
 
-The top of this build was placed, clock-tree built and routed on the lane's views from before the lane's port-skew stage (7f970f5), and its ECO stage and sign-off read the lane's final views. A clean `make` builds the top again from its floorplan on the final views, so its figures can differ from these. No ECO or metal-change script was made obsolete by this build; the ECO patches of both revisions apply to the mended sources.
+No ECO or metal-change script was made obsolete by these changes; the ECO patches of both revisions apply to the mended sources.
 
 ## Layout of the repository
 
