@@ -569,10 +569,7 @@ clear_wires_cut_on_pins
 # In the rebuild at 288a730 the second round left clknet_5_16's M6 line-ends
 # 0.003 to 0.07 um outside u_lane2's west edge, within spacing of the lane's
 # M6, through two routes again, so M6 is kept out beside those edges too. No
-# partition has a pin on M6 at its east or west edge. With M6 kept out, the
-# next route again left the same line-ends, inside the keep-out: they are the
-# M6 landings of vias from M7 tracks just outside the edge, as with the
-# stream nets above, so M7 is kept out 0.16 um outside those edges too.
+# partition has a pin on M6 at its east or west edge.
 # They are removed again before the database is written, since the layout
 # under them is judged against the partitions' real shapes.
 proc partition_keepouts {width_um} {
@@ -593,9 +590,9 @@ proc partition_keepouts {width_um} {
     }
     set layer [$tech findLayer M7]
     lappend keepouts [odb::dbObstruction_create $block $layer \
-      [expr {[$box xMin] - $width}] [$box yMin] [expr {[$box xMin] + $inner}] [$box yMax]]
+      [$box xMin] [$box yMin] [expr {[$box xMin] + $inner}] [$box yMax]]
     lappend keepouts [odb::dbObstruction_create $block $layer \
-      [expr {[$box xMax] - $inner}] [$box yMin] [expr {[$box xMax] + $width}] [$box yMax]]
+      [expr {[$box xMax] - $inner}] [$box yMin] [$box xMax] [$box yMax]]
   }
   puts "eco: [llength $keepouts] keep-outs beside the partitions"
   return $keepouts
