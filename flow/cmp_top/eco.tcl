@@ -566,10 +566,6 @@ clear_wires_cut_on_pins
 # With them, two stream nets of merge queue 1 dropped from M7 just inside the
 # lane's edge and shorted their M6 landing to the lane's blocked M6, so M7 is
 # blocked over the outer 0.5 um of those edges too.
-# In the rebuild at 288a730 the second round left clknet_5_16's M6 line-ends
-# 0.003 to 0.07 um outside u_lane2's west edge, within spacing of the lane's
-# M6, through two routes again, so M6 is kept out beside those edges too. No
-# partition has a pin on M6 at its east or west edge.
 # They are removed again before the database is written, since the layout
 # under them is judged against the partitions' real shapes.
 proc partition_keepouts {width_um} {
@@ -581,7 +577,7 @@ proc partition_keepouts {width_um} {
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni {cmp_lane cmp_chain}} continue
     set box [$inst getBBox]
-    foreach layer_name {M3 M5 M6} {
+    foreach layer_name {M3 M5} {
       set layer [$tech findLayer $layer_name]
       lappend keepouts [odb::dbObstruction_create $block $layer \
         [expr {[$box xMin] - $width}] [$box yMin] [$box xMin] [$box yMax]]
