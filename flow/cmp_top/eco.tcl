@@ -606,9 +606,13 @@ global_route -end_incremental -allow_congestion
 set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # A net that the routes again leave in violation is routed once more with
 # the violations' areas blocked on their layers, 0.3 um round each: in the
-# rebuild at 1ecf578 the second round left clknet_5_16's M6 line-ends
-# beside u_lane2's west edge, inside the M6 keep-out, through its two routes
-# again. The stage still fails on any violation after that.
+# rebuild at 288a730 the second round left clknet_5_16's M6 line-ends 0.003
+# to 0.07 um outside u_lane2's west edge, within spacing of the lane's M6,
+# through its two routes again (and with M6 kept out beside the edges, at
+# 1ecf578, inside that keep-out). The stage still fails on any violation
+# after that. This last route has not yet run on a stage that needed it: with
+# three violations stuck, each iteration of the detailed route took up to
+# two minutes, and the rebuild was stopped in its first route.
 if {[catch {detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64} message]} {
   puts "eco: $message"
   set channel [open $out_dir/${out_stage}_drc.rpt]
