@@ -33,6 +33,25 @@ e2_next_count[6] clock, from the mean          +55.7 ps          +57.1 ps with i
 
 The estimate of 870.7 ps is 16 ps below the flat run's 886.4 ps, since the flow's extraction and the partitions' views give the partitions' registers earlier than flat timing does, so the ECO keeps its setup margin of 15 ps over both references.
 
+The rebuild
+-----------
+
+The top was built again from its placement on the partitions' final views (the floorplan of 12-25 already read them). Its tree stage first stopped as described below, and ran with the mend of 607b90b. Global route had no overflow, and read setup +1.7 ps and hold -22.5 ps with the top's own budgets. The detailed route left 3 violations at the partitions' edges, which the ECO's first round routes again.
+
+=====================================  ===================================  =====================================
+figure                                 ECO round 1 (flow of 288a730)        ECO round 2
+=====================================  ===================================  =====================================
+registers' mean at SS, top / levels    865.8 / 876.4 ps                     871.8 / 877.2 ps
+as routed, both port references        setup -26.9 ps, hold -54.1 ps        setup +18.4 ps, hold -13.2 ps
+port registers moved or given a leaf   70, e2_next_count[6] (+58.5 ps)      0
+                                       on clknet_0 of its gate
+after repair, before the route         setup +25.2 ps, hold +10.0 ps        setup +26.0 ps, hold +10.1 ps
+after the route and extraction         setup +12.7 ps, hold -13.2 ps,       stopped: 3 violations of
+                                       no violation                         clknet_5_16 (below)
+=====================================  ===================================  =====================================
+
+The second round took up clknet_5_16__leaf_clk_register_root_net_regs, whose wire crossed a pin of its own net on a cell line, and its new route left three M6 line-ends 0.003 to 0.07 um outside u_lane2's west edge, within spacing of the lane's M6, through both routes again. The net runs from its driver, 1.6 um west of that edge at y = 80 um, south along the edge to loads under the lane. Two further trials did not route it: M6 kept out 0.16 um beside the partitions' east and west edges (1ecf578) left the same three line-ends inside the keep-out, and M7 kept out 0.16 um outside those edges as well (2d1f511) left six violations stuck in the first route, with iterations of up to two minutes; both were reverted. The stage now routes such nets once more with the violations' areas blocked on their layers (057570d), which has not yet run to its end.
+
 The tree stage
 --------------
 

@@ -6,7 +6,7 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 ## Targets and results
 
-The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after 66888e2. The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built on their views with the flow of c3b23f3: its ECO stage routed the 3 nets that the detailed route had left in violation at u_lane0's east edge again, with blockages beside the partitions' edges, and ended with no violation, setup +16.1 ps and hold +9.9 ps. Its whole run gave SIGNOFF FAIL with 26 checks passed, DRC on all 308 windows, LVS, levels and goals among them. Clocks fails on port skew, 55.7 ps on one of 387 port registers (at most 46.9 ps); slack and routing failed only on their pending rows, which no longer had a miss under them and have been removed. Flat timing reads setup -6.4 ps at SS from m_axis_tready. **The design is not signed off.**
+The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after 66888e2, and the top's ECO stage has changed since (see Status). The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built on their views with the flow of c3b23f3: its ECO stage routed the 3 nets that the detailed route had left in violation at u_lane0's east edge again, with blockages beside the partitions' edges, and ended with no violation, setup +16.1 ps and hold +9.9 ps. Its whole run gave SIGNOFF FAIL with 26 checks passed, DRC on all 308 windows, LVS, levels and goals among them. Clocks fails on port skew, 55.7 ps on one of 387 port registers (at most 46.9 ps); slack and routing failed only on their pending rows, which no longer had a miss under them and have been removed. Flat timing reads setup -6.4 ps at SS from m_axis_tready. **The design is not signed off.**
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -32,12 +32,12 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 
 ## Status
 
-Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of both partitions and of the first ECO revision. CI passed in 17 minutes on a clean clone of 7f970f5.
+Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at the lane and the chain partition, the incremental route after an ECO at every level, the sign-off of both partitions and of the first ECO revision. CI passed in about 15 minutes on a clean clone of 288a730.
 
 Open, each in signoff/pending:
 - The top's port skew missed by 8.8 ps on u_estimator/e2_next_count[6], the last register of scan chain 40, which drives scan_out[40]. The top's ECO stage now also judges the scan ports' registers, moves a port register more than 35 ps late to a nearer leaf of its gate, and failing that gives it a leaf buffer of its own beside a driver higher in its tree (runs/top_port_registers.rst). On a probe round on the routed top of 66888e2 that register came to +33.8 ps with the flow's own extraction. No whole run has read it yet.
 - Flat timing missed setup by 6.4 ps at SS from m_axis_tready, where the top's own run read +5.0 ps, since the flat run counts the port budgets from the mean of every level's registers. The top's ECO stage now gives each port budget a second time from the register nearest that mean, estimated from the partitions' views and register counts, moves registers with less than 25 ps of input setup to a later leaf, repairs setup to 25 ps and keeps that much through its hold repair. On the probe round, u_merge/error_read_ptr moved from 18 ps before the mean to 9 ps after it. No flat run has read it yet.
-- The top is being built again from its placement on the partitions' final views with this ECO stage (the tree stage needed a mend first: it had put a leaf on a delay net that it had just destroyed). Its second ECO round needed keep-outs on M6 and M7 beside the partitions' east and west edges, added after its first round had run. This build has no whole run yet, so the top's figures in the table are those of 66888e2.
+- The top's rebuild from its placement on the partitions' final views has not reached its final database. Its tree stage needed a mend first (it had put a leaf on a delay net that it had just destroyed, 607b90b). Its first ECO round ended with no routing violation, setup +12.7 ps and hold -13.2 ps in the flow's own timing with both port references; its second round's route left clknet_5_16 with three M6 line-ends within spacing of u_lane2's west edge and stops the stage (runs/top_port_registers.rst). The stage now routes such a net once more with the violations' areas blocked, which has not run to its end. A clean `make` therefore stops in the top's ECO stage at this commit. The top's figures in the table are those of the whole run of 66888e2, whose database was built before these changes.
 - The second ECO revision is not rebuilt on this top, and the hand-off views are not written.
 
 No ECO or metal-change script was made obsolete by these changes; the ECO patches of both revisions apply to the mended sources.
@@ -66,7 +66,7 @@ The project needs yosys (with read_slang), openroad, OpenSTA, Verilator 5, Icaru
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model check, lock, design and bench at every level, coverage at every level, mutants at the top, the four-state check, placement of cmp_lane, early sign-off of every level, the floorplan and scan check, the scan shift on the placed lane, the SLVT share; the jobs run side by side (mutants beside all the rest), each with its log in build/ci; it passed on a clean clone of 7f970f5 in about 17 minutes, mutants 983 s |
+| `bash .ci/run` | the test command: model check, lock, design and bench at every level, coverage at every level, mutants at the top, the four-state check, placement of cmp_lane, early sign-off of every level, the floorplan and scan check, the scan shift on the placed lane, the SLVT share; the jobs run side by side (mutants beside all the rest), each with its log in build/ci; it passed on a clean clone of 288a730 in about 15 minutes, mutants 905 s |
 | `make BLOCK=cmp_lane synth floorplan place check` | one level through placement, each stage saved as build/BLOCK/N_stage.odb and rerun only when its inputs' content changes |
 | `make BLOCK=cmp_lane gds abstract` | the same level through the tree, global route, detailed route, ECO stage, the lane's port-skew stage, fill, GDS and its timing views (one corner a session) |
 | `make signoff` | every level to GDS and its whole sign-off, then flat timing, the scan shift on the final netlists, the four-state check, the SLVT share and the floorplan checks |
