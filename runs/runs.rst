@@ -61,9 +61,9 @@ bcd30a0  ECO 1      ECO        timed-copy taps       -118.1  -8,662      +3.2   
 2baf67c  cmp_chain  sign-off   third ECO round       met     n/a         -0.7   0         0    2 endpoints at FF             Chain partition one site narrower
 4976270  cmp_chain  sign-off   input hold margin     +4.0    n/a         +6.7   0         0    IR 1.35% on VSS (limit 1.2)   Chain partition one site narrower
 a94a9a1  cmp_chain  sign-off   row under banks held  -5.1    n/a         +10.4  0         0    IR passes, 2 endpoints miss   Chain partition one site narrower
-ca7fa5c  cmp_lane   sign-off   rebuilt from synth.   +6.4    n/a         +9.5   0         0    SIGNOFF PASS, same as 4e38bb9 runs/signoff.csv
+ca7fa5c  cmp_lane   sign-off   rebuilt from synth.   +6.4    n/a         +9.5   0         0    PASS, same as 4e38bb9         runs/signoff.csv
 b2f6bab  cmp_chain  sign-off   ECO repair to 15 ps   -0.01   n/a         +10.2  0         1    1 endpoint, 1 M2 spacing      Chain partition one site narrower
-b2f6bab  cmp_top    CTS        gated leaves kept     +11.9   n/a         +6.5   n/a       n/a  mean 907.1 ps, 2,039 hold    Top rebuilt on the new views
+b2f6bab  cmp_top    CTS        gated leaves kept     +11.9   n/a         +6.5   n/a       n/a  mean 907.1 ps, 2,039 hold     Top rebuilt on the new views
 b2f6bab  cmp_top    glob. rte  final views           -43.2   n/a         -21.9  0         n/a  M7 4.68% used                 Top rebuilt on the new views
 b2f6bab  cmp_top    ECO        two rounds            +2.1    n/a         +9.0   0         0    from -96.4 / -30.8 extracted  Top rebuilt on the new views
 b2f6bab  cmp_top    sign-off   final views           met     n/a         met    0         n/a  IR 0.96%, slew and skew fail  Top rebuilt on the new views
@@ -74,7 +74,7 @@ fc1a778  cmp_chain  sign-off   repair to 20 ps       +6.7    0           +10.4  
 8423cdc  cmp_top    glob. rte  router up to M8       -38.3   n/a         -15.1  0         n/a  M7 4.03% used, 472,600 um     Stream nets and the router's top layer
 8423cdc  cmp_top    ECO        two rounds            +5.9    n/a         +1.0   0         0    from -45.5 / -23.7 extracted  Stream nets and the router's top layer
 8423cdc  cmp_top    sign-off   trial, three checks   -1.8    n/a         +6.6   n/a       n/a  6 slew pins, skew 48.7 ps     Stream nets and the router's top layer
-af26673  cmp_top    ECO        repeaters, leaf delay +4.5    n/a         +9.7   0         0    from -40.3 / -23.7 extracted  Stream nets and the router's top layer
+af26673  cmp_top    ECO        repeaters, leaf dly   +4.5    n/a         +9.7   0         0    from -40.3 / -23.7 extracted  Stream nets and the router's top layer
 af26673  cmp_top    sign-off   final views           -4.7    -6.2        met    0         n/a  slew, skew pass; 53 nets M8   Stream nets and the router's top layer
 af26673  flat       func SS    all levels            +5.1    0           -2.7   n/a       n/a  FF: +135.7 / -10.3 ps         Stream nets and the router's top layer
 cd386cf  cmp_top    det. rte   range back to M7      n/a     n/a         n/a    0         3    stopped before the ECO stage  Stream nets and the router's top layer
@@ -92,6 +92,11 @@ f9cfc2e  cmp_top    det. rte   M7 range              n/a     n/a         n/a    
 c3b23f3  cmp_top    ECO        edge blockages        +16.1   n/a         +9.9   0         0    from +7.6 / -23.7 as routed   Short reset pulses and the merge credit loop
 66888e2  cmp_top    sign-off   whole run, 26 pass    +5.0    n/a         +10.7  0         0    port skew 55.7 ps, 509 mW     Short reset pulses and the merge credit loop
 66888e2  flat       func SS    all levels            -6.4    -9.5        +9.7   n/a       n/a  FF: +170.8 / +10.3 ps         Short reset pulses and the merge credit loop
+b3a8557  cmp_top    ECO        probe on 66888e2 db   +19.0   n/a         +8.3   0         0    both port references          The top's port registers and the flat port budgets
+607b90b  cmp_top    glob. rte  final lane views      +1.7    n/a         -22.5  0         n/a  top budgets only              The top's port registers and the flat port budgets
+607b90b  cmp_top    det. rte   final lane views      n/a     n/a         n/a    0         3    at the partitions' edges      The top's port registers and the flat port budgets
+288a730  cmp_top    ECO 1      port leaves, 25 ps    +12.7   n/a         -13.2  0         0    70 port registers moved       The top's port registers and the flat port budgets
+288a730  cmp_top    ECO 2      same                  n/a     n/a         n/a    n/a       3    stopped: clknet_5_16          The top's port registers and the flat port budgets
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures
