@@ -610,9 +610,10 @@ set_routing_layers -signal M2-$top_routing_layer -clock M4-$top_routing_layer
 # to 0.07 um outside u_lane2's west edge, within spacing of the lane's M6,
 # through its two routes again (and with M6 kept out beside the edges, at
 # 1ecf578, inside that keep-out). The stage still fails on any violation
-# after that. This last route has not yet run on a stage that needed it: with
-# three violations stuck, each iteration of the detailed route took up to
-# two minutes, and the rebuild was stopped in its first route.
+# after that. On that round, at 4dffa4b, the routes again left one and then
+# two violations on the net, and this last route went from 232 violations to
+# 4 that stayed through its next 20 iterations, where the run was stopped:
+# the net still has no clean route beside that edge.
 if {[catch {detailed_route_incremental $out_dir/${out_stage}_drc.rpt 64} message]} {
   puts "eco: $message"
   set channel [open $out_dir/${out_stage}_drc.rpt]
