@@ -50,7 +50,7 @@ after the route and extraction         setup +12.7 ps, hold -13.2 ps,       stop
                                        no violation                         clknet_5_16 (below)
 =====================================  ===================================  =====================================
 
-The second round took up clknet_5_16__leaf_clk_register_root_net_regs, whose wire crossed a pin of its own net on a cell line, and its new route left three M6 line-ends 0.003 to 0.07 um outside u_lane2's west edge, within spacing of the lane's M6, through both routes again. The net runs from its driver, 1.6 um west of that edge at y = 80 um, south along the edge to loads under the lane. Two further trials did not route it: M6 kept out 0.16 um beside the partitions' east and west edges (1ecf578) left the same three line-ends inside the keep-out, and M7 kept out 0.16 um outside those edges as well (2d1f511) left six violations stuck in the first route, with iterations of up to two minutes; both were reverted. The stage now routes such nets once more with the violations' areas blocked on their layers (057570d), which has not yet run to its end.
+The second round took up clknet_5_16__leaf_clk_register_root_net_regs, whose wire crossed a pin of its own net on a cell line, and its new route left three M6 line-ends 0.003 to 0.07 um outside u_lane2's west edge, within spacing of the lane's M6, through both routes again. The net runs from its driver, 1.6 um west of that edge at y = 80 um, south along the edge to loads under the lane. Two further trials did not route it: M6 kept out 0.16 um beside the partitions' east and west edges (1ecf578) left the same three line-ends inside the keep-out, and M7 kept out 0.16 um outside those edges as well (2d1f511) left six violations stuck in the first route, with iterations of up to two minutes; both were reverted. The stage now routes such nets once more with the violations' areas blocked on their layers (057570d). On the same round at 4dffa4b the two routes again left one and then two violations on the net, and that last route went from 232 violations to 4, which stayed through its next 20 iterations; the run was stopped there. The net still has no clean route beside that edge, and the next step is to keep its driver and route off the lane's edge (it stands 1.6 um from it) rather than to block more layers.
 
 The tree stage
 --------------

@@ -37,7 +37,7 @@ Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c11
 Open, each in signoff/pending:
 - The top's port skew missed by 8.8 ps on u_estimator/e2_next_count[6], the last register of scan chain 40, which drives scan_out[40]. The top's ECO stage now also judges the scan ports' registers, moves a port register more than 35 ps late to a nearer leaf of its gate, and failing that gives it a leaf buffer of its own beside a driver higher in its tree (runs/top_port_registers.rst). On a probe round on the routed top of 66888e2 that register came to +33.8 ps with the flow's own extraction. No whole run has read it yet.
 - Flat timing missed setup by 6.4 ps at SS from m_axis_tready, where the top's own run read +5.0 ps, since the flat run counts the port budgets from the mean of every level's registers. The top's ECO stage now gives each port budget a second time from the register nearest that mean, estimated from the partitions' views and register counts, moves registers with less than 25 ps of input setup to a later leaf, repairs setup to 25 ps and keeps that much through its hold repair. On the probe round, u_merge/error_read_ptr moved from 18 ps before the mean to 9 ps after it. No flat run has read it yet.
-- The top's rebuild from its placement on the partitions' final views has not reached its final database. Its tree stage needed a mend first (it had put a leaf on a delay net that it had just destroyed, 607b90b). Its first ECO round ended with no routing violation, setup +12.7 ps and hold -13.2 ps in the flow's own timing with both port references; its second round's route left clknet_5_16 with three M6 line-ends within spacing of u_lane2's west edge and stops the stage (runs/top_port_registers.rst). The stage now routes such a net once more with the violations' areas blocked, which has not run to its end. A clean `make` therefore stops in the top's ECO stage at this commit. The top's figures in the table are those of the whole run of 66888e2, whose database was built before these changes.
+- The top's rebuild from its placement on the partitions' final views has not reached its final database. Its tree stage needed a mend first (it had put a leaf on a delay net that it had just destroyed, 607b90b). Its first ECO round ended with no routing violation, setup +12.7 ps and hold -13.2 ps in the flow's own timing with both port references; its second round's route leaves clknet_5_16, which runs south along u_lane2's west edge, with M6 line-ends within spacing of the lane's M6 and stops the stage (runs/top_port_registers.rst). Neither keep-outs on M6 or M7 beside the edges nor a last route with the violations' areas blocked cleared it. A clean `make` therefore stops in the top's ECO stage at this commit. The top's figures in the table are those of the whole run of 66888e2, whose database was built before these changes.
 - The second ECO revision is not rebuilt on this top, and the hand-off views are not written.
 
 No ECO or metal-change script was made obsolete by these changes; the ECO patches of both revisions apply to the mended sources.
