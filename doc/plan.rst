@@ -188,14 +188,14 @@ Clock gates are explicit instances of cmp_clock_gate, which contains an ICGx*_AS
 Resets
 ------
 
-rst_n is asynchronous and active low. cmp_reset_sync in the top synchronizes it with two DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. Inside a lane, rst_n enters one register at the pin and a leaf register for each unit (cmp_lane_reset_tree), so a lane's units leave reset two edges after the chain partition and the top's units; no input reaches a lane in those two edges. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. A lane's leaf is placed beside the lane's rst_n pin on its chain edge, and the top's tree stage clocks it like any other register of the top. All other registers have a synchronous reset or none.
+rst_n is asynchronous and active low. cmp_reset_sync in the top passes it through eight DFFASRHQNx1_ASAP7_75t stages, which assert asynchronously and release on core_clk. The reset tree takes the reset from stage 4. The synchronizer is bypassed when scan_mode is 1. A registered reset tree of equal depth carries the synchronized reset to the top's logic and to each partition's rst_n, where it is used synchronously, so every partition leaves reset at the same edge. Inside a lane, rst_n enters one register at the pin and a leaf register for each unit (cmp_lane_reset_tree), so a lane's units leave reset two edges after the chain partition and the top's units; no input reaches a lane in those two edges. The tree ends in one leaf flop for each destination (cmp_top_reset_leaf), each an instance of its own module so that synthesis cannot merge the equal leaves into one flop that drives the whole die. A lane's leaf is placed beside the lane's rst_n pin on its chain edge, and the top's tree stage clocks it like any other register of the top. All other registers have a synchronous reset or none.
 
-s_axis_tready and m_axis_tvalid are gated by the synchronizer's output, so they fall as soon as rst_n falls, before the tree has reset the port registers. They stay low until the estimator has cleared its RAMs after the release. A reset discards every block in flight and restores the default configuration. There is only one functional clock domain, so no part of the design is reset alone. The release timing is given in Interface, section Reset.
+s_axis_tready and m_axis_tvalid are gated by the synchronizer's last stage, so they fall as soon as rst_n falls, before the tree has reset the port registers. They stay low until the estimator has cleared its RAMs after the release. A reset discards every block in flight and restores the default configuration. There is only one functional clock domain, so no part of the design is reset alone. The release timing is given in Interface, section Reset.
 
 Scan
 ----
 
-All flops except the synchronizer's two are scan flops (SDFH). SDFH has only a QN output, so the data inverts at each flop along a chain, and the shift simulation must expect each chain's parity. Each partition has eight chains on its scan_in[7:0] and scan_out[7:0], and the top's own logic has eight more. The top therefore has 48 chains on scan_in[47:0] and scan_out[47:0]. Indices 0 to 31 are the lanes' chains (lane L on 8L to 8L + 7), 32 to 39 the chain partition's and 40 to 47 the top's own. On the placed netlists a lane's chains hold about 1,030 flops, the chain partition's 298 and the top's own about 506, so the lanes' chains set the shift time. Chains are stitched in placement order. The scan ports exist in the RTL with their outputs tied low, and the scan script connects them after synthesis.
+All flops except the synchronizer's eight are scan flops (SDFH). SDFH has only a QN output, so the data inverts at each flop along a chain, and the shift simulation must expect each chain's parity. Each partition has eight chains on its scan_in[7:0] and scan_out[7:0], and the top's own logic has eight more. The top therefore has 48 chains on scan_in[47:0] and scan_out[47:0]. Indices 0 to 31 are the lanes' chains (lane L on 8L to 8L + 7), 32 to 39 the chain partition's and 40 to 47 the top's own. On the placed netlists a lane's chains hold about 1,030 flops, the chain partition's 298 and the top's own about 506, so the lanes' chains set the shift time. Chains are stitched in placement order. The scan ports exist in the RTL with their outputs tied low, and the scan script connects them after synthesis.
 
 Timing
 ------
