@@ -21,6 +21,15 @@ read_db $out_dir/$in_stage.odb
 read_tree_constraints constraints/$block.func.sdc
 set_wire_parasitics
 set_dont_use $dont_use_cells
+# Nets that the repairs make or change lose their extracted parasitics, and
+# with no estimate source the resizer timed them on the libraries' wire-load
+# models (EST-0027): in the second round of the rebuild at 288a730 a hold
+# buffer on m_axis_tready's paths was timed with 0.5 fF on its output, got
+# 2.1 fF once placed and routed, and setup at u_merge/m_axis_tdata[88] went
+# from +29.6 ps in the repair to -6.1 ps after the route. Placement
+# estimates are made for every net first, and the extracted wires are read
+# over them, so that only the repairs' nets are estimated.
+estimate_parasitics -placement
 read_spef $out_dir/$in_stage.spef
 
 # port budgets as flat timing counts them
@@ -200,6 +209,19 @@ puts "eco: [dict size $port_clock_pins] port registers, $leaf_delays delay buffe
 set late_register_ps 35.0
 set input_setup_aim_ps 25.0
 set leaf_reach_um 40.0
+# A leaf takes moved registers only up to leaf_sink_limit sinks. In the
+# rebuild at c034220 the first round moved 19 registers onto
+# clknet_leaf_83 (39 sinks, 31 x 22 um), 9 onto clknet_leaf_81 (29) and 6
+# onto clknet_leaf_69 (26), and the top's sign-off read their clock pins'
+# slew at TT at 93.1, 61.3 and 67.8 ps (at most 60); leaves of up to 24
+# sinks stayed under 49 ps. The tree stage builds leaves of at most
+# clock_cluster_size (20) sinks.
+set leaf_sink_limit [expr {$clock_cluster_size + 4}]
+# A late register's own leaf buffer drives a long wire: on the same build
+# e2_next_count[6]'s BUFx4, 138 um from it, gave its clock pin 78.5 ps of
+# slew at TT, so the stage's own leaf buffers are BUFx12f.
+set own_leaf_buffer BUFx12f_ASAP7_75t_L
+set leaf_sinks [dict create]
 set gate_of_pin [dict create]
 dict for {gate pins} [clock_gate_groups] {
   foreach pin $pins {
@@ -227,6 +249,7 @@ foreach net [$block_db getNets] {
   if {!$leaf || $driver eq "" || ![llength $sinks]} continue
   lassign [[$driver findITerm Y] getAvgXY] found x y
   lappend leaves [list $net $x $y [lindex $sinks 0] [expr {[mean_arrival $sinks slow] - $register_mean}]]
+  dict set leaf_sinks [$net getName] [llength $sinks]
 }
 # registers at the end of an input's paths, with their worst setup slack
 set input_ends [dict create]
@@ -293,6 +316,7 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
         || [dict get $gate_of_pin $first] ne $gate} continue
     if {[microns [expr {abs($dx - $x) + abs($dy - $y)}]] > $leaf_reach_um} continue
     if {$leaf_offset > $late_register_ps} continue
+    if {[dict get $leaf_sinks [$net getName]] >= $leaf_sink_limit} continue
     set miss [expr {abs($leaf_offset - $target)}]
     if {$miss < $best_miss} {
       set best $leaf
@@ -347,7 +371,7 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
     }
     $iterm disconnect
     $iterm connect $above
-    insert_buffer -buffer_cell $port_leaf_buffer -load_pins [get_pins $name] \
+    insert_buffer -buffer_cell $own_leaf_buffer -load_pins [get_pins $name] \
       -location [list $above_x $above_y] \
       -buffer_name eco_port_leaf_$moved -net_name eco_port_leaf_net_$moved
     dict set moved_leaf_nets [$old_net getName] $old_net
@@ -364,6 +388,10 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
   set net [lindex $best 0]
   $iterm disconnect
   $iterm connect $net
+  dict incr leaf_sinks [$net getName]
+  if {[dict exists $leaf_sinks [$old_net getName]]} {
+    dict incr leaf_sinks [$old_net getName] -1
+  }
   dict set moved_leaf_nets [$old_net getName] $old_net
   dict set moved_leaf_nets [$net getName] $net
   incr moved
@@ -489,7 +517,13 @@ set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
 set_timing_derate -early [expr {0.95 - $lane_hold_derate}] -cell_delay $lanes
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 2
+# The hold repair aims 5 ps above the top's other hold repairs: on the
+# rebuild at c034220 this stage read hold +8.5 ps after its route, and the
+# top's sign-off read the stream inputs' hold +3.4 ps at SS in func mode and
+# -1.9 ps in shift mode (s_axis_tuser[16] to u_parser/in_user_q[16]), -1.0 ps
+# at FF (m_axis_tready), with the same port reference.
+set eco_hold_margin [expr {$hold_margin + 5}]
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 2
 set_dont_use $hold_cells
 set_timing_derate -early 0.95 -cell_delay $lanes
 
@@ -517,6 +551,9 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# the repairs' nets again on their legal places
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # nets to route again
 set changed 0
@@ -555,7 +592,80 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
+
+# clock wires beside the partitions
+# In the rebuild at 288a730 the second round took up
+# clknet_5_16__leaf_clk_register_root_net_regs, which no edit had touched,
+# because its clean first-round wire was cut on a cell line over one of its
+# loads 40 um south-east of u_lane2. Its driver stands 1.6 um west of
+# u_lane2's west edge and its loads lie south of the lane, so its wire runs
+# 50 um down that edge (M3, 0.21 um outside it), and every route of it again
+# left M6 line-ends 0.003 to 0.07 um outside the edge, within spacing of the
+# lane's M6, through 64 iterations and two routes again. A clock net that
+# this round did not touch and whose kept wire comes within 0.5 um of a
+# partition's edge therefore keeps its wire: it is marked special while the
+# cut wires are cleared, which passes over special nets.
+proc clock_wires_beside_partitions {touched margin_um} {
+  set block [ord::get_db_block]
+  set margin [dbu $margin_um]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {cmp_lane cmp_chain}} continue
+    set box [$inst getBBox]
+    lappend edges [list [$inst getName] \
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] \
+      [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+  if {![llength $edges]} {
+    error "eco: the top has no partition instance"
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {[dict exists $touched [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set beside ""
+    $paths begin $wire
+    while {$beside eq "" && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        foreach edge $edges {
+          lassign $edge name ox0 oy0 ox1 oy1 ix0 iy0 ix1 iy1
+          # within the box grown by the margin, and not inside the box
+          # shrunk by it
+          if {$x1 < $ox0 || $x0 > $ox1 || $y1 < $oy0 || $y0 > $oy1} continue
+          if {$x0 > $ix0 && $x1 < $ix1 && $y0 > $iy0 && $y1 < $iy1} continue
+          set beside $name
+          break
+        }
+        if {$beside ne ""} break
+      }
+    }
+    if {$beside eq ""} continue
+    puts "eco: [$net getName] keeps its wire beside $beside"
+    lappend kept $net
+  }
+  puts "eco: [llength $kept] clock nets beside a partition keep their wires"
+  return $kept
+}
+set kept_clock_nets [clock_wires_beside_partitions $touched 0.5]
+foreach net $kept_clock_nets {
+  $net setSpecial
+}
 clear_wires_cut_on_pins
+foreach net $kept_clock_nets {
+  $net clearSpecial
+}
 
 # keep-outs beside the partitions
 # The detailed router took the first M3 and M5 tracks outside u_lane0's east
