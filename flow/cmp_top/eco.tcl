@@ -38,12 +38,16 @@ read_spef $out_dir/$in_stage.spef
 # see: in the runs of 66888e2 that mean stood 18 ps after the top's
 # registers' mean at SS (886.4 against 868.1 ps), and m_axis_tready to
 # u_merge/error_read_ptr read -6.4 ps flat where the top's whole run read
-# +5.0 ps. Each port budget of the SDC is given a second time, with
-# -add_delay, from the register nearest that mean, estimated here from the
-# top's registers and each partition's clock pin plus its view's insertion,
-# weighted by registers. The repairs then meet inputs' setup and outputs'
-# hold against the later of the two references, and the rest against the
-# earlier.
+# +5.0 ps. That register is estimated here from the top's registers and each
+# partition's clock pin plus its view's insertion, weighted by registers.
+# OpenSTA keeps one input or output delay for a port and clock edge, so a
+# budget given again from another reference with -add_delay replaces the
+# first: the rounds up to d7c7377 repaired every port path against the flat
+# reference alone, and on the rebuild at c034220 the top's sign-off read the
+# stream inputs' hold +3.4 ps at SS where this stage had read +8.5 ps. The
+# SDC's budgets are therefore replayed with the reference that binds each
+# check: for setup the later one on inputs and the earlier one on outputs,
+# for hold the other way round.
 proc read_figure {file} {
   set channel [open $file]
   set value [string trim [read $channel]]
@@ -54,7 +58,7 @@ proc read_figure {file} {
   return $value
 }
 
-proc flat_port_budgets {sdc} {
+proc flat_port_reference {} {
   lassign [::clock_arrival::measure core_clk] clock pins means
   set flat [dict create]
   foreach corner [dict keys $means] {
@@ -95,31 +99,62 @@ proc flat_port_budgets {sdc} {
     error "no register for the flat port budgets"
   }
   puts [format "eco: flat port budgets from %s, %.1f ps from that mean" [sta::get_full_name $best] [expr {$best_offset * 1e12}]]
-  set ::flat_port_reference [list -clock $clock -reference_pin $best]
+  set top [dict get $means slow]
+  set all [dict get $flat slow]
+  return [list [list -clock $clock -reference_pin $best] [expr {($all - $top) * 1e12}]]
+}
+lassign [flat_port_reference] flat_reference flat_lead_ps
+set top_reference [at_mean_arrival core_clk]
+puts [format "eco: top port budgets from %s; the flat reference stands %+.1f ps from the top's mean" \
+  [sta::get_full_name [lindex $top_reference 3]] $flat_lead_ps]
+if {$flat_lead_ps >= 0} {
+  set late_reference $flat_reference
+  set early_reference $top_reference
+} else {
+  set late_reference $top_reference
+  set early_reference $flat_reference
+}
+
+# the SDC's port budgets, from input_reference on inputs and
+# output_reference on outputs
+proc port_budgets {sdc input_reference output_reference} {
+  set ::eco_input_reference $input_reference
+  set ::eco_output_reference $output_reference
   set channel [open $sdc]
   set text [read $channel]
   close $channel
-  set referenced 0
   set replayed 0
   foreach line [split $text \n] {
-    if {[regsub {^set outside \[at_mean_arrival core_clk\]$} $line {set outside $::flat_port_reference} line]} {
-      incr referenced
+    if {[regexp {^set (stream_inputs|stream_outputs) } $line]} {
       uplevel #0 $line
-    } elseif {[regexp {^set (stream_inputs|stream_outputs) } $line]} {
-      uplevel #0 $line
-    } elseif {[regexp {^set_(input|output)_delay } $line]} {
-      uplevel #0 "$line -add_delay"
+    } elseif {[regexp {^set_input_delay \{\*\}\$outside } $line]} {
+      uplevel #0 [string map {{$outside} {$::eco_input_reference}} $line]
       incr replayed
+    } elseif {[regexp {^set_output_delay \{\*\}\$outside } $line]} {
+      uplevel #0 [string map {{$outside} {$::eco_output_reference}} $line]
+      incr replayed
+    } elseif {[regexp {^set_(input|output)_delay } $line]} {
+      error "$sdc: a port budget without the port reference: $line"
     }
   }
-  if {$referenced != 1 || !$replayed} {
-    error "$sdc: expected one port reference and port budgets, found $referenced and $replayed"
+  if {!$replayed} {
+    error "$sdc: no port budgets"
   }
 }
-flat_port_budgets constraints/$block.func.sdc
+proc setup_budgets {} {
+  port_budgets constraints/$::block.func.sdc $::late_reference $::early_reference
+}
+proc hold_budgets {} {
+  port_budgets constraints/$::block.func.sdc $::early_reference $::late_reference
+}
+setup_budgets
 
 proc eco_figures {label} {
-  puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+  hold_budgets
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  setup_budgets
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  puts [format "eco %s: setup %.1f ps, hold %.1f ps" $label $setup $hold]
   report_check_types -max_slew -max_capacitance -violators -digits 1
 }
 eco_figures "as routed"
@@ -517,13 +552,13 @@ set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
 set_timing_derate -early [expr {0.95 - $lane_hold_derate}] -cell_delay $lanes
 set hold_cells [get_lib_cells */HB*xp67_ASAP7_75t_L]
 unset_dont_use $hold_cells
-# The hold repair aims 5 ps above the top's other hold repairs: on the
-# rebuild at c034220 this stage read hold +8.5 ps after its route, and the
-# top's sign-off read the stream inputs' hold +3.4 ps at SS in func mode and
-# -1.9 ps in shift mode (s_axis_tuser[16] to u_parser/in_user_q[16]), -1.0 ps
-# at FF (m_axis_tready), with the same port reference.
-set eco_hold_margin [expr {$hold_margin + 5}]
-repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -max_buffer_percent 2
+# The hold repair runs on the hold budgets, where an input path has the
+# flat reference's lead more setup than on the setup budgets, so its setup
+# margin is raised by that lead.
+hold_budgets
+repair_timing -hold -hold_margin $hold_margin -setup_margin [expr {$eco_setup_margin + max(0.0, $flat_lead_ps)}] \
+  -max_buffer_percent 2
+setup_budgets
 set_dont_use $hold_cells
 set_timing_derate -early 0.95 -cell_delay $lanes
 
@@ -531,7 +566,9 @@ set_timing_derate -early 0.95 -cell_delay $lanes
 # Here that left hold at -71.8 ps after 291 such changes, and the top's hold
 # buffers stand beside their registers, so they stay as the repair put them.
 report_worst_slack -max -digits 1
+hold_budgets
 report_worst_slack -min -digits 1
+setup_budgets
 
 # legalize
 # Cells that the repairs left alone are locked, so that only new and resized
@@ -553,7 +590,9 @@ foreach inst $locked {
 check_placement -verbose
 # the repairs' nets again on their legal places
 report_worst_slack -max -digits 1
+hold_budgets
 report_worst_slack -min -digits 1
+setup_budgets
 
 # nets to route again
 set changed 0
