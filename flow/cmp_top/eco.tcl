@@ -254,8 +254,45 @@ set leaf_reach_um 40.0
 set leaf_sink_limit [expr {$clock_cluster_size + 4}]
 # A late register's own leaf buffer drives a long wire: on the same build
 # e2_next_count[6]'s BUFx4, 138 um from it, gave its clock pin 78.5 ps of
-# slew at TT, so the stage's own leaf buffers are BUFx12f.
+# slew at TT, so the stage's own leaf buffers are BUFx12f. A BUFx12f there
+# still gave 65.4 ps (rebuild at da6f969, the register 18.6 ps before the
+# mean at SS), so a wire longer than own_leaf_split_um gets a second buffer
+# halfway.
 set own_leaf_buffer BUFx12f_ASAP7_75t_L
+set own_leaf_split_um 60.0
+# the point halfway along one of the two L-shaped paths from (x0, y0) to
+# (x1, y1), in um, that lies outside every partition, or "" for none
+proc halfway_outside_partitions {x0 y0 x1 y1} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni {cmp_lane cmp_chain}} continue
+    set box [$inst getBBox]
+    lappend boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+  }
+  set dx [expr {abs($x1 - $x0)}]
+  set dy [expr {abs($y1 - $y0)}]
+  set sx [expr {$x1 >= $x0 ? 1.0 : -1.0}]
+  set sy [expr {$y1 >= $y0 ? 1.0 : -1.0}]
+  set half [expr {($dx + $dy) / 2.0}]
+  # across first, then up or down; and the other way round
+  set points [list \
+    [expr {$half <= $dx ? [list [expr {$x0 + $sx * $half}] $y0] : [list $x1 [expr {$y0 + $sy * ($half - $dx)}]]}] \
+    [expr {$half <= $dy ? [list $x0 [expr {$y0 + $sy * $half}]] : [list [expr {$x0 + $sx * ($half - $dy)}] $y1]}]]
+  foreach point $points {
+    lassign $point px py
+    set inside 0
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$px > $bx0 - 2.0 && $px < $bx1 + 2.0 && $py > $by0 - 2.0 && $py < $by1 + 2.0} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      return $point
+    }
+  }
+  return ""
+}
 set leaf_sinks [dict create]
 set gate_of_pin [dict create]
 dict for {gate pins} [clock_gate_groups] {
@@ -409,6 +446,17 @@ foreach name [lsort -unique [concat [dict keys $port_clock_pins] [dict keys $sca
     insert_buffer -buffer_cell $own_leaf_buffer -load_pins [get_pins $name] \
       -location [list $above_x $above_y] \
       -buffer_name eco_port_leaf_$moved -net_name eco_port_leaf_net_$moved
+    set span [expr {abs($above_x - [microns $x]) + abs($above_y - [microns $y])}]
+    if {$span > $own_leaf_split_um} {
+      set half [halfway_outside_partitions $above_x $above_y [microns $x] [microns $y]]
+      if {$half eq ""} {
+        puts [format "eco: %s's own leaf wire of %.0f um has no halfway point outside the partitions" $name $span]
+      } else {
+        insert_buffer -buffer_cell $own_leaf_buffer -load_pins [get_pins $name] -location $half \
+          -buffer_name eco_port_leaf_half_$moved -net_name eco_port_leaf_half_net_$moved
+        puts [format "eco: %s's own leaf wire of %.0f um is split at %s" $name $span $half]
+      }
+    }
     dict set moved_leaf_nets [$old_net getName] $old_net
     dict set moved_leaf_nets [$above getName] $above
     incr moved
