@@ -60,40 +60,50 @@ def is_repeater(inst):
 
 
 def scan_neighbour(net, forward, limit=8):
-    """The scan flop or port at the other end of a chain link, through repeaters."""
+    """The scan flop or port at the other end of a chain link, through repeaters.
+
+    Forward, every repeater on the net is followed, nearest first: a
+    register's output can drive a functional buffer as well as the hold
+    buffer in front of the next scan input, in either order."""
+    if forward:
+        frontier = [net]
+        for _ in range(limit):
+            hops = []
+            for link in frontier:
+                if link is None:
+                    continue
+                for bterm in link.getBTerms():
+                    if bterm.getIoType() == "OUTPUT":
+                        return ("port", bterm.getName())
+                for iterm in link.getITerms():
+                    if iterm.isOutputSignal():
+                        continue
+                    inst = iterm.getInst()
+                    if iterm.getMTerm().getName() == "SI":
+                        return ("flop", inst.getName())
+                    # a chain that enters a hardened partition goes on inside it
+                    if inst.getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in"):
+                        return ("port", f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                for iterm in link.getITerms():
+                    if not iterm.isOutputSignal() and is_repeater(iterm.getInst()):
+                        hops.append(output_net(iterm.getInst()))
+            frontier = hops
+        return None
     for _ in range(limit):
         if net is None:
             return None
-        if forward:
-            for bterm in net.getBTerms():
-                if bterm.getIoType() == "OUTPUT":
-                    return ("port", bterm.getName())
-            hop = None
-            for iterm in net.getITerms():
-                if iterm.isOutputSignal():
-                    continue
-                inst = iterm.getInst()
-                if iterm.getMTerm().getName() == "SI":
-                    return ("flop", inst.getName())
-                # a chain that enters a hardened partition goes on inside it
-                if inst.getMaster().isBlock() and iterm.getMTerm().getName().startswith("scan_in"):
-                    return ("port", f"{inst.getName()}/{iterm.getMTerm().getName()}")
-                if is_repeater(inst) and hop is None:
-                    hop = output_net(inst)
-            net = hop
-        else:
-            for bterm in net.getBTerms():
-                if bterm.getIoType() == "INPUT":
-                    return ("port", bterm.getName())
-            source = driver(net)
-            if source is None:
-                return None
-            inst = source.getInst()
-            if inst.getMaster().isSequential():
-                return ("flop", inst.getName())
-            if not is_repeater(inst):
-                return None
-            net = next((iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()), None)
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "INPUT":
+                return ("port", bterm.getName())
+        source = driver(net)
+        if source is None:
+            return None
+        inst = source.getInst()
+        if inst.getMaster().isSequential():
+            return ("flop", inst.getName())
+        if not is_repeater(inst):
+            return None
+        net = next((iterm.getNet() for iterm in inst.getITerms() if iterm.isInputSignal()), None)
     return None
 
 

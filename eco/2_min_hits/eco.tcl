@@ -76,7 +76,82 @@ foreach net [stitch_scan $flops] {
 set nets [patch_nets $new_insts $touched]
 puts "eco: [llength $nets] nets to route again"
 destroy_wires $nets
-route_patch $out_dir/6_final_drc.rpt
+
+# clock wires beside the partitions
+# As in the top's ECO stage: a kept clock wire cut on a cell line over one of
+# its own pins is taken up by clear_wires_cut_on_pins, and beside a
+# partition's edge the router could not route it again. On the top of
+# da6f969 this patch's route took up clknet_5_16__leaf_clk_register_root_net_regs
+# (driver 1.6 um west of u_lane2, wire down the lane's edge) and left it with
+# one violation through 64 iterations. A clock net that the patch does not
+# touch keeps its wire when it comes within 0.5 um of a partition's edge: it
+# is marked special while the cut wires are cleared, which passes over
+# special nets.
+proc clock_wires_beside_partitions {patch_nets margin_um} {
+  set block [ord::get_db_block]
+  set margin [dbu $margin_um]
+  set skip [dict create]
+  foreach net $patch_nets {
+    dict set skip [$net getName] 1
+  }
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {cmp_lane cmp_chain}} continue
+    set box [$inst getBBox]
+    lappend edges [list [$inst getName] \
+      [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}] \
+      [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+      [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+  }
+  if {![llength $edges]} {
+    error "eco: the top has no partition instance"
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set kept {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {[dict exists $skip [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set beside ""
+    $paths begin $wire
+    while {$beside eq "" && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        foreach edge $edges {
+          lassign $edge name ox0 oy0 ox1 oy1 ix0 iy0 ix1 iy1
+          if {$x1 < $ox0 || $x0 > $ox1 || $y1 < $oy0 || $y0 > $oy1} continue
+          if {$x0 > $ix0 && $x1 < $ix1 && $y0 > $iy0 && $y1 < $iy1} continue
+          set beside $name
+          break
+        }
+        if {$beside ne ""} break
+      }
+    }
+    if {$beside eq ""} continue
+    puts "eco: [$net getName] keeps its wire beside $beside"
+    lappend kept $net
+  }
+  puts "eco: [llength $kept] clock nets beside a partition keep their wires"
+  return $kept
+}
+set kept_clock_nets [clock_wires_beside_partitions $nets 0.5]
+foreach net $kept_clock_nets {
+  $net setSpecial
+}
+clear_wires_cut_on_pins
+foreach net $kept_clock_nets {
+  $net clearSpecial
+}
+global_route -end_incremental
+detailed_route_incremental $out_dir/6_final_drc.rpt 64
 
 # fill and views
 filler_placement $fill_cells
