@@ -3,7 +3,7 @@ Integration
 
 Skiathos-CMP is delivered to chip integration as one hard block, cmp_top, of 541.51 x 271.62 um. The block holds the parser, estimator, dispatcher and merge with their two SRAMs, four cmp_lane partitions and one cmp_chain partition, all routed and streamed into one layout. It routes on M1 to M7 and takes its supply on M7. It has one functional clock (core_clk, 1.066 GHz), a scan clock, one asynchronous reset, two 128-bit AXI4-Stream ports on its south edge and 48 scan chains. Two revisions are delivered, base and ECO, with the same outline, pins and set of views.
 
-The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. The top's whole run gave SIGNOFF FAIL on its port skew, so the block is not signed off.
+The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. Every level of the base revision gave SIGNOFF PASS; the top was built with the flow of 9bbdd84 on the partitions' final views.
 
 =============  =========  ====================================================================
 level          run        verdict
@@ -11,7 +11,7 @@ level          run        verdict
 cmp_lane       7f970f5    SIGNOFF PASS, 29 checks (setup +8.6 ps, hold +10.4 ps)
 cmp_chain      f9cfc2e    SIGNOFF PASS, 29 checks (setup +6.7 ps, hold +10.4 ps)
 cmp_chain ECO  c3b23f3    SIGNOFF PASS, 30 checks (setup +1.9 ps, hold +10.4 ps)
-cmp_top        66888e2    SIGNOFF FAIL, 26 checks pass; clocks fails (port skew 55.7 ps on 1 of 387 registers)
+cmp_top        5d4c37d    SIGNOFF PASS, 29 checks (setup +31.5 ps, hold +8.9 ps, port skew 40.3 ps)
 =============  =========  ====================================================================
 
 Placement
@@ -66,14 +66,14 @@ TT      364.7               201.7
 FF      293.6               162.6
 ======  ==================  ==================
 
-The flat timing of the three levels' runs gives the registers' clock arrival after the edge at the core_clk pin. The top's own run gives its registers' mean as 868.1 ps at SS, the same as the flat figure.
+The flat timing of the three levels' runs gives the registers' clock arrival after the edge at the core_clk pin. The top's own run gives its registers' mean as 871.4 ps at SS; the flat figure is 871.5 ps.
 
 ======  ========================  ===============  ============
 corner  top's registers, mean     lanes, mean      chain, mean
         and range (ps)            (ps)             (ps)
 ======  ========================  ===============  ============
-SS      868.1 (826.8 to 927.6)    870.4 to 888.4   893.0
-FF      508.1 (482.4 to 548.1)    507.3 to 525.6   505.8
+SS      871.5 (789.8 to 936.1)    882.3 to 888.8   889.5
+FF      512.7 (466.8 to 556.0)    514.4 to 524.4   504.3
 ======  ========================  ===============  ============
 
 The port constraints are set against the clock at the top's register nearest the mean arrival, not against the edge at the core_clk pin. The chip's clock tree must reach the block's core_clk pin that much ahead of the fabric's port registers for the budgets to hold as written.
@@ -133,7 +133,7 @@ The static IR-drop limit is 3% per rail. The drops of the levels add at any cell
 =========  ========  ================================  ==========  ===========
 level      share     measured, VDD / VSS               power, TT   run
 =========  ========  ================================  ==========  ===========
-cmp_top    1.8%      0.50% / 0.94%                     509 mW      66888e2
+cmp_top    1.8%      0.50% / 0.94%                     509 mW      5d4c37d
 cmp_lane   1.2%      0.77% / 0.68%                     107.7 mW    7f970f5
 cmp_chain  1.2%      0.46% / 0.54%                     55.1 mW     f9cfc2e
 =========  ========  ================================  ==========  ===========

@@ -92,11 +92,21 @@ f9cfc2e  cmp_top    det. rte   M7 range              n/a     n/a         n/a    
 c3b23f3  cmp_top    ECO        edge blockages        +16.1   n/a         +9.9   0         0    from +7.6 / -23.7 as routed   Short reset pulses and the merge credit loop
 66888e2  cmp_top    sign-off   whole run, 26 pass    +5.0    n/a         +10.7  0         0    port skew 55.7 ps, 509 mW     Short reset pulses and the merge credit loop
 66888e2  flat       func SS    all levels            -6.4    -9.5        +9.7   n/a       n/a  FF: +170.8 / +10.3 ps         Short reset pulses and the merge credit loop
-b3a8557  cmp_top    ECO        probe on 66888e2 db   +19.0   n/a         +8.3   0         0    both port references          The top's port registers and the flat port budgets
+b3a8557  cmp_top    ECO        probe on 66888e2 db   +19.0   n/a         +8.3   0         0    flat reference only           The top's port registers and the flat port budgets
 607b90b  cmp_top    glob. rte  final lane views      +1.7    n/a         -22.5  0         n/a  top budgets only              The top's port registers and the flat port budgets
 607b90b  cmp_top    det. rte   final lane views      n/a     n/a         n/a    0         3    at the partitions' edges      The top's port registers and the flat port budgets
 288a730  cmp_top    ECO 1      port leaves, 25 ps    +12.7   n/a         -13.2  0         0    70 port registers moved       The top's port registers and the flat port budgets
 288a730  cmp_top    ECO 2      same                  n/a     n/a         n/a    n/a       3    stopped: clknet_5_16          The top's port registers and the flat port budgets
+d7c7377  cmp_top    ECO 2      clock wires kept      -5.2    n/a         +8.5   n/a       0    flat reference only           The top's port registers and the flat port budgets
+d7c7377  cmp_top    sign-off   timing only           +0.4    n/a         -1.9   0         n/a  clock slew 93.1 ps at TT      The top's port registers and the flat port budgets
+d7c7377  cmp_top    ECO 2      placement estimates   +26.4   n/a         +8.6   n/a       0    probe; was -6.1 ps            The top's port registers and the flat port budgets
+d7c7377  cmp_top    ECO 1      hold margin 15 ps     n/a     n/a         n/a    n/a       n/a  stopped: RSZ-0060             The top's port registers and the flat port budgets
+da6f969  cmp_top    ECO 2      binding references    +26.8   n/a         +6.5   n/a       0    round 1: +22.0 / -9.2 ps      The top's port registers and the flat port budgets
+da6f969  cmp_top    sign-off   timing only           +32.0   n/a         +7.8   0         n/a  e2 clock slew 65.4 ps         The top's port registers and the flat port budgets
+9bbdd84  cmp_top    ECO 2      own leaf split        +27.4   n/a         +9.0   n/a       0    round 1: +21.9 / -9.1 ps      The top's port registers and the flat port budgets
+5d4c37d  cmp_top    sign-off   whole run, 29 pass    +31.5   n/a         +8.9   0         0    port skew 40.3 ps, 509 mW     The top's port registers and the flat port budgets
+5d4c37d  flat       func SS    all levels            +6.7    0           +9.3   n/a       n/a  FF: +170.8 / +5.9 ps          The top's port registers and the flat port budgets
+5d4c37d  flat       shift      all levels            n/a     n/a         +7.5   n/a       n/a  FF hold +10.3 ps              The top's port registers and the flat port budgets
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures

@@ -39,16 +39,16 @@ cmp_lane,timed_endpoints,35242
 cmp_lane,wire_length_um,655921
 cmp_top,bench_bytes_per_cycle,6.43
 cmp_top,bench_cycles,40772
-cmp_top,cell_area_um2,4839.17
+cmp_top,cell_area_um2,4878.21
 cmp_top,core_area_um2,145334
 cmp_top,die_area_um2,147085
 cmp_top,excepted_endpoints,18
 cmp_top,exceptions,7
-cmp_top,hold_slack_ns,0.010659
+cmp_top,hold_slack_ns,0.008929
 cmp_top,max_delays_ns,0.938
 cmp_top,period_ns,0.938
-cmp_top,power_mw,509.043
-cmp_top,setup_slack_ns,0.004957
+cmp_top,power_mw,508.977
+cmp_top,setup_slack_ns,0.031546
 cmp_top,synth_cells,24322
 cmp_top,timed_endpoints,25528
-cmp_top,wire_length_um,463565
+cmp_top,wire_length_um,465181

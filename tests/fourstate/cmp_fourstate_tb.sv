@@ -8,7 +8,8 @@ module cmp_fourstate_tb;
   localparam int TAIL_CYCLES = 50;
   localparam int MAX_BEATS = 4096;
 
-  // the synchronizer releases at the second edge after rst_n rises, and checking starts 4 edges later
+  // every register of every level is reset at the fifth and sixth edges after rst_n rises
+  // (Interface, Reset), and checking starts after the sixth
   localparam int CHECK_START = 6;
 
   // clock and inputs
