@@ -253,11 +253,12 @@ set leaf_reach_um 40.0
 # clock_cluster_size (20) sinks.
 set leaf_sink_limit [expr {$clock_cluster_size + 4}]
 # A late register's own leaf buffer drives a long wire: on the same build
-# e2_next_count[6]'s BUFx4, 138 um from it, gave its clock pin 78.5 ps of
-# slew at TT, so the stage's own leaf buffers are BUFx12f. A BUFx12f there
+# e2_next_count[6]'s BUFx4, about 114 um from it, gave its clock pin 78.5 ps
+# of slew at TT, so the stage's own leaf buffers are BUFx12f. A BUFx12f there
 # still gave 65.4 ps (rebuild at da6f969, the register 18.6 ps before the
 # mean at SS), so a wire longer than own_leaf_split_um gets a second buffer
-# halfway.
+# halfway; on the rebuild at 9bbdd84 the top's sign-off read no clock pin
+# over 57.6 ps.
 set own_leaf_buffer BUFx12f_ASAP7_75t_L
 set own_leaf_split_um 60.0
 # the point halfway along one of the two L-shaped paths from (x0, y0) to
