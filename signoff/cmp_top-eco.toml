@@ -75,6 +75,8 @@ reason = "rst_n is asynchronous; it asserts every stage of the reset synchronize
 [frozen]
 start = "build/cmp_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_estimator.min_hits*"]
+reason = "min_hits[7:0], the minimum hash-hit count that tdata[79:72] of a configuration packet sets, is eight new flops on the estimator's existing gated clock leaves, as the thresholds' registers are"
 
 # limits of an ECO, on a top of 35,416 instances without fill
 [[goal]]
