@@ -72,6 +72,62 @@ foreach net [stitch_scan $flops] {
   lappend touched [$net getName]
 }
 
+# scan links across clock leaves
+# The patch repairs no hold, and a shift link from a flop on one leaf of the
+# gated clock into a flop on another can meet a later capture clock: on the
+# rebuilt top of 9bbdd84 the link from min_hits[6] (clknet_leaf_5) into
+# min_hits[0] (clknet_leaf_16) read hold -19.6 ps at FF and -7.1 ps at TT in
+# the revision's sign-off. Each direct link into or out of a new flop whose
+# two flops hang on different leaves gets an HB4xp67 delay cell in front of
+# its scan input, placed between them.
+set new_flop_names [lmap flop $flops {$flop getName}]
+set links {}
+foreach flop $flops {
+  foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI" && [is_flop [$iterm getInst]]} {
+      lappend links [list $flop $iterm]
+    }
+  }
+  set si [$flop findITerm SI]
+  set driver ""
+  foreach iterm [[$si getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver ne "" && [is_flop $driver] && [$driver getName] ni $new_flop_names} {
+    lappend links [list $driver $si]
+  }
+}
+set hold_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_L]
+if {$hold_master eq "NULL"} {
+  error "eco: no HB4xp67_ASAP7_75t_L in the database's libraries"
+}
+set scan_holds {}
+foreach link $links {
+  lassign $link from si
+  set to [$si getInst]
+  set from_leaf [[$from findITerm CLK] getNet]
+  set to_leaf [[$to findITerm CLK] getNet]
+  if {$from_leaf eq $to_leaf} continue
+  set index [llength $scan_holds]
+  set net [$si getNet]
+  set cell [odb::dbInst_create $block_db $hold_master "u_estimator/eco_scan_hold_$index"]
+  set out [odb::dbNet_create $block_db "u_estimator/eco_scan_hold_net_$index"]
+  $si disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $si connect $out
+  lappend scan_holds $cell
+  lappend touched [$net getName] [$out getName]
+  puts "eco: [$from getName] ([$from_leaf getName]) to [$to getName] ([$to_leaf getName]) through [$cell getName]"
+}
+puts "eco: [llength $scan_holds] delay cells on scan links across leaves"
+if {[llength $scan_holds]} {
+  place_patch $scan_holds
+  set new_insts [concat $new_insts $scan_holds]
+}
+
 # routing
 set nets [patch_nets $new_insts $touched]
 puts "eco: [llength $nets] nets to route again"
