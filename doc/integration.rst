@@ -3,7 +3,7 @@ Integration
 
 Skiathos-CMP is delivered to chip integration as one hard block, cmp_top, of 541.51 x 271.62 um. The block holds the parser, estimator, dispatcher and merge with their two SRAMs, four cmp_lane partitions and one cmp_chain partition, all routed and streamed into one layout. It routes on M1 to M7 and takes its supply on M7. It has one functional clock (core_clk, 1.066 GHz), a scan clock, one asynchronous reset, two 128-bit AXI4-Stream ports on its south edge and 48 scan chains. Two revisions are delivered, base and ECO, with the same outline, pins and set of views.
 
-The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. Every level of the base revision gave SIGNOFF PASS; the top was built with the flow of 9bbdd84 on the partitions' final views.
+The figures in this manual come from the runs below, named by the commit at which each ran, and from the databases of that build. Every level of both revisions gave SIGNOFF PASS; the top was built with the flow of 9bbdd84 on the partitions' final views.
 
 =============  =========  ====================================================================
 level          run        verdict
@@ -12,6 +12,7 @@ cmp_lane       7f970f5    SIGNOFF PASS, 29 checks (setup +8.6 ps, hold +10.4 ps)
 cmp_chain      f9cfc2e    SIGNOFF PASS, 29 checks (setup +6.7 ps, hold +10.4 ps)
 cmp_chain ECO  c3b23f3    SIGNOFF PASS, 30 checks (setup +1.9 ps, hold +10.4 ps)
 cmp_top        5d4c37d    SIGNOFF PASS, 29 checks (setup +31.5 ps, hold +8.9 ps, port skew 40.3 ps)
+cmp_top ECO    29ffbdf    SIGNOFF PASS, 30 checks (setup +30.7 ps, hold +8.5 ps, 67 cells added, none moved)
 =============  =========  ====================================================================
 
 Placement
@@ -184,4 +185,4 @@ cmp_top    tdata[79:72] of a configuration packet is        ECO 2: tdata[79:72] 
 pins       as listed above                                  unchanged
 =========  ===============================================  =============================================================
 
-ECO 1 changes only the order in which chain reads are granted, which Interface leaves free, so every block's output is unchanged and only the output timing differs. It adds 146 cells to the chain partition and moves none. Under ECO 2 no count lies below 0, so a configuration packet with tdata[79:72] = 0 gives the same decisions in both revisions, and firmware should write 0 there until it relies on the ECO revision. The new flops lengthen the chains that they join, so the chain lengths of the ECO revision must be read from its own netlists. ECO 2 has not been built on this top, so the ECO revision's hand-off stops on the missing database of the top.
+ECO 1 changes only the order in which chain reads are granted, which Interface leaves free, so every block's output is unchanged and only the output timing differs. It adds 146 cells to the chain partition and moves none. Under ECO 2 no count lies below 0, so a configuration packet with tdata[79:72] = 0 gives the same decisions in both revisions, and firmware should write 0 there until it relies on the ECO revision. The new flops lengthen the chains that they join, so the chain lengths of the ECO revision must be read from its own netlists. ECO 2 adds 67 cells to the top and moves none: the 8 flops of min_hits and its logic, and 6 delay cells on the scan links of the new flops that cross two clock leaves. In the ECO revision the top's chain 41 (port 41) holds the 8 new flops, 681 in all, and passes the scan shift.

@@ -107,6 +107,8 @@ da6f969  cmp_top    sign-off   timing only           +32.0   n/a         +7.8   
 5d4c37d  cmp_top    sign-off   whole run, 29 pass    +31.5   n/a         +8.9   0         0    port skew 40.3 ps, 509 mW     The top's port registers and the flat port budgets
 5d4c37d  flat       func SS    all levels            +6.7    0           +9.3   n/a       n/a  FF: +170.8 / +5.9 ps          The top's port registers and the flat port budgets
 5d4c37d  flat       shift      all levels            n/a     n/a         +7.5   n/a       n/a  FF hold +10.3 ps              The top's port registers and the flat port budgets
+29ffbdf  cmp_top    ECO 2      min_hits, 6 delays    n/a     n/a         n/a    n/a       0    67 cells added, none moved    The top's port registers and the flat port budgets
+29ffbdf  cmp_top    sign-off   ECO 2, 30 pass        +30.7   n/a         +8.5   0         0    port skew 40.7 ps             The top's port registers and the flat port budgets
 =======  =========  =========  ====================  ======  ==========  =====  ========  ===  ============================  ==============================
 
 Bench figures

@@ -52,3 +52,18 @@ cmp_top,setup_slack_ns,0.031546
 cmp_top,synth_cells,24322
 cmp_top,timed_endpoints,25528
 cmp_top,wire_length_um,465181
+cmp_top-eco,bench_bytes_per_cycle,6.434
+cmp_top-eco,bench_cycles,40743
+cmp_top-eco,cell_area_um2,4886.78
+cmp_top-eco,core_area_um2,145334
+cmp_top-eco,die_area_um2,147085
+cmp_top-eco,excepted_endpoints,18
+cmp_top-eco,exceptions,7
+cmp_top-eco,hold_slack_ns,0.008549
+cmp_top-eco,max_delays_ns,0.938
+cmp_top-eco,period_ns,0.938
+cmp_top-eco,power_mw,509.093
+cmp_top-eco,setup_slack_ns,0.030733
+cmp_top-eco,synth_cells,24382
+cmp_top-eco,timed_endpoints,25560
+cmp_top-eco,wire_length_um,465933

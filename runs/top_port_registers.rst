@@ -88,6 +88,18 @@ scan shift                               SCAN SHIFT PASS, 48 chains (211 s)
 four-state (RTL)                         FOURSTATE PASS
 =======================================  ==============================================================
 
+The second revision
+-------------------
+
+ECO 2 (``make eco-cmp_top THREADS=8``) patches the rebuilt top's 6_final.odb. Each run changed what the one before had shown:
+
+- On the top of da6f969 its route took up clknet_5_16 (cut over one of its pins) and left it with one violation beside u_lane2 through 64 iterations; the run was stopped. The patch script now keeps untouched clock wires beside the partitions as the top's ECO stage does (4dccbb8), and the route ended with 0 violations.
+- scripts/eco_limits.py then failed the 8 new flops: its chain trace followed only the first repeater on a register's output, and chain 41's links on this top drive functional buffers beside their scan hold buffers. It now follows every repeater, nearest first; the revision passed, and a copy with min_hits[3]'s scan input disconnected failed with 8 faults.
+- On the top of 9bbdd84 the revision's whole run failed frozen (its configuration listed no new flops as exceptions; it now lists min_hits[*] with its reason) and hold on one scan link, min_hits[6] (clknet_leaf_5) into min_hits[0] (clknet_leaf_16): -19.6 ps at FF, -7.1 ps at TT. The patch repairs no hold, so each direct link into, out of or between the new flops across two leaves now takes an HB4xp67 in front of its scan input (29ffbdf): 6 on this top.
+- A whole run started beside CI and a scan shift was stopped by the machine's memory (the kernel ended the sign-off's process); it was run again alone.
+
+``signoff run signoff/cmp_top-eco.toml --record -j 14`` at 29ffbdf gave SIGNOFF PASS with 30 checks: setup +30.7 ps at SS, hold +8.5 ps (shift FF), port skew 40.7 ps, clock slew 57.6 ps at TT, 67 cells added and none moved, DRC and LVS clean. ``scripts/scan_shift.py`` on its netlist with the first revision's chain partition and ``--slack 22`` (the new flops lengthen chain 35 to 320 and chain 41 to 681) gave SCAN SHIFT PASS.
+
 The tree stage
 --------------
 
