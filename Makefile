@@ -158,6 +158,8 @@ signoff:
 	python3 scripts/scan_shift.py cmp_top build/signoff/cmp_top/layout/final.v \
 	  build/signoff/cmp_lane/layout/final.v build/signoff/cmp_chain/layout/final.v
 	scripts/fourstate.sh
+	python3 scripts/rtl_starts.py designs/cmp_top.json
+	python3 scripts/rtl_starts.py designs/cmp_chain.json
 	python3 scripts/slvt_share.py build/signoff/cmp_lane/layout/final.v \
 	  build/signoff/cmp_chain/layout/final.v build/signoff/cmp_top/layout/final.v
 	for block in cmp_chain cmp_lane cmp_top; do \

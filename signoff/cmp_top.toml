@@ -70,3 +70,11 @@ to = ["u_reset_sync.u_stage1", "u_reset_sync.u_stage2", "u_reset_sync.u_stage3",
       "u_reset_sync.u_stage5", "u_reset_sync.u_stage6", "u_reset_sync.u_stage7", "u_reset_sync.u_stage8"]
 modes = ["func"]
 reason = "rst_n is asynchronous; it asserts every stage of the reset synchronizer and its hold at once, and its release reaches the logic only through the first two stages on core_clk, since each later stage's D equals the value that it holds in reset at the edge where rst_n rises"
+
+# a combinational variable of the lane's walk left unassigned: the design bench from zeros passes,
+# the bench from all ones and from random starts (scripts/rtl_starts.py) fails
+[[fault]]
+name = "lost_continuation_grant"
+patch = "tests/faults/lost_continuation_grant.patch"
+command = "python3 scripts/rtl_starts.py designs/cmp_top.json --jobs 4"
+says = "STARTS FAIL"
