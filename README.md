@@ -8,6 +8,8 @@ Skiathos-CMP is a four-lane LZ77 compression engine for an NVMe SSD controller, 
 
 The figures below are from the builds and runs of this checkout's flow, each named by its commit; the table was written after 29ffbdf. The lane and the chain partition are signed off on the RTL of f9cfc2e (six merge credits, six-beat merge queues and the reset synchronizer that holds every level in reset after a pulse of any length): each whole run with --record gave SIGNOFF PASS with 29 checks. The first ECO revision of the chain partition gave SIGNOFF PASS with 30 checks. The top was built again on the partitions' final views with the flow of 9bbdd84, whose ECO stage repairs the port paths against both the top's and the flat port reference, keeps untouched clock wires beside the partitions and limits the load of the clock leaves (runs/top_port_registers.rst); its whole run at 5d4c37d gave SIGNOFF PASS with 29 checks. Flat timing passes in both modes at SS and FF, the scan shift passes through all 48 chains and the four-state check passes. **The base revision is signed off at every level.** The second ECO revision, built by its patch script on the rebuilt top's routed database (67 cells added, none moved), gave SIGNOFF PASS with 30 checks at 29ffbdf, so both revisions are signed off.
 
+At 82826a3 a check was added that runs the design benches on the RTL from all ones and from random starts as well as from zeros (scripts/rtl_starts.py, runs/rtl_starts.rst), with a planted walk fault that only such a start shows, listed under [[fault]] in signoff/cmp_top.toml. The RTL, constraints and flow are unchanged, so the builds and their sign-off figures above stand; the top's faults check passes on its own (`--only faults`, 1 of 1), and no whole run has been made with the new configuration.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | workload throughput (bench) | at least 6.0 bytes a cycle | 6.43 bytes a cycle (W = 8) | `signoff run signoff/cmp_lane.toml --record` at 7f970f5 |
@@ -29,14 +31,16 @@ The figures below are from the builds and runs of this checkout's flow, each nam
 | scan shift | every chain flushes | SCAN SHIFT PASS through all 48 chains of the top with both partitions' netlists (211 s), and on the first ECO revision's chain partition (chain 3 of 320 with the new flops) | `scripts/scan_shift.py` on the final netlists of the whole runs above |
 | flat timing | no negative slack | FLAT PASS in all four: func SS setup +6.7 ps, hold +9.3 ps; func FF setup +170.8 ps, hold +5.9 ps; shift SS hold +7.5 ps; shift FF hold +10.3 ps | `scripts/flat_timing.tcl` on the whole runs of the top (5d4c37d) and the chain partition (f9cfc2e), and on the lane's netlist and SPEF from a `--only timing` run of its signed-off build (setup +8.6 ps, hold +10.4 ps, as its whole run), since the SPEF files of the lane's whole run were missing from the build cache |
 | four-state after reset | no unknown control output after reset | FOURSTATE PASS | `scripts/fourstate.sh` (RTL) at 5d4c37d |
+| any initial state before reset | every reset leaves the design in one state (Interface, Reset) | STARTS PASS: the top's 12 bench runs and the chain partition's 4, each from zeros, all ones and three random starts, with the same reports as from zeros; the planted walk fault that only a non-zero start shows fails it (47 of 60 runs) | `scripts/rtl_starts.py` at 82826a3 (RTL of 70fd8a8), runs/rtl_starts.rst |
 | second ECO revision | SIGNOFF PASS | **PASS**: 30 checks, setup +30.7 ps, hold +8.5 ps, port skew 40.7 ps, clock slew 57.6 ps, 67 cells added (8 flops, 6 scan-link delay cells), none moved; scan shift PASS (chain 41 of 681 flops with the new ones, `--slack 22`) | `make eco-cmp_top THREADS=8`, then `signoff run signoff/cmp_top-eco.toml --record -j 14` at 29ffbdf |
 
 ## Status
 
-Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of every level of the base revision (lane, chain partition, top), flat timing across the hierarchy in both modes at SS and FF, the scan shift through all 48 chains, the four-state check, and the sign-off of both ECO revisions (the chain partition's first and the top's second, with the scan shift through the second's chains). signoff/pending is empty. CI passed in about 16 minutes on a clean clone of 29ffbdf (mutants 806 s, the lane's placement 897 s).
+Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of every level of the base revision (lane, chain partition, top), flat timing across the hierarchy in both modes at SS and FF, the scan shift through all 48 chains, the four-state check, the benches from all-ones and random starts, and the sign-off of both ECO revisions (the chain partition's first and the top's second, with the scan shift through the second's chains). signoff/pending is empty. CI passed in about 16 minutes on a clean clone of 29ffbdf (mutants 806 s, the lane's placement 897 s).
 
 Open:
 - The hand-off views (``make handoff``) are not written for this build.
+- No whole run of the top has been made since signoff/cmp_top.toml gained its [[fault]] at 82826a3; that fault's check passed with ``--only faults``.
 - In the build cache the SPEF files of the lane's whole run (7f970f5) were missing, so flat timing read the lane's netlist and SPEF from a ``--only timing`` run of the same signed-off lane build (its netlist identical to the whole run's, setup +8.6 ps and hold +10.4 ps as the whole run). A clean ``make signoff`` runs flat timing on the whole runs' own files.
 
 No ECO or metal-change script was made obsolete by these changes; the ECO patches of both revisions apply to the mended sources.
@@ -65,7 +69,7 @@ The project needs yosys (with read_slang), openroad, OpenSTA, Verilator 5, Icaru
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model check, lock, design and bench at every level, coverage at every level, mutants at the top, the four-state check, placement of cmp_lane, early sign-off of every level, the floorplan and scan check, the scan shift on the placed lane, the SLVT share; the jobs run side by side (mutants beside all the rest), each with its log in build/ci; it passed on a clean clone of 29ffbdf in about 16 minutes, mutants 806 s |
+| `bash .ci/run` | the test command: model check, lock, design and bench at every level, coverage at every level, mutants at the top, the four-state check, the benches of the top and the chain partition from all-ones and random starts, placement of cmp_lane, early sign-off of every level, the floorplan and scan check, the scan shift on the placed lane, the SLVT share; the jobs run side by side (mutants beside all the rest), each with its log in build/ci; it passed on a clean clone of 29ffbdf in about 16 minutes, mutants 806 s |
 | `make BLOCK=cmp_lane synth floorplan place check` | one level through placement, each stage saved as build/BLOCK/N_stage.odb and rerun only when its inputs' content changes |
 | `make BLOCK=cmp_lane gds abstract` | the same level through the tree, global route, detailed route, ECO stage, the lane's port-skew stage, fill, GDS and its timing views (one corner a session) |
 | `make signoff` | every level to GDS and its whole sign-off, then flat timing, the scan shift on the final netlists, the four-state check, the SLVT share and the floorplan checks |
@@ -74,3 +78,4 @@ The project needs yosys (with read_slang), openroad, OpenSTA, Verilator 5, Icaru
 | `python3 model/gen_cases.py` | regenerates tests/cases/ |
 | `python3 model/cmp_cycle.py` | cycle model figures |
 | `scripts/fourstate.sh` | four-state simulation of cmp_top after reset |
+| `python3 scripts/rtl_starts.py designs/cmp_top.json` | a level's design bench on the RTL from zeros, all ones and three random starts; every run must pass with the same report as from zeros |
