@@ -36,7 +36,7 @@ At 82826a3 a check was added that runs the design benches on the RTL from all on
 
 ## Status
 
-Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of every level of the base revision (lane, chain partition, top), flat timing across the hierarchy in both modes at SS and FF, the scan shift through all 48 chains, the four-state check, the benches from all-ones and random starts, and the sign-off of both ECO revisions (the chain partition's first and the top's second, with the scan shift through the second's chains). signoff/pending is empty. CI passed in about 16 minutes on a clean clone of 29ffbdf (mutants 806 s, the lane's placement 897 s).
+Closed: specification, review table, models, full RTL at W = 8 (frozen at 2d9c114; the lane's reset fan-out, the merge credits and the reset synchronizer were changed after the freeze with their reasons in doc/plan.rst "RTL freeze", runs/reset_pulse.rst and the commit messages), testbench with coverage in CI, a flow from synthesis to GDS at every level, the incremental route after an ECO at every level, the sign-off of every level of the base revision (lane, chain partition, top), flat timing across the hierarchy in both modes at SS and FF, the scan shift through all 48 chains, the four-state check, the benches from all-ones and random starts, and the sign-off of both ECO revisions (the chain partition's first and the top's second, with the scan shift through the second's chains). signoff/pending is empty. CI passed in about 14 minutes on a clean clone of 82826a3 (mutants 846 s).
 
 Open:
 - The hand-off views (``make handoff``) are not written for this build.
@@ -69,7 +69,7 @@ The project needs yosys (with read_slang), openroad, OpenSTA, Verilator 5, Icaru
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model check, lock, design and bench at every level, coverage at every level, mutants at the top, the four-state check, the benches of the top and the chain partition from all-ones and random starts, placement of cmp_lane, early sign-off of every level, the floorplan and scan check, the scan shift on the placed lane, the SLVT share; the jobs run side by side (mutants beside all the rest), each with its log in build/ci; it passed on a clean clone of 29ffbdf in about 16 minutes, mutants 806 s |
+| `bash .ci/run` | the test command: model check, lock, design and bench at every level, coverage at every level, mutants at the top, the four-state check, the benches of the top and the chain partition from all-ones and random starts, placement of cmp_lane, early sign-off of every level, the floorplan and scan check, the scan shift on the placed lane, the SLVT share; the jobs run side by side (mutants beside all the rest), each with its log in build/ci; it passed on a clean clone of 82826a3 in about 14 minutes, mutants 846 s |
 | `make BLOCK=cmp_lane synth floorplan place check` | one level through placement, each stage saved as build/BLOCK/N_stage.odb and rerun only when its inputs' content changes |
 | `make BLOCK=cmp_lane gds abstract` | the same level through the tree, global route, detailed route, ECO stage, the lane's port-skew stage, fill, GDS and its timing views (one corner a session) |
 | `make signoff` | every level to GDS and its whole sign-off, then flat timing, the scan shift on the final netlists, the four-state check, the SLVT share and the floorplan checks |
